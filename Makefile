@@ -16,12 +16,12 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 cases:
-	$(PYTHON) model/make_cases.py tests/cases
+	$(PYTHON) model/make_cases.py --out tests/cases
 
 cases-check:
 	rm -rf build/cases-check
-	$(PYTHON) model/make_cases.py build/cases-check
-	diff -r -q tests/cases build/cases-check --exclude='floorplan_*'
+	$(PYTHON) model/make_cases.py --out build/cases-check
+	diff -r -q tests/cases build/cases-check
 
 # sign-off groups while working
 bench:
