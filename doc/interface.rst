@@ -1,0 +1,306 @@
+=======================
+Molonglo-FPC interface
+=======================
+
+Molonglo-FPC has three ports: an input stream of BF16 tensor rows on the west
+edge, an output stream of 64-bit code words on the east edge, and a register
+port on the north edge. The two streams run on ``clk`` and the register port on
+``clk_reg``. This document gives everything that can be seen at the ports and
+registers. The code itself is defined in the specification, The code, and the
+Python model is its reference.
+
+Ports
+=====
+
+=================  =====  ======  =========  =====================================
+Port               Dir    Width   Clock      Use
+=================  =====  ======  =========  =====================================
+``clk``            in     1                  main clock, 1.176 ns
+``clk_reg``        in     1                  register clock, 10 ns, asynchronous
+                                             to ``clk``
+``rst_n``          in     1       async      reset of the ``clk`` domain, active
+                                             low
+``rst_reg_n``      in     1       async      reset of the ``clk_reg`` domain,
+                                             active low
+``in_valid``       in     1       clk        a beat is offered
+``in_ready``       out    1       clk        the beat is taken at this edge
+``in_last``        in     1       clk        last beat of a tensor
+``in_data``        in     128     clk        eight BF16 values
+``out_valid``      out    1       clk        a word is offered
+``out_ready``      in     1       clk        the fabric takes it at this edge
+``out_last``       out    1       clk        last word of a tensor
+``out_data``       out    64      clk        code word
+``reg_req``        in     1       clk_reg    request
+``reg_write``      in     1       clk_reg    1 for a write, 0 for a read
+``reg_addr``       in     2       clk_reg    register address
+``reg_wdata``      in     32      clk_reg    write data
+``reg_ack``        out    1       clk_reg    the request was taken
+``reg_rdata``      out    32      clk_reg    read data
+``scan_en``        in     1                  0 in functional mode, 1 in scan shift
+``scan_in``        in     9                  scan chain inputs
+``scan_out``       out    9                  scan chain outputs
+=================  =====  ======  =========  =====================================
+
+Streams
+=======
+
+Input
+-----
+
+A beat transfers at a ``clk`` edge at which ``in_valid`` and ``in_ready`` are
+both 1. A beat carries eight values of one row, value i in
+``in_data[16i+15:16i]``, lowest column first. A row of WIDTH values is WIDTH/8
+beats, and a tensor is any number of beats, the last one marked by
+``in_last``. A tensor that ends inside a row or inside a four-row group is
+completed with zeros to the end of its group.
+
+Once ``in_valid`` is 1, the source must hold it, ``in_data`` and ``in_last``
+until the beat transfers. ``in_ready`` never depends on ``in_valid`` or
+``in_data``. It can depend on ``in_last`` in the same cycle, because a beat
+that ends a group may have to wait (see Input pacing).
+
+Output
+------
+
+A word transfers at a ``clk`` edge at which ``out_valid`` and ``out_ready`` are
+both 1. Word k of a tensor holds bits 64k to 64k+63 of the tensor's code
+stream, with bit 64k in bit 0. The final word of a tensor is padded with zeros
+and has ``out_last`` = 1. The next tensor starts in a new word.
+
+Once ``out_valid`` is 1, it stays 1 with ``out_data`` and ``out_last``
+unchanged until the word transfers. A ``clk`` reset is the only exception.
+``out_valid`` never depends on ``out_ready``, and ``out_data`` and ``out_last``
+have no meaning while ``out_valid`` is 0. The fabric may hold ``out_ready`` at
+0 for any number of cycles, and no word is ever lost or reordered.
+
+Input pacing
+------------
+
+``in_ready`` is 1 in every cycle in which the data path is out of reset, a
+tensor is in progress or ENABLE (synchronized) is 1, and none of these holds it
+at 0:
+
+* A beat that ends a group (the last beat of the group's fourth row, or a beat
+  with ``in_last`` = 1) is accepted at edge T' + W'/2 at the earliest, where T'
+  is the edge at which the previous group's last beat transferred and W' is that
+  group's WIDTH. In a steady stream of one WIDTH this never holds a beat up.
+  It holds up the last beat of a short group, and of the first group after a
+  change to a narrower WIDTH.
+* During a long fabric stall the data path runs out of room (see Cases where
+  requests meet, fabric stall).
+
+Latency
+-------
+
+With ``out_ready`` held at 1, and no word left waiting from an earlier stall,
+the word that holds the first bit of a group's first block transfers exactly 39
+``clk`` edges after the edge at which the group's last beat transferred. This holds for every group at every rate,
+width and bit offset, and at tensor ends. The other words follow in order, and
+while complete words are waiting the output sends one per cycle.
+
+With a source that is always valid and ``out_ready`` held at 1, the design
+takes one beat per cycle, which is one block every 2 cycles.
+
+Registers
+=========
+
+The registers are on ``clk_reg``. Bits not listed read 0 and are ignored on a
+write.
+
+========  =======  ==========  ========  ====  ===================================
+Register  Address  Field       Bits      Type  Reset, meaning
+========  =======  ==========  ========  ====  ===================================
+CTRL      0        ENABLE      0         RW    0, the data path takes new tensors
+CTRL      0        RATE        11:8      RW    8, code bits per value (2 to 8)
+CTRL      0        WIDTH       25:16     RW    512, values per row (8 to 512,
+                                                a multiple of 8)
+STATUS    1        BUSY        0         RO    0, the ``clk`` side has a tensor in
+                                                progress or any data left
+STATUS    1        CFG_ERROR   8         W1C   0, a CTRL write was not accepted
+INFO      2        LANES       3:0       RO    8, coder lanes
+(none)    3                                    reads 0, writes are ignored
+========  =======  ==========  ========  ====  ===================================
+
+CTRL reads 0x0200_0800 after reset.
+
+CTRL write rules
+----------------
+
+The RATE and WIDTH of a CTRL write are accepted when both are in range (RATE 2
+to 8, WIDTH 8 to 512 and a multiple of 8) and either ENABLE was 0 before the
+write or they equal the current fields. Accepted fields are stored. Fields that
+are not accepted are dropped, the old fields stay, and CFG_ERROR is set. A
+write with ENABLE = 0 always clears ENABLE. A write with ENABLE = 1 sets ENABLE
+only when its fields are accepted.
+
+=============  ============  ==========================  ==============================
+ENABLE before  ENABLE         Fields of the write         Result
+               written
+=============  ============  ==========================  ==============================
+0              0 or 1        in range                    fields stored, ENABLE as written
+0              0 or 1        out of range                fields kept, ENABLE 0,
+                                                         CFG_ERROR set
+1              0             equal to the current ones   ENABLE 0
+1              0             any others                  ENABLE 0, fields kept,
+                                                         CFG_ERROR set
+1              1             equal to the current ones   no change
+1              1             any others                  fields kept, ENABLE stays 1,
+                                                         CFG_ERROR set
+=============  ============  ==========================  ==============================
+
+A STATUS write with bit 8 = 1 clears CFG_ERROR. Its other bits are ignored.
+CFG_ERROR is set only by CTRL writes.
+
+Register handshake
+------------------
+
+A request is taken at a ``clk_reg`` edge at which ``reg_req`` is 1 and
+``reg_ack`` is 0. ``reg_ack`` is 1 for exactly the one cycle after that edge,
+and ``reg_rdata`` holds the read data in that cycle. ``reg_rdata`` is 0 in every
+other cycle and for writes, except that it can keep read data for the rest of a
+cycle in which ``rst_reg_n`` falls. The requester holds ``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` = 1,
+and then drops ``reg_req`` or presents the next request. One access therefore
+takes at least two ``clk_reg`` cycles. A write takes effect at the edge at
+which it is taken.
+
+Configuration timing
+--------------------
+
+Let r be the ``clk_reg`` edge at which a CTRL write is taken, and count the
+``clk`` rising edges after r.
+
+* After a write that clears ENABLE, a tensor's first beat can still be accepted
+  at edges 1 to 3. At edge 4 it may or may not be accepted, because the
+  synchronizer may resolve either way, and from edge 5 on it is refused. A
+  tensor in progress is accepted to its end.
+* After a write that sets ENABLE, ``in_ready`` is 1 from edge 6 on unless the
+  input pacing holds it, and it may already be 1 at edge 5.
+* A tensor is coded with the RATE and WIDTH captured at the last rising edge of
+  the synchronized ENABLE before its first beat was accepted.
+* STATUS.BUSY reaches the register through two ``clk_reg`` flops. A STATUS read
+  taken at edge r+3 or later after a write that cleared ENABLE returns BUSY = 1
+  while the ``clk`` side has a tensor in progress or any data left. Once it reads
+  0 there, it stays 0 until ENABLE is set again.
+
+Resets
+======
+
+Each reset is asynchronous, active low, and must be low across at least 3
+rising edges of its own clock with the clock running. While ``rst_n`` is low,
+``in_ready`` and ``out_valid`` are 0, and while ``rst_reg_n`` is low,
+``reg_ack`` is 0, so no port takes a transfer while the logic behind it is in
+reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Effect
+     - First transfer after it
+   * - ``rst_n`` alone
+     - Every block in flight, every FIFO word and the partial word are
+       discarded. A tensor cut by the reset is lost, and the next beat accepted
+       starts a tensor. The registers are untouched, and RATE and WIDTH are
+       taken from CTRL again.
+     - Let d be the first ``clk`` edge at which ``rst_n`` is sampled high. With
+       ENABLE at 1, ``in_ready`` rises after edge d+5 and the first beat can
+       transfer at d+6. ``out_valid`` stays 0 until a word of a tensor accepted
+       after the reset is due.
+   * - ``rst_reg_n`` alone
+     - CTRL and CFG_ERROR return to their reset values. The data path sees
+       ENABLE fall, accepts the rest of a tensor in progress and then refuses
+       new tensors. Everything already accepted is coded and leaves.
+     - Let d be the first ``clk_reg`` edge at which ``rst_reg_n`` is sampled
+       high. A request sampled at d+2 is taken, and none earlier. The streams go
+       on as after a write that clears ENABLE.
+   * - Both together
+     - Each as above.
+     - Each as above.
+
+Cases where requests meet
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - CTRL write while enabled
+     - Fields equal to the current ones are accepted with no change. Any other
+       fields are dropped and CFG_ERROR is set. ENABLE follows the written bit
+       if it is 0, and stays 1 otherwise. The data path never sees a field
+       change while ENABLE is 1.
+   * - Writing 0 to CTRL while enabled
+     - ENABLE is cleared, RATE and WIDTH keep their values, and CFG_ERROR is
+       set, because 0 is not an accepted RATE. To stop without an error, write
+       ENABLE = 0 with the current fields.
+   * - Out-of-range RATE or WIDTH
+     - The fields are dropped and CFG_ERROR is set, whatever ENABLE was. A
+       write with ENABLE = 1 then leaves ENABLE as it was, and a write with
+       ENABLE = 0 clears it.
+   * - CFG_ERROR set and cleared in one access sequence
+     - Accesses are taken one at a time, so the order is that of the accesses.
+       A CTRL write that is not accepted sets CFG_ERROR, a later STATUS write of
+       bit 8 clears it, and a STATUS read returns the state after every earlier
+       access. Nothing on the ``clk`` side sets or clears it.
+   * - Two requests in a row
+     - The second is taken at the second edge after the first at the earliest,
+       because no request is taken while ``reg_ack`` is 1.
+   * - A tensor end inside a row or a group
+     - The tensor is completed with zeros to the end of its four-row group, and
+       the beat with ``in_last`` ends the group for pacing and latency. Its final
+       word is padded and has ``out_last``. At RATE 7 the last block can give
+       three words. The next tensor starts a new group and a new word.
+   * - Fabric stall against the output release schedule
+     - The 39-edge latency holds only while ``out_ready`` is 1. During a stall,
+       words wait in order. A word that is due when the stall ends leaves at
+       once, and the words behind it follow one per cycle as ``out_ready``
+       permits. At RATE 8, with the source always valid and one WIDTH, a stall
+       of up to 512 cycles never makes ``in_ready`` fall, before, during or after
+       the stall. A longer stall can make ``in_ready`` fall until there is room
+       again, and no data is ever lost.
+   * - ENABLE falls in the middle of a tensor
+     - The rest of the tensor is accepted with its own RATE and WIDTH and coded
+       normally. After its last beat, ``in_ready`` stays 0. BUSY stays 1 until
+       the last word has transferred. A source that stops inside the tensor
+       keeps BUSY at 1, because an unfinished group is not coded.
+   * - ENABLE falls and rises again in the middle of a tensor
+     - The tensor in progress finishes with its own RATE and WIDTH. The next
+       tensor uses the fields written with the new ENABLE, and ``in_ready``
+       follows the new ENABLE after the tensor ends. ENABLE stays low for at
+       least two ``clk_reg`` cycles, so the ``clk`` side always sees the fall and
+       the rise.
+   * - CTRL write that clears ENABLE against a tensor's first beat
+     - The order is free inside the one-edge window given in Configuration
+       timing. A first beat accepted before the refusal starts a tensor that is
+       coded with the old fields.
+   * - STATUS read while BUSY changes
+     - Either value can be returned. BUSY is trustworthy only as stated in
+       Configuration timing.
+   * - ``rst_reg_n`` during a register access
+     - An access is complete when the requester samples ``reg_ack`` = 1. A
+       write completed before the reset is undone by it. An access that was
+       not complete is still held by the requester and is taken after the
+       reset, at d+2 or later, exactly once. When the reset falls in the
+       acknowledge cycle, the requester may or may not see ``reg_ack``. If it
+       sees it the access is complete, and if not it is repeated.
+   * - ``rst_n`` during a register access
+     - The register port is not affected.
+   * - ``rst_n`` in the middle of a tensor or of the ENABLE crossing
+     - The cut tensor is lost. If ENABLE is 1, the data path takes RATE and
+       WIDTH from CTRL again after the reset.
+   * - ``rst_reg_n`` during the ENABLE crossing
+     - The capture of RATE and WIDTH finishes before the next ``clk_reg`` edge,
+       so it is never disturbed. The data path then sees ENABLE fall as after a
+       write that clears ENABLE.
+
+Modes
+=====
+
+In functional mode ``scan_en`` is 0 and ``scan_in`` is ignored. In scan shift
+mode ``scan_en`` is 1 and both clocks run at 10 ns. Chain i (0 to 8) runs from
+``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and
+chain 8 by ``clk_reg``. The chain lengths are given with the hand-off views.

@@ -1,0 +1,808 @@
+==========================
+Molonglo-FPC specification
+==========================
+
+Molonglo-FPC compresses BF16 activations at a fixed rate before they are
+stored to HBM. Tensor rows arrive from the west on a 128-bit stream, and every
+four rows are staged in a ping-pong SRAM buffer and cut into 4x4 blocks. Each
+block is coded into exactly 16 x RATE bits. The codes are packed into 64-bit
+words that leave through an SRAM FIFO on the east side. The block is hardened
+flat in ASAP7 as one level, ``molonglo``, with a main clock of 1.176 ns
+(850 MHz).
+
+With eight coder lanes the design takes one block every 2 cycles, which is one
+input beat per cycle or 13.6 GB/s of BF16. The latency from the last beat of a
+four-row group to the output word that holds the start of its code is constant.
+What is seen at the ports and registers is specified in the interface
+document. This document describes how the design produces it. The Python model
+(``model/molonglo_model.py``) is the reference for every bit of the code.
+
+Data flow
+=========
+
+Data moves west to east, and so do the units on the floorplan.
+
+::
+
+   in_*  --> line_stager --> block_float --> block_transform --+
+             (2 staging SRAMs)                                  | block bus
+                                                                v
+   out_* <-- out_fifo <-- packer <-- result bus <-- coder_lane x 8
+             (4 FIFO banks)
+
+A tensor is a sequence of rows of WIDTH values. The line stager writes each
+beat of eight values into one staging SRAM until four rows (a group) are
+complete, while it reads the previous group from the other SRAM. The reader
+fetches one column of beats at a time (rows 0 to 3), and these four reads give
+two 4x4 blocks. The block-floating unit aligns a block's 16 values to a shared
+exponent. The transform unit decorrelates them and puts the coefficients in
+negabinary. A block then goes to one of eight coder lanes, which codes its 16
+bit planes at one plane per cycle and stops exactly at the block's budget. The
+packer appends the finished codes to the word stream, and the output FIFO
+holds the words until they are due and the fabric takes them.
+
+RATE and WIDTH come from the CTRL register on the register clock ``clk_reg``.
+They are stored with every staged group and travel with every block, so a
+change between tensors never reaches blocks of an earlier tensor.
+
+The code
+========
+
+This section fixes the code bit for bit.
+
+Tensor layout
+-------------
+
+A tensor consists of rows of WIDTH BF16 values, where WIDTH is a multiple of
+8 from 8 to 512. A beat carries eight values, value i in
+``in_data[16i+15:16i]``, lowest column first, so a row is WIDTH/8 beats.
+``in_last`` marks the tensor's last beat. Rows are grouped by four from the
+start of each tensor. A tensor that ends inside a row or inside a group is
+completed with zero values (0x0000) to the end of its four-row group. The
+stager produces these values by masking whatever was never written.
+
+A group of WIDTH values per row gives WIDTH/4 blocks, numbered left to right.
+Block b holds columns 4b to 4b+3 of the group's four rows. Inside a block,
+value (i, j) is column 4b+i of group row j, and its index is i + 4j.
+
+Block-floating
+--------------
+
+Each value has a sign s, a biased exponent e (8 bits) and a mantissa m
+(7 bits). A value is normal when e >= 1. Zeros and subnormals (e = 0) become 0.
+Infinities and NaNs (e = 255) are treated as ordinary values with exponent 255
+and significand {1, m}.
+
+emax is the largest e over the block's normal values. A block with no normal
+value is a zero block. For each normal value the significand q = {1, m} lies
+in 128..255, and its aligned magnitude is
+
+   a = (q << 6) >> (emax - e)
+
+which truncates toward zero and gives 0 for an exponent difference of 14 or
+more. The aligned value is a, negated when s = 1, as a 16-bit two's-complement
+number. The largest significand therefore lands on bit 13, and bits 14 and 15
+are guard bits.
+
+Transform
+---------
+
+The transform uses 16-bit two's-complement arithmetic that wraps modulo 2^16,
+and ``>>`` is an arithmetic shift. One lifting step on four values is::
+
+   lift(x, y, z, w):
+     x += w; x >>= 1; w -= x
+     z += y; z >>= 1; y -= z
+     x += z; x >>= 1; z -= x
+     w += y; w >>= 1; y -= w
+     w += y >> 1; y -= w >> 1
+     return (x, y, z, w)
+
+It is applied first along each row j to (v[4j], v[4j+1], v[4j+2], v[4j+3]),
+and then along each column i to (v[i], v[i+4], v[i+8], v[i+12]).
+
+Coefficient k (k = 0..15) in sequency order is v[P[k]] with
+
+   P = [0, 1, 4, 5, 2, 8, 6, 9, 3, 12, 10, 7, 13, 11, 14, 15]
+
+and each coefficient c_k is converted to negabinary as
+u_k = ((c_k + 0xAAAA) ^ 0xAAAA) & 0xFFFF.
+
+Block code
+----------
+
+A block's code is exactly B = 16 x RATE bits, with RATE from 2 to 8, so B is
+32 to 128 bits. Bits are written LSB first into the stream.
+
+* A zero block is a single 0 bit followed by zeros to B bits.
+* Any other block starts with a 1 bit (the nonzero flag) and emax in bits 1 to
+  8, LSB first. The bit planes follow with a budget of B - 9 bits (at most 119),
+  and zeros fill the code to B bits.
+
+Planes are coded from p = 15 down to 0. Bit k of plane word x is bit p of u_k.
+The coder keeps a significance count n (0 to 16, starting at 0) and the
+remaining budget b. For each plane, while b > 0::
+
+   m = min(n, b); emit x[0 .. m-1] (x[0] first); b -= m; x >>= m
+   if m < n: stop
+   while n < 16 and b > 0:
+     b -= 1; emit (x != 0); if x == 0: break            # group test
+     while n < 15 and b > 0:
+       b -= 1; emit x & 1; if x & 1: break              # unary run
+       x >>= 1; n += 1
+     x >>= 1; n += 1
+
+The same plane in closed form, without the budget, uses h for the highest set
+bit of x (h = -1 when x = 0), n' = max(n, h + 1) and c for the number of set
+bits of x at or above bit n. The plane's length is
+
+   L = n' + c + (1 if n' < 16) - (1 if h = 15 and n < 16)
+
+With the budget, the plane emits min(L, b) bits, b becomes b - min(L, b), and n
+becomes n'. The model checks this form against the loop, and the lanes
+compute it (see Coder lanes).
+
+Stream and words
+----------------
+
+Block codes are appended to their tensor's stream in block order, with groups
+in order. Output word k of a tensor holds stream bits 64k to 64k+63, with bit
+64k in bit 0. The final word of a tensor is padded with zeros and carries
+``out_last``. The next tensor starts at bit 0 of a new word.
+
+Examples
+--------
+
+A block in which every value is 1.0 (0x3F80) has emax = 127 and 16 aligned
+values of 8192. The transform leaves c_0 = 8192 and all other coefficients 0,
+and u_0 = 0x6000 (bits 14 and 13). At RATE 2 the code is:
+
+==========  ============  =================================================
+Bits        Content       Why
+==========  ============  =================================================
+0           1             nonzero flag
+1 to 8      1111111 0     emax = 127, LSB first
+9           0             plane 15 is empty, group test 0
+10 to 12    1 1 0         plane 14, group test 1, unary run ends at once
+                          (n becomes 1), group test 0
+13, 14      1 0           plane 13, one significant bit, group test 0
+15 to 31    0 ...         planes 12 to 5 give 0 0 each, and plane 4 gets one
+                          bit before the budget of 23 bits runs out
+==========  ============  =================================================
+
+The 32-bit code is 0x00002CFF. At RATE 4 and 8 the code has the same value,
+because the remaining planes only add zeros.
+
+A second block has row 0 = (1.0, 3.0, -0.5, 0), a subnormal (0x0001) at
+(3, 1), and zeros elsewhere. emax is 128 (from 3.0), the aligned row 0 is
+(4096, 12288, -2048, 0) and the subnormal becomes 0. The codes, stream bit 0
+in the least significant bit, are:
+
+====  ==========================
+RATE  Code
+====  ==========================
+2     0x81001101
+3     0xFD6081001101
+4     0xB485FD6081001101
+====  ==========================
+
+Each code is a prefix of the code at a higher rate, because a larger budget
+only lets the coder go further down the same bit sequence.
+
+Units and pipeline
+==================
+
+=====================  =====================================================
+Module                 Work
+=====================  =====================================================
+``line_stager``        input register, two ``sram_sp_256x128`` staging
+                       SRAMs, writer and reader, a four-word assembly buffer
+                       and a 256-bit register for the second block of a pair
+``block_float``        largest exponent, alignment, truncation, sign, zero
+                       flush, in two stages
+``block_transform``    row and column lifting in four stages, sequency order,
+                       negabinary, block bus register
+``coder_lane`` (8)     block register, 16 plane updates, code buffer, result
+                       register
+``packer``             lane select register, bit offset, partial word, up to
+                       three complete words per cycle
+``out_fifo``           four ``sram_1r1w_128x64`` banks, 16 register words,
+                       release timing, freeze control, output register
+``reg_block``          CTRL, STATUS and INFO on ``clk_reg``
+``cfg_cross``          ENABLE synchronizer, pending and working copies of
+                       RATE and WIDTH, BUSY
+=====================  =====================================================
+
+The wrappers ``sram_sp_256x128``, ``sram_1r1w_128x64``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync`` hold every kit macro, clock gate and
+synchronizer. The top ``molonglo`` has the parameter ``LANES``. Only 8 is
+built and verified, and the timing below is for 8.
+
+Timing of one group
+-------------------
+
+Edges are counted from the edge at which a group's last beat transfers, with
+``out_ready`` held at 1.
+
+==================================================  ==========
+Step                                                Edge
+==================================================  ==========
+input register                                      0
+SRAM write of the last beat                         1
+four reads of column pair 0 (rows 0 to 3)           2 to 5
+block-floating, two stages                          6, 7
+transform, rows then columns, four stages           8 to 11
+reorder, negabinary, block bus register             12
+lane block register, plane 15 prepared              13
+16 plane updates                                    14 to 29
+last plane's bits into the result register          30
+lane select register (OR of the lanes' results)     31
+packing                                             32
+FIFO write                                          33
+release of the word holding the group's first bit   37
+output register                                     38
+that word transfers                                 39
+==================================================  ==========
+
+Block 2c and 2c+1 of a group come from column pair c, which is read at edges
+2+4c to 5+4c. Block 2c+1 runs two edges behind block 2c, so every block of a
+group is two edges behind the one before it.
+
+Line stager
+-----------
+
+Every beat is registered at the port and written one edge later. The SRAM
+address is {row[1:0], beat column[5:0]}. Each staging SRAM belongs to the
+writer or to the reader. The writer fills one SRAM with a group, and at the
+group's last beat the SRAM passes to the reader. An SRAM passes back to the
+writer only after the data of the reader's last read has been captured in a
+register. The kit's SRAM model drives its output to X at every edge with chip
+enable low, so read data must be captured at the edge after the read.
+
+The reader issues rows 0 to 3 of beat column c, one read per edge. The first
+three rows go into the assembly buffer. At the edge after the fourth read, the
+first block (the low four values of each row) enters the block-floating unit
+from the assembly buffer and the fourth read's data, and the second block is
+copied into its own 256-bit register. The second block enters two edges later,
+because the next pair's reads overwrite the assembly buffer from the next edge
+on. The reader replaces every value that lies beyond the tensor's end by zero.
+
+The reader spends WIDTH/2 edges on a group. A group's last beat is accepted
+only when the reader can start that group at the next edge, that is, at an edge
+no earlier than T' + W'/2, where T' is the last-beat edge of the group before
+and W' its WIDTH. This keeps the path from the last beat to the first word the
+same for every group. In a steady stream of one WIDTH the next group's last
+beat arrives exactly WIDTH/2 edges after the previous one, so nothing is held
+up. A short group, or the first group after a change to a narrower WIDTH,
+waits for the reader.
+
+Block bus
+---------
+
+The transform drives one register at edge 12 of each block, which feeds every
+lane.
+
+=====================  ======  ==============================================
+Signal                 Bits    Meaning
+=====================  ======  ==============================================
+``block_valid``        1       a block is on the bus for one cycle
+``block_data``         256     u_k in [16k+15:16k], sequency order, negabinary
+``block_exponent``     8       emax, 0 for a zero block
+``block_nonzero``      1       the nonzero flag
+``block_rate``         4       RATE of the block's group
+``block_group_first``  1       the first block of a group
+``block_tensor_last``  1       the last block of a tensor
+=====================  ======  ==============================================
+
+A lane pointer in the top advances on each ``block_valid`` and loads the lanes
+in turn. Blocks are at least two edges apart, so with eight lanes each lane
+gets a block every 16 edges or more, and its turn never comes while it is busy.
+
+Coder lanes
+-----------
+
+A lane loads its block register at edge 13, and the word of plane 15 with its
+prepared terms is formed from the block bus in the same edge. It then updates
+once per edge at 14 to 29, one plane each, and the last plane's bits reach its
+result register at 30. The lane loads its next block at the same edge as its
+sixteenth plane update, so its period is exactly 16 edges.
+
+The plane loop sets the clock. For each plane the lane prepares, one cycle
+ahead from the block register, the plane word x, its highest set bit h and the
+count of set bits at or above each possible n (17 small counts). In the loop
+cycle it selects the count by n, forms n' and L as in the closed form, clips L
+to b, and updates n and b and the stop flag. No part of the loop is pipelined
+across planes, and it has no timing exception. The emitted bits of a plane are
+written into the 128-bit code buffer one cycle behind the loop, at the offset
+given by the bits already used. The project's timing script reports the worst
+loop path of each lane at every stage of the flow.
+
+``coder_lane`` outputs ``result_valid`` for exactly one cycle after its edge
+30, with ``result_code[127:0]``, ``result_rate``, ``result_group_first`` and
+``result_tensor_last``. All outputs are 0 when ``result_valid`` is 0, so the top
+combines the lanes with an OR into the result bus. Each lane's part of the OR
+is placed in its own slot along the bus.
+
+Packer
+------
+
+The packer registers the result bus at edge 31 and packs at edge 32. It
+appends the block's B bits at the current bit offset and registers up to three
+complete 64-bit words (``word_count``, ``word_data[191:0]`` in stream order,
+``word_last``). At a tensor's last block it pads the final word with zeros and
+flushes it, and the next tensor starts at offset 0. Three words in one cycle
+happen only at RATE 7, when a tensor's last block starts at bit 32 or 48 of a
+word. The packer also marks the word that holds a group's first bit
+(``word_timed``) and the edge at which a group's first block was packed
+(``group_mark``).
+
+Output FIFO
+-----------
+
+The FIFO has four ``sram_1r1w_128x64`` banks, word w in bank w mod 4, so the
+three words of one cycle go to three different banks. Beside the 512 SRAM
+words it has 16 words of register storage, for a capacity of 528 words. The
+register words add no latency. The kit's register file returns the old word
+when a word is read at the edge it is written, so a word is read at the edge
+after its write at the earliest. No word is ever lost or overwritten.
+
+Release of output words
+-----------------------
+
+A word is released from the FIFO to the output register by these rules.
+
+* The word that holds the first bit of a group is timed. It is released five
+  edges after the packer's ``group_mark`` for that group (edge 37), and not
+  earlier, whether it became complete with the group's first block or only
+  with the second.
+* Every other word is released at the first edge at which it is complete and
+  in the FIFO and all earlier words have been released. With the output
+  flowing, that is one edge after its FIFO write.
+* A released word enters the output register at the next edge at which the
+  register is empty or its word transfers. Until then it waits in the FIFO's
+  register storage.
+* Words never overtake each other. After a stall, a timed word whose release
+  edge has passed is released as soon as it reaches the FIFO head.
+* While complete words are due, the output register is refilled at every edge
+  at which its word transfers, so the output can send one word per cycle.
+
+A word holds the first bit of at most one group, because a group is at least
+64 bits.
+
+Latency
+-------
+
+The timed word must be in the FIFO before its release at edge 37. Whether it
+needs one block or two depends on the rate and on where the group starts inside
+its word. A group is WIDTH/4 blocks of 16 x RATE bits, which is 32 x (WIDTH/8)
+x RATE bits. When WIDTH/8 is even, or RATE is even, every group starts at bit 0
+of a word. When both are odd, the groups of a tensor start alternately at bit 0
+and bit 32. A tensor always starts at bit 0. Block 0 reaches the FIFO at edge
+33 and block 1 at edge 35.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RATE
+     - B (bits)
+     - Group start in word, WIDTH/8 even
+     - Group start in word, WIDTH/8 odd
+     - Word holding the first bit written to the FIFO
+     - Release
+     - Transfer
+   * - 2
+     - 32
+     - 0
+     - 0
+     - 35 (needs block 1)
+     - 37
+     - 39
+   * - 3
+     - 48
+     - 0
+     - 0 or 32
+     - 35 at bit 0 (needs block 1), 33 at bit 32
+     - 37
+     - 39
+   * - 4
+     - 64
+     - 0
+     - 0
+     - 33
+     - 37
+     - 39
+   * - 5
+     - 80
+     - 0
+     - 0 or 32
+     - 33
+     - 37
+     - 39
+   * - 6
+     - 96
+     - 0
+     - 0
+     - 33
+     - 37
+     - 39
+   * - 7
+     - 112
+     - 0
+     - 0 or 32
+     - 33
+     - 37
+     - 39
+   * - 8
+     - 128
+     - 0
+     - 0
+     - 33
+     - 37
+     - 39
+
+For example, at RATE 3 and WIDTH 8 a group is 96 bits. Group 1 starts at bit
+32 of word 1 and needs only 32 bits of its first block (48 bits), so that word
+is complete at edge 33. Group 2 starts at bit 0 of word 3, and the word is
+complete only when the second block arrives at edge 35. Both words are
+released at 37 and transfer at 39.
+
+The timed word also needs every earlier word out of the way by edge 37. Take
+the group before, with k' blocks and its last beat at T'. Its reads take 2k'
+edges, so the current group's last beat comes at T >= T' + 2k'. It has at most
+2k' words (B is at most 128 bits, and the padded final word of a tensor fits in
+that count). Its timed word enters the output register at T' + 38, and the rest
+follow one per edge. Every word is in the FIFO one edge after the block that
+completes it is packed, and the group's last block is packed at T' + 30 + 2k'.
+Working the release rules through these bounds puts the group's last word in
+the output register by T + 35 at the latest, three edges before the current
+group's timed word needs it. So with ``out_ready`` held at 1, the
+word holding a group's first bit transfers exactly 39 edges after the group's
+last beat, at every rate, offset and tensor end. The requirements allow 41.
+
+Freeze
+------
+
+A single register in ``out_fifo``, ``stall``, freezes the middle of the
+pipeline when the FIFO runs out of room. While ``stall`` is 1 the reader, the
+block-floating unit, the transform, the lanes, the lane pointer and the packer
+hold their state. Data registers hold through their clock gates, and valid and
+control flops through their enables. ``stall`` rises one edge after the FIFO's
+words, counting the words registered in the packer but not yet written, first
+exceed 522. The 6 places that are left cover the packer's at most three words
+at each of the two edges before the freeze takes effect.
+
+The writer is not frozen. It keeps filling its SRAM. A group's last beat is
+not accepted while the reader is frozen, and a group's first beat that finds
+no SRAM free yet is held in the input register with ``in_ready`` at 0. The
+reader re-reads across a freeze, so no read data is lost, whichever cycle the
+freeze starts in. An SRAM whose last read is still only on the SRAM output when
+a freeze starts stays with the reader until that data is captured.
+
+FIFO capacity and fabric stalls
+-------------------------------
+
+A fabric stall of up to 512 cycles at RATE 8, with the source always valid
+and tensors of one WIDTH, never makes ``in_ready`` fall, at any WIDTH and any
+starting phase. We count it in words.
+
+* At RATE 8 a beat becomes exactly one word, and the output takes at most one
+  word per cycle, so both run at one word per cycle in a full stream.
+* In normal flow a word waits 5 or 6 edges between its FIFO write and the
+  output register (the timed word from 33 to 38, its partner from 33 to 39).
+  The FIFO therefore holds at most 6 words, and with the packer's registered
+  words at most 7.
+* During a stall, a beat still enters every cycle and no word leaves. After
+  512 cycles the design holds 512 more words than before. When the stall ends,
+  the input and output both run at one word per cycle again, so the extra
+  words stay in the FIFO until the source pauses.
+* The FIFO plus the packer therefore reach at most 512 + 7 = 519 words, below
+  the freeze threshold of 522. The freeze never acts, the reader keeps its
+  schedule, and the group rule never holds a last beat.
+
+Fewer register words would not do. With 8 of them the threshold is 514, a full
+stream reaches it, and by our count ``in_ready`` falls about 510 cycles into the
+stall at WIDTH 8. At lower rates a stall adds fewer words, because a beat
+makes less than one word.
+
+A longer stall does freeze the pipeline. The frozen pipeline then holds about
+30 words of blocks in flight, the reader's SRAM holds its unread part, and the
+writer fills its own SRAM before ``in_ready`` falls. By our cycle count this is
+518 cycles into the stall at WIDTH 8 at the worst phase, and later at wider
+rows, because a staged group holds more. No data is lost for a stall of any
+length.
+
+Clocks and the configuration crossing
+=====================================
+
+==========  ========  ================  =================  =================
+Clock       Port      Functional mode   Shift mode         Domain
+==========  ========  ================  =================  =================
+clk         clk       1.176 ns          10 ns              all of the data
+                                                           path
+clk_reg     clk_reg   10 ns             10 ns              ``reg_block``
+==========  ========  ================  =================  =================
+
+The two clocks are asynchronous. Three signals cross between them, each with
+its own scheme, and each reset comes in from outside.
+
+* ENABLE passes into ``clk`` through ``sync_2ff`` in ``cfg_cross``.
+* RATE and WIDTH are captured into the pending copy at the synchronized rising
+  edge of ENABLE. They can change only in a write while ENABLE is 0, and they
+  have been stable for at least two ``clk`` cycles at the capture. The working
+  copy is loaded from the pending copy when a tensor's first beat is accepted.
+  Besides the asynchronous clock groups, the RATE and WIDTH paths get a maximum
+  delay of one ``clk`` period, so that their bits arrive well inside the two
+  cycles of stability.
+* BUSY is formed in a ``clk`` flop and passes into ``clk_reg`` through two
+  flops. It covers a tensor in progress and any block or word in the pipeline,
+  packer, FIFO or output register.
+* Each reset is synchronized in its own domain by ``reset_sync``.
+
+The crossing relies on ``clk_reg`` being slower than three ``clk`` periods. A
+register access takes at least two ``clk_reg`` cycles, so ENABLE stays at a new
+level for at least 20 ns, long enough for the synchronizer to see every change.
+The capture also completes before the next ``clk_reg`` edge, so a register
+reset can never change RATE or WIDTH under a capture. The port timing that
+results is given in the interface, Configuration timing.
+
+Resets
+======
+
+``rst_n`` (``clk``) and ``rst_reg_n`` (``clk_reg``) are asynchronous and active
+low. Each is sampled by a ``reset_sync`` of two plain flops in its own domain.
+All flops use the synchronized reset synchronously, and every clock gate's
+enable is forced on while its domain's synchronized reset is asserted, so every
+flop sees the reset. The clocks must run during a reset.
+
+Minimum length
+--------------
+
+Each reset must be low across at least 3 rising edges of its own clock. The
+first low sample can be lost to metastability in the synchronizer's first flop,
+the next two pass it through both flops, and the synchronized reset then acts
+on every flop of the domain at the following edge. One such edge clears every
+pipeline stage, handshake and synchronizer of the domain, because all of them
+reset synchronously and no gate is closed.
+
+Reset of ``clk`` alone
+----------------------
+
+Every block in flight, every FIFO word and the packer's partial word are
+discarded, and the staging SRAMs return to the writer. The register block is
+untouched. A tensor cut by the reset is lost, and the next beat accepted is a
+tensor's first beat. ``in_ready`` and ``out_valid`` are gated with ``rst_n``,
+so no transfer happens while the reset is low, and they stay 0 until the data
+path is out of reset. The ENABLE synchronizer is reset to 0. If ENABLE is 1,
+the data path sees a synchronized rising edge afterwards and takes RATE and
+WIDTH from CTRL again.
+
+Let d be the first ``clk`` edge at which ``rst_n`` is sampled high. The
+synchronized reset acts at every edge up to and including d+1. The ENABLE
+synchronizer samples 1 at d+2 and d+3, the pending copy is captured at d+4, and
+``in_ready`` rises after d+5, so the first beat can transfer at d+6.
+
+Reset of ``clk_reg`` alone
+--------------------------
+
+CTRL and CFG_ERROR return to their reset values, and ``reg_ack`` is 0 (gated
+with ``rst_reg_n``). The data path sees ENABLE fall. It accepts the rest of a
+tensor in progress, then holds ``in_ready`` at 0, and everything already
+accepted is coded and leaves normally. With d the first ``clk_reg`` edge at
+which ``rst_reg_n`` is sampled high, the synchronized reset acts up to d+1, and
+a request sampled at d+2 is the first one taken.
+
+Both resets together act as each alone.
+
+Modes, scan and clock gating
+============================
+
+The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
+clocks at 10 ns). Scan is full scan with the kit's scan flops and synchronous
+reset. There are nine chains. Chains 0 to 7 hold the ``clk`` flops, balanced
+to within one flop of each other, and chain 8 holds the ``clk_reg`` flops. Chain
+i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by
+location after placement, so the RTL ties ``scan_out`` low.
+
+Clock gates (``clock_gate`` around the kit's ICGx1, test enable ``scan_en``)
+gate these registers:
+
+* the lane block registers and code buffers,
+* the assembly buffer and the second-block register,
+* the transform stages,
+* the FIFO output register.
+
+Valid and control flops are never gated. Each gate's enable is ORed with its
+domain's synchronized reset. The gates also carry the freeze for the data
+registers behind them. In shift mode ``scan_en`` opens every gate.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+Utilization counts standard cells and macros over the core area, as the
+floorplan tool does. The numbers below use the estimates of the architecture,
+Floorplan (about 42,000 cells and 4,600 um2 of cells at synthesis). They are
+estimates until the first synthesis.
+
+============================================  ============================
+Item                                          Size
+============================================  ============================
+staging SRAMs, 2 x fakeram_256x128            16.72 x 84.0 um, 2,809 um2
+FIFO banks, 4 x fakeregfile_128x64            8.36 x 33.6 um, 1,124 um2
+macros together                               3,933 um2
+core at 54% (4,600 + 3,933 um2 of content)    15,800 um2
+core at 2:1                                   about 178 x 89 um
+============================================  ============================
+
+The staging SRAMs stand upright and flush with the south core edge, with a
+2 um channel to the north edge, so the core must be at least 86 um tall. At
+2:1 and 54% that is 2 x 86^2 x 0.54 - 3,933 = 4,050 um2 of cells at the least.
+The estimate leaves 550 um2 (12%) of margin. If synthesis comes out below
+4,050 um2, the staging SRAMs are laid along the north and south edges from
+x = 0 to 84 um with their pins toward the centre, and the stager, block-floating
+and transform share the band between them. That arrangement is used only after
+a trial shows pin access and the macro grid on the turned macros.
+
+Columns
+-------
+
+==============  ================================================================
+x (um)          Contents
+==============  ================================================================
+0 to 48         staging SRAM A (mirrored, pins east) at 0 to 16.7, stager logic
+                in the 12 um channel, staging SRAM B (pins west) at 28.7 to 45.4
+48 to 74        block-floating and transform
+74 to 140       lanes in a 2 x 4 array, even lanes north and odd lanes south,
+                block bus and result bus on the centre line between the rows
+140 to 150      packer
+150 to 178      FIFO. Banks 0 and 1 in the north half, 2 and 3 in the south half.
+                Banks 0 and 2 are mirrored with pins east, banks 1 and 3 face
+                them with pins west and stand flush with the east core edge.
+                FIFO control sits in the 11 um channel between them, and the
+                output register at the east edge in the 22 um gap between the
+                north and south banks
+==============  ================================================================
+
+The register block sits at the north edge by its pins, and the ``clk`` pin is
+at the centre of the north edge.
+
+Each lane slot is about 16.5 x 44 um. The buses along the centre line carry
+about 410 wires (272 for the block bus and 135 for the result bus). On M4 and
+M6 at half their tracks (48 and 64 nm pitch) they take a band about 22 um tall
+out of the lane array's 89 um.
+
+Pins
+----
+
+The macros block M1 to M4, and M5 runs north to south. The west and east pins
+are therefore on M4 where no macro is in the way and on M6 where their wires
+cross a macro.
+
+* The 131 ``in_*`` pins sit along the west edge in front of staging SRAM A and
+  cross it on M6. At a pitch of eight M6 tracks (0.512 um) they take 67 um of
+  its 84 um.
+* The 67 ``out_*`` pins are on M4 in the 21.7 um gap between the east banks. At
+  five M4 tracks (0.24 um) they take 16 um.
+* The 69 ``reg_*`` pins, the four clock and reset pins and the 19 scan pins
+  are on the north edge.
+
+The tightest port path is ``in_last`` to ``in_ready``, a combinational path
+through the stager. It gets 1,176 - 470 - 470 - 35 = 201 ps inside the block,
+so the logic that forms it sits in the channel right behind SRAM A.
+
+Power grid
+==========
+
+Signals use M1 to M7, and power uses M8 and M9 with rails and straps below.
+
+=====  ===========  =========================================================
+Layer  Direction    Use
+=====  ===========  =========================================================
+M1,M2  rails        follow the cell rows (0.27 um rows)
+M5     north-south  straps over cells and macros, joined to the macros' M4
+                    supply pins
+M6     east-west    straps joined to M5
+M7     north-south  sparse straps that join M6 to M8
+M8     east-west    mesh
+M9     north-south  mesh, and the block's VDD and VSS pins
+=====  ===========  =========================================================
+
+M6 and M8 both run east to west, so without M7 straps the M8 and M9 mesh would
+have no connection to the grid below. The M7 straps come in VDD and VSS pairs,
+each strap 0.16 um wide, one pair every 12.8 um, with via arrays at the kit's
+cut pitches. Each strap with its spacing blocks four M7 tracks, so a pair takes
+8 of every 200 tracks, which is 4% of M7 and is counted in the routing budget.
+Static IR drop is held to 3% of the supply on each rail, counting 4 mW for each
+staging SRAM and 2 mW for each FIFO bank and the logic's power from the
+workload run. The standard cells are LVT, with SLVT only where timing needs it
+and never more than 35% of the cells.
+
+Verification plan
+=================
+
+The self-checking testbench (``tb/molonglo_tb.sv``) is written from this
+specification and the interface document by a different author than the RTL.
+It reads the vectors that ``model/make_cases.py`` writes into ``tests/cases/``
+and compares every output word, ``out_last`` included, with the model. In every
+run it checks the handshake rules of all three ports. It measures the latency
+of every group from the group file and fails on any value other than 39 while
+``out_ready`` has been held at 1.
+
+===================  ===========================================================
+Run                  What it covers
+===================  ===========================================================
++test=workload       RATE 8, WIDTH 512, three tensors of 16 rows (1,536 blocks),
+                     source always valid and ``out_ready`` always 1. Prints
+                     ``FIGURE lanes``, ``FIGURE cycles_per_block`` (over at least
+                     1,000 blocks in steady state), ``FIGURE latency_cycles`` and
+                     ``FIGURE latency_spread``, and gives the activity for power
++test=rates          every RATE from 2 to 8 at WIDTH 8, 24, 136 and 512, and a
+                     tensor at WIDTH 40 that ends inside a row
++test=narrow         RATE 3 at WIDTH 8 (groups at bit 0 and bit 32 in turn), and
+                     short RATE 7 tensors at WIDTH 8 and 16 (three words from one
+                     block)
++test=config         RATE and WIDTH changed between back-to-back tensors, a
+                     five-row tensor followed by another, WIDTH 512 to 8
++test=stall          512-cycle fabric stalls at RATE 8, WIDTH 8 and 512, from
+                     several starting phases. ``in_ready`` must stay 1
++test=freeze         stalls long enough to freeze the pipeline, started in every
+                     cycle of a group's reads, and random ``out_ready``. No word
+                     lost or changed
++test=special        zeros, negative zero, subnormals, infinities, NaNs, largest
+                     and smallest normals, single nonzero values, equal values,
+                     alternating signs, exponent spreads of 13, 14 and 15
++test=registers      every CTRL rule, out-of-range values, CFG_ERROR, INFO,
+                     address 3, BUSY, the register handshake, ENABLE timing,
+                     ENABLE falling, and falling and rising again, mid-tensor
++test=reset_clk      ``rst_n`` alone at its minimum length, in mid-traffic and in
+                     every cycle of the ENABLE crossing, with a beat offered in
+                     the first cycle it can be accepted
++test=reset_reg      ``rst_reg_n`` alone at its minimum length, in mid-traffic and
+                     during register accesses, with a request in the first
+                     cycle it can be taken
++test=reset_both     both resets together at their minimum lengths from a random
+                     state, with transfers in the first cycles after
++test=random         random source and fabric gaps, random register traffic,
+                     several rates and widths
+===================  ===========================================================
+
+Beside the testbench the project runs its own short checks:
+
+* the model's tests (``pytest``), which check the closed form against the loop
+  and the examples above,
+* a four-state reset simulation (Icarus) in which no control output is unknown
+  after reset,
+* a scan shift simulation through every chain,
+* the per-lane loop timing report,
+* the floorplan and scan check in CI (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers).
+
+The ``signoff`` command reruns the testbench on the synthesized and final
+netlists and judges coverage, mutants, equivalence, clock-domain crossings,
+timing in both modes at the slow and fast corners, the layout, the power grid,
+IR drop, DRC and LVS.
+
+Measured results
+================
+
+These figures will be filled from the runs record. None has been measured yet.
+
+===================================  ===================
+Figure                               Value
+===================================  ===================
+cells and cell area at synthesis     not yet measured
+core size and utilization            not yet measured
+worst loop slack in each lane        not yet measured
+setup and hold slack, both modes     not yet measured
+latency and its spread               not yet measured
+cycles per block                     not yet measured
+power in the workload run            not yet measured
+static IR drop                       not yet measured
+SLVT share of cells                  not yet measured
+scan chain lengths                   not yet measured
+===================================  ===================
+
+The SRAM macros have a single typical timing view and no layout, so every
+result that rests on them is an estimate.
