@@ -34,3 +34,24 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 -include flow/flow.mk
+
+# four-state reset check in Icarus, and the same bench on a bad input that must fail
+XCHECK_DIR := build/xcheck
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+$(XCHECK_DIR)/sim: $(RTL_FILES) tb/reset_xcheck.sv tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v
+	mkdir -p $(XCHECK_DIR)
+	# run-time copy of the kit's SRAM model: Icarus rejects its specify block,
+	# and a write must replace the word rather than OR into it
+	sed -e '/specify/,/endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
+	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v > $(XCHECK_DIR)/fakeram_256x128.v
+	iverilog -g2012 -s reset_xcheck -o $@ $(RTL_FILES) $(XCHECK_DIR)/fakeram_256x128.v \
+	  tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v tb/reset_xcheck.sv
+
+xcheck: $(XCHECK_DIR)/sim
+	vvp -n $< | tee $(XCHECK_DIR)/run.log | tail -3
+	grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log
+
+xcheck-bad: $(XCHECK_DIR)/sim
+	vvp -n $< +skip_reset | tee $(XCHECK_DIR)/bad.log | tail -2
+	! grep -q '^XCHECK PASS' $(XCHECK_DIR)/bad.log

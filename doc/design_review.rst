@@ -114,7 +114,7 @@ is covered by a testbench run (named by its plusarg) or by a flow run.
      - minor
      - Valid and control flops are not gated, and every gate's enable is forced
        on during reset.
-     - four-state reset simulation, +test=reset_clk, +test=reset_both
+     - four-state reset simulation, +test=resets
 
 A second pass over the fixed plan, made while the specification was written,
 found four more cases.

@@ -756,16 +756,13 @@ Run                  What it covers
 +test=registers      every CTRL rule, out-of-range values, CFG_ERROR, INFO,
                      address 3, BUSY, the register handshake, ENABLE timing,
                      ENABLE falling, and falling and rising again, mid-tensor
-+test=reset_clk      ``rst_n`` alone at its minimum length, in mid-traffic and in
-                     every cycle of the ENABLE crossing, with a beat offered in
-                     the first cycle it can be accepted
-+test=reset_reg      ``rst_reg_n`` alone at its minimum length, in mid-traffic and
-                     during register accesses, with a request in the first
-                     cycle it can be taken
-+test=reset_both     both resets together at their minimum lengths from a random
-                     state, with transfers in the first cycles after
-+test=random         random source and fabric gaps, random register traffic,
-                     several rates and widths
++test=resets         two seeds: ``rst_n`` alone, ``rst_reg_n`` alone and both
+                     together, at their minimum lengths and longer, in mid-traffic, during
+                     register accesses and in every cycle of the ENABLE
+                     crossing, from a random point in traffic, with a beat or a
+                     request offered in the first cycle it can be taken
++test=random         random source and fabric gaps on the rates case (seed 1)
+                     and the config case (seed 3)
 ===================  ===========================================================
 
 Beside the testbench the project runs its own short checks:

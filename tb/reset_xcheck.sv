@@ -24,7 +24,7 @@ module reset_xcheck;
   wire  [31:0]  reg_rdata;
   wire  [8:0]   scan_out;
   integer       errors = 0;
-  // a bad run skips the reset release check's precondition on purpose
+  // +skip_reset never asserts the resets, a bad input that must fail
   integer       skip_reset = 0;
 
   molonglo dut (.*);
@@ -33,7 +33,9 @@ module reset_xcheck;
   always #5.0 clk_reg = ~clk_reg;
 
   task automatic check_known(input string label);
-    if ($isunknown({in_ready, out_valid, out_last, reg_ack, scan_out})) begin
+    // one signal at a time, since Icarus flags a known concatenation
+    if ($isunknown(in_ready) || $isunknown(out_valid) || $isunknown(out_last) ||
+        $isunknown(reg_ack) || $isunknown(scan_out)) begin
       $display("XCHECK FAIL %s: in_ready=%b out_valid=%b out_last=%b reg_ack=%b scan_out=%b",
                label, in_ready, out_valid, out_last, reg_ack, scan_out);
       errors = errors + 1;
