@@ -1,20 +1,22 @@
-// The block-floating unit turns a 4x4 block of BF16 values into sixteen
-// 16-bit integers on a shared exponent. The first stage registers the block
-// with its largest exponent, found row by row and then across the rows with
-// pairwise compares to keep the path from the staging SRAM short. The second
-// stage shifts each significand right by its distance from that exponent,
-// truncating, and applies the sign. Zeros and subnormals give 0.
+// The block-floating unit turns each 4x4 block of BF16 values into sixteen
+// 16-bit integers on a shared exponent. A column pair from the stager holds
+// two blocks. The first block enters stage 1 at once and the second is kept
+// in its own register and enters two cycles later, each with its largest
+// exponent found directly from the pair, so the path from the staging SRAM
+// is one compare tree. Stage 2 shifts each significand right by its distance
+// from that exponent, truncating, applies the sign and flushes zeros and
+// subnormals to 0.
 module block_float (
   input  logic         clk,
   input  logic         reset,
   input  logic         freeze,
   input  logic         scan_en,
 
-  input  logic         source_valid,
-  input  logic [255:0] source_values,
-  input  logic [3:0]   source_rate,
-  input  logic         source_group_first,
-  input  logic         source_tensor_last,
+  input  logic         pair_valid,
+  input  logic [511:0] pair_words,
+  input  logic [3:0]   pair_rate,
+  input  logic         pair_group_first,
+  input  logic         pair_tensor_last,
 
   output logic         aligned_valid,
   output logic [255:0] aligned_values,
@@ -45,10 +47,33 @@ module block_float (
     return ({8{pick[0]}} & a) | ({8{pick[1]}} & b) | ({8{pick[2]}} & c) | ({8{pick[3]}} & d);
   endfunction
 
-  logic [31:0]  row_exponents [4];
-  logic [31:0]  row_largest;
-  logic [7:0]   largest;
+  // largest exponent of a block, by rows and then across the rows
+  function automatic logic [7:0] largest_exponent(input logic [255:0] values);
+    logic [31:0] row_exponents;
+    logic [31:0] row_largest;
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        row_exponents[8*column +: 8] = values[64*row + 16*column + 7 +: 8];
+      end
+      row_largest[8*row +: 8] = largest_of_four(row_exponents);
+    end
+    return largest_of_four(row_largest);
+  endfunction
 
+  logic [255:0] first_values;
+  logic [255:0] other_values;
+  logic [7:0]   first_exponent;
+  logic [7:0]   other_exponent;
+
+  logic         second_clk;
+  logic [255:0] second_values;
+  logic [7:0]   second_exponent;
+  logic [3:0]   second_rate;
+  logic         second_tensor_last;
+  logic         second_wait;
+  logic         second_due;
+
+  logic         raw_load;
   logic         raw_clk;
   logic         raw_valid;
   logic [255:0] raw_values;
@@ -61,20 +86,60 @@ module block_float (
   logic         align_clk;
   logic [255:0] shifted;
 
-  // largest exponent
-  for (genvar row = 0; row < 4; row++) begin : g_row
-    for (genvar column = 0; column < 4; column++) begin : g_column
-      assign row_exponents[row][8*column +: 8] = source_values[64*row + 16*column + 7 +: 8];
-    end
-    assign row_largest[8*row +: 8] = largest_of_four(row_exponents[row]);
+  // split the pair, values 0 to 3 and 4 to 7 of each row
+  for (genvar row = 0; row < 4; row++) begin : g_split
+    assign first_values[64*row +: 64] = pair_words[128*row +: 64];
+    assign other_values[64*row +: 64] = pair_words[128*row + 64 +: 64];
   end
 
-  assign largest = largest_of_four(row_largest);
+  assign first_exponent = largest_exponent(first_values);
+  assign other_exponent = largest_exponent(other_values);
 
-  // stage 1, raw block and exponent
+  // The second block is copied out now, because the stager's next pair
+  // overwrites the assembly buffer from the following edge.
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (pair_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    if (reset) begin
+      second_values <= '0;
+      second_exponent <= 8'd0;
+    end else begin
+      second_values <= other_values;
+      second_exponent <= other_exponent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_rate <= 4'd0;
+      second_tensor_last <= 1'b0;
+    end else if (pair_valid) begin
+      second_rate <= pair_rate;
+      second_tensor_last <= pair_tensor_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_wait <= 1'b0;
+      second_due <= 1'b0;
+    end else if (~freeze) begin
+      second_wait <= pair_valid;
+      second_due <= second_wait;
+    end
+  end
+
+  // stage 1, block and its exponent
+  assign raw_load = pair_valid | (second_due & ~freeze);
+
   clock_gate u_raw_gate (
     .clk         (clk),
-    .enable      (source_valid | reset),
+    .enable      (raw_load | reset),
     .test_enable (scan_en),
     .gated_clk   (raw_clk)
   );
@@ -86,12 +151,18 @@ module block_float (
       raw_rate <= 4'd0;
       raw_group_first <= 1'b0;
       raw_tensor_last <= 1'b0;
+    end else if (second_due) begin
+      raw_values <= second_values;
+      raw_exponent <= second_exponent;
+      raw_rate <= second_rate;
+      raw_group_first <= 1'b0;
+      raw_tensor_last <= second_tensor_last;
     end else begin
-      raw_values <= source_values;
-      raw_exponent <= largest;
-      raw_rate <= source_rate;
-      raw_group_first <= source_group_first;
-      raw_tensor_last <= source_tensor_last;
+      raw_values <= first_values;
+      raw_exponent <= first_exponent;
+      raw_rate <= pair_rate;
+      raw_group_first <= pair_group_first;
+      raw_tensor_last <= 1'b0;
     end
   end
 
@@ -99,7 +170,7 @@ module block_float (
     if (reset) begin
       raw_valid <= 1'b0;
     end else if (~freeze) begin
-      raw_valid <= source_valid;
+      raw_valid <= raw_load;
     end
   end
 
@@ -155,6 +226,6 @@ module block_float (
     end
   end
 
-  assign busy = raw_valid | aligned_valid;
+  assign busy = second_wait | second_due | raw_valid | aligned_valid;
 
 endmodule

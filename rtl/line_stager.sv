@@ -1,9 +1,10 @@
 // The line stager registers each input beat and writes every four-row group
 // into one of two staging SRAMs, alternating between them, while the reader
-// takes the other SRAM back in column pairs (rows 0 to 3 of one beat column
-// give two 4x4 blocks). The reader starts a group on the edge after its last
-// beat is written, and the last beat is accepted only when that start is
-// sure, so the delay from the last beat to the first block is fixed.
+// takes the other SRAM back one column pair at a time (rows 0 to 3 of one beat
+// column, which hold two 4x4 blocks). The reader takes a group over at the
+// edge that writes its last beat and reads from the next edge on, and that
+// beat is accepted only when this is sure, so the delay from the last beat to
+// the first block is fixed.
 module line_stager (
   input  logic         clk,
   input  logic         reset,
@@ -24,12 +25,12 @@ module line_stager (
   input  logic [3:0]   working_rate,
   output logic         tensor_start,
 
-  // blocks to the block-floating unit
-  output logic         source_valid,
-  output logic [255:0] source_values,
-  output logic [3:0]   source_rate,
-  output logic         source_group_first,
-  output logic         source_tensor_last,
+  // column pair to the block-floating unit, rows 0 to 3
+  output logic         pair_valid,
+  output logic [511:0] pair_words,
+  output logic [3:0]   pair_rate,
+  output logic         pair_group_first,
+  output logic         pair_tensor_last,
 
   output logic         busy
 );
@@ -55,13 +56,22 @@ module line_stager (
 
   // writer
   logic         write_bank;
-  logic         bank_writable;
+  logic         bank_free;
+  logic         bank_free_frozen;
   logic         reader_free;
+  logic         start_running;
+  logic         write_running;
+  logic         write_frozen;
   logic         write_go;
   logic         group_start;
-  logic         start_possible;
   logic         input_room;
-  logic         last_allowed;
+  logic         stream_open;
+  logic         any_running;
+  logic         any_frozen;
+  logic         plain_running;
+  logic         plain_frozen;
+  logic         ready_any;
+  logic         ready_plain;
   logic         accept;
 
   // reader
@@ -80,11 +90,10 @@ module line_stager (
   logic         read_written;
 
   // read sampled by the SRAM at the last step
-  logic         issued_valid;
-  logic         issued_bank;
+  logic [1:0]   issued;
+  logic [1:0]   issued_keep;
   logic [1:0]   issued_row;
   logic [5:0]   issued_column;
-  logic         issued_written;
   logic         issued_final;
   logic         issued_first_column;
   logic [3:0]   issued_rate;
@@ -99,18 +108,11 @@ module line_stager (
   logic [127:0] bank_data [2];
   logic [127:0] read_word;
 
-  // assembly buffer and second block
+  // assembly buffer
   logic         capture;
-  logic         pair_done;
   logic [2:0]   row_load;
   logic [2:0]   row_clk;
   logic [127:0] assembly [3];
-  logic         second_clk;
-  logic [255:0] second_values;
-  logic [3:0]   second_rate;
-  logic         second_tensor_last;
-  logic         second_wait;
-  logic         second_due;
 
   // next beat position
   assign column_limit = in_tensor ? working_last_column : pending_last_column;
@@ -119,20 +121,29 @@ module line_stager (
   assign column_after = row_done ? 6'd0 : next_column + 6'd1;
   assign group_end_after = (row_after == 2'd3) & (column_after == column_limit);
 
-  // write and group start
-  assign bank_writable = ~(read_active & (read_bank == write_bank)) & ~(freeze & issued_valid & (issued_bank == write_bank));
+  // write of the held beat
+  assign bank_free = ~(read_active & (read_bank == write_bank));
+  assign bank_free_frozen = bank_free & ~issued[write_bank];
   assign reader_free = ~read_active | read_final;
-  assign write_go = input_full & bank_writable & (~input_group_last | (~freeze & reader_free));
-  assign group_start = write_go & input_group_last;
+  assign start_running = input_full & input_group_last & bank_free & reader_free;
+  assign write_running = input_full & bank_free & (~input_group_last | reader_free);
+  assign write_frozen = input_full & bank_free_frozen & ~input_group_last;
+  assign write_go = freeze ? write_frozen : write_running;
+  assign group_start = start_running & ~freeze;
 
-  // The reader can start a group in the next cycle unless it is still two
-  // or more reads from the end of its group. A beat that may end a group
-  // (in_last, or row 3 of the last column) waits for that, which makes
-  // in_ready depend on in_last within the cycle.
-  assign start_possible = ~group_start & (~read_active | read_final | (read_penultimate & ~freeze));
-  assign input_room = ~input_full | write_go;
-  assign last_allowed = start_possible | (~next_group_end & ~in_last);
-  assign in_ready = rst_n & (in_tensor | accept_enable) & input_room & last_allowed;
+  // A beat that may end a group (in_last, or row 3 of the last column) is
+  // taken only if the reader can start that group in the next cycle, that
+  // is when it is at most one read from the end of its group. in_ready
+  // therefore depends on in_last within the cycle. Both cases, frozen and
+  // running, come from flops so that freeze and in_last enter last.
+  assign stream_open = in_tensor | accept_enable;
+  assign any_running = stream_open & (~input_full | write_running) & ~start_running & (~read_active | read_final | read_penultimate);
+  assign any_frozen = stream_open & (~input_full | write_frozen) & reader_free;
+  assign plain_running = stream_open & (~input_full | write_running) & ~next_group_end;
+  assign plain_frozen = stream_open & (~input_full | write_frozen) & ~next_group_end;
+  assign ready_any = freeze ? any_frozen : any_running;
+  assign ready_plain = freeze ? plain_frozen : plain_running;
+  assign in_ready = rst_n & (ready_any | (ready_plain & ~in_last));
   assign accept = in_valid & in_ready;
   assign tensor_start = accept & ~in_tensor;
 
@@ -151,24 +162,34 @@ module line_stager (
     end
   end
 
-  // input register
+  // Input register. Its fields load whenever it has room, so that only the
+  // full flag waits for in_valid and in_last. A beat that was not taken
+  // leaves the register empty.
+  assign input_room = freeze ? ~input_full | write_frozen : ~input_full | write_running;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       input_full <= 1'b0;
+    end else if (accept) begin
+      input_full <= 1'b1;
+    end else if (write_go) begin
+      input_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       input_data <= '0;
       input_row <= 2'd0;
       input_column <= 6'd0;
       input_group_last <= 1'b0;
       input_tensor_last <= 1'b0;
-    end else if (accept) begin
-      input_full <= 1'b1;
+    end else if (input_room) begin
       input_data <= in_data;
       input_row <= next_row;
       input_column <= next_column;
       input_group_last <= in_last | next_group_end;
       input_tensor_last <= in_last;
-    end else if (write_go) begin
-      input_full <= 1'b0;
     end
   end
 
@@ -225,21 +246,21 @@ module line_stager (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      issued_valid <= 1'b0;
-      issued_bank <= 1'b0;
+      issued <= 2'd0;
+      issued_keep <= 2'd0;
       issued_row <= 2'd0;
       issued_column <= 6'd0;
-      issued_written <= 1'b0;
       issued_final <= 1'b0;
       issued_first_column <= 1'b0;
       issued_rate <= 4'd0;
       issued_tensor_last <= 1'b0;
     end else if (~freeze) begin
-      issued_valid <= read_active;
-      issued_bank <= read_bank;
+      issued[0] <= read_active & ~read_bank;
+      issued[1] <= read_active & read_bank;
+      issued_keep[0] <= read_active & ~read_bank & read_written;
+      issued_keep[1] <= read_active & read_bank & read_written;
       issued_row <= read_row;
       issued_column <= read_column;
-      issued_written <= read_written;
       issued_final <= read_final;
       issued_first_column <= read_column == 6'd0;
       issued_rate <= read_rate;
@@ -253,7 +274,7 @@ module line_stager (
   assign read_address = freeze ? {issued_row, issued_column} : {read_row, read_column};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    assign read_select[bank] = freeze ? issued_valid & (issued_bank == bank[0]) : read_active & (read_bank == bank[0]);
+    assign read_select[bank] = freeze ? issued[bank] : read_active & (read_bank == bank[0]);
     assign write_select[bank] = write_go & (write_bank == bank[0]);
     assign chip_enable[bank] = read_select[bank] | write_select[bank];
     assign bank_address[bank] = read_select[bank] ? read_address : {input_row, input_column};
@@ -268,11 +289,11 @@ module line_stager (
     );
   end
 
-  assign read_word = (issued_bank ? bank_data[1] : bank_data[0]) & {128{issued_written}};
+  // bank select and mask of words never written
+  assign read_word = (bank_data[0] & {128{issued_keep[0]}}) | (bank_data[1] & {128{issued_keep[1]}});
 
   // assembly buffer, rows 0 to 2 of the column pair
-  assign capture = issued_valid & ~freeze;
-  assign pair_done = capture & (issued_row == 2'd3);
+  assign capture = (|issued) & ~freeze;
 
   for (genvar row = 0; row < 3; row++) begin : g_row
     logic [127:0] word;
@@ -297,50 +318,13 @@ module line_stager (
     assign assembly[row] = word;
   end
 
-  // The second block of the pair is copied out now, because the next pair's
-  // reads overwrite the assembly buffer from the following edge.
-  clock_gate u_second_gate (
-    .clk         (clk),
-    .enable      (pair_done | reset),
-    .test_enable (scan_en),
-    .gated_clk   (second_clk)
-  );
+  // column pair complete with the fourth read
+  assign pair_valid = capture & (issued_row == 2'd3);
+  assign pair_words = {read_word, assembly[2], assembly[1], assembly[0]};
+  assign pair_rate = issued_rate;
+  assign pair_group_first = issued_first_column;
+  assign pair_tensor_last = issued_final & issued_tensor_last;
 
-  always_ff @(posedge second_clk) begin
-    if (reset) begin
-      second_values <= '0;
-    end else begin
-      second_values <= {read_word[127:64], assembly[2][127:64], assembly[1][127:64], assembly[0][127:64]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      second_rate <= 4'd0;
-      second_tensor_last <= 1'b0;
-    end else if (pair_done) begin
-      second_rate <= issued_rate;
-      second_tensor_last <= issued_final & issued_tensor_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      second_wait <= 1'b0;
-      second_due <= 1'b0;
-    end else if (~freeze) begin
-      second_wait <= pair_done;
-      second_due <= second_wait;
-    end
-  end
-
-  // block source, first block of a pair or the copied second block
-  assign source_valid = pair_done | (second_due & ~freeze);
-  assign source_values = second_due ? second_values : {read_word[63:0], assembly[2][63:0], assembly[1][63:0], assembly[0][63:0]};
-  assign source_rate = second_due ? second_rate : issued_rate;
-  assign source_group_first = ~second_due & issued_first_column;
-  assign source_tensor_last = second_due & second_tensor_last;
-
-  assign busy = in_tensor | input_full | read_active | issued_valid | second_wait | second_due;
+  assign busy = in_tensor | input_full | read_active | (|issued);
 
 endmodule

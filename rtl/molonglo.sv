@@ -1,3 +1,4 @@
+// Molonglo-FPC, fixed-rate BF16 block-transform compressor
 module molonglo #(
   parameter int LANES = 8
 ) (
@@ -52,11 +53,11 @@ module molonglo #(
   logic         busy;
 
   // stager to block-floating unit
-  logic         source_valid;
-  logic [255:0] source_values;
-  logic [3:0]   source_rate;
-  logic         source_group_first;
-  logic         source_tensor_last;
+  logic         pair_valid;
+  logic [511:0] pair_words;
+  logic [3:0]   pair_rate;
+  logic         pair_group_first;
+  logic         pair_tensor_last;
   logic         stager_busy;
 
   // block-floating unit to transform
@@ -172,11 +173,11 @@ module molonglo #(
     .working_last_column (working_last_column),
     .working_rate        (working_rate),
     .tensor_start        (tensor_start),
-    .source_valid        (source_valid),
-    .source_values       (source_values),
-    .source_rate         (source_rate),
-    .source_group_first  (source_group_first),
-    .source_tensor_last  (source_tensor_last),
+    .pair_valid          (pair_valid),
+    .pair_words          (pair_words),
+    .pair_rate           (pair_rate),
+    .pair_group_first    (pair_group_first),
+    .pair_tensor_last    (pair_tensor_last),
     .busy                (stager_busy)
   );
 
@@ -185,11 +186,11 @@ module molonglo #(
     .reset               (reset),
     .freeze              (stall),
     .scan_en             (scan_en),
-    .source_valid        (source_valid),
-    .source_values       (source_values),
-    .source_rate         (source_rate),
-    .source_group_first  (source_group_first),
-    .source_tensor_last  (source_tensor_last),
+    .pair_valid          (pair_valid),
+    .pair_words          (pair_words),
+    .pair_rate           (pair_rate),
+    .pair_group_first    (pair_group_first),
+    .pair_tensor_last    (pair_tensor_last),
     .aligned_valid       (aligned_valid),
     .aligned_values      (aligned_values),
     .aligned_exponent    (aligned_exponent),
@@ -312,7 +313,7 @@ module molonglo #(
   assign out_valid = fifo_valid & rst_n;
 
   // BUSY for STATUS
-  assign busy_any = stager_busy | float_busy | transform_busy | (|lane_busy) | result_valid | packer_busy | (word_count != 2'd0) | fifo_busy;
+  assign busy_any = stager_busy | float_busy | transform_busy | (|lane_busy) | packer_busy | fifo_busy;
 
   // chains are stitched after placement
   assign scan_out = 9'd0;

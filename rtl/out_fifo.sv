@@ -64,6 +64,8 @@ module out_fifo (
   logic       mark_pending;
   logic       mark_at_head;
   logic       fetch_valid;
+  logic [1:0] fetch_bank;
+  logic       fetch_last;
   logic [3:0] queue_count;
 
   assign read_room = ({1'b0, queue_count} + {4'd0, out_valid} + {4'd0, fetch_valid}) < 5'(QUEUE_DEPTH + 1);
@@ -124,9 +126,6 @@ module out_fifo (
 
     assign flag_read[bank] = last_flags[bank][read_pointer[8:2]];
   end
-
-  logic       fetch_last;
-  logic [1:0] fetch_bank;
 
   // Pointers, overflow and stall. The stall rises when the SRAM and the
   // overflow will hold 512 words or more after this edge.
@@ -230,15 +229,15 @@ module out_fifo (
   end
 
   // queue and output register
-  logic [63:0]                  queue_data [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0]       queue_last;
-  logic [2:0]                   queue_head;
-  logic [2:0]                   queue_tail;
-  logic [63:0]                  fetch_data;
-  logic                         output_free;
-  logic                         output_load;
-  logic                         from_queue;
-  logic                         push;
+  logic [64*QUEUE_DEPTH-1:0] queue_data;
+  logic [QUEUE_DEPTH-1:0]    queue_last;
+  logic [2:0]                queue_head;
+  logic [2:0]                queue_tail;
+  logic [63:0]               fetch_data;
+  logic                      output_free;
+  logic                      output_load;
+  logic                      from_queue;
+  logic                      push;
 
   assign fetch_data = bank_read_data[64*fetch_bank +: 64];
   assign output_free = ~out_valid | out_ready;
@@ -246,20 +245,41 @@ module out_fifo (
   assign output_load = output_free & (from_queue | fetch_valid);
   assign push = fetch_valid & ~(output_free & ~from_queue);
 
+  // one clock gate per queue entry, which saves the hold multiplexers
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+    logic        entry_last;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((push & (queue_tail == 3'(entry))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset) begin
+        entry_data <= '0;
+        entry_last <= 1'b0;
+      end else begin
+        entry_data <= fetch_data;
+        entry_last <= fetch_last;
+      end
+    end
+
+    assign queue_data[64*entry +: 64] = entry_data;
+    assign queue_last[entry] = entry_last;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue_data[entry] <= '0;
-      end
-      queue_last <= '0;
       queue_head <= 3'd0;
       queue_tail <= 3'd0;
       queue_count <= 4'd0;
       out_valid <= 1'b0;
     end else begin
       if (push) begin
-        queue_data[queue_tail] <= fetch_data;
-        queue_last[queue_tail] <= fetch_last;
         queue_tail <= queue_tail + 3'd1;
       end
       if (output_free & from_queue) begin
@@ -289,7 +309,7 @@ module out_fifo (
       out_data <= '0;
       out_last <= 1'b0;
     end else if (from_queue) begin
-      out_data <= queue_data[queue_head];
+      out_data <= queue_data[64*queue_head +: 64];
       out_last <= queue_last[queue_head];
     end else begin
       out_data <= fetch_data;
