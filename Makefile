@@ -6,10 +6,10 @@ SIGNOFF ?= signoff
 CONFIG := signoff/molonglo.toml
 JOBS ?= 8
 
-.PHONY: test model-test cases cases-check bench mutants coverage early signoff clean
+.PHONY: test model-test cases cases-check bench mutants coverage ci-signoff xcheck xcheck-bad
 
 # what CI runs
-test: model-test cases-check bench mutants ci-flow early check-floorplan
+test: model-test cases-check xcheck xcheck-bad ci-signoff ci-flow early check-floorplan
 
 # reference model and its vectors
 model-test:
@@ -30,10 +30,13 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
 
+# lock, design, bench and mutants in one run, so the bench is built once
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
--include flow/flow.mk
 
 # four-state reset check in Icarus, and the same bench on a bad input that must fail
 XCHECK_DIR := build/xcheck
@@ -55,3 +58,6 @@ xcheck: $(XCHECK_DIR)/sim
 xcheck-bad: $(XCHECK_DIR)/sim
 	vvp -n $< +skip_reset | tee $(XCHECK_DIR)/bad.log | tail -2
 	! grep -q '^XCHECK PASS' $(XCHECK_DIR)/bad.log
+
+-include flow/flow.mk
+-include flow/back.mk

@@ -341,8 +341,11 @@ Output FIFO
 
 The FIFO has four ``sram_1r1w_128x64`` banks, word w in bank w mod 4, so the
 three words of one cycle go to three different banks. Beside the 512 SRAM
-words it has 16 words of register storage, for a capacity of 528 words. The
-register words add no latency. The kit's register file returns the old word
+words it has 11 words of register storage (an 8-word queue, the output register
+and two overflow registers), for a capacity of 523 words. The overflow
+registers are needed because the registered stall is decided before the FIFO
+knows how many words (up to three) arrive next. The register words add no
+latency. The kit's register file returns the old word
 when a word is read at the edge it is written, so a word is read at the edge
 after its write at the earliest. No word is ever lost or overwritten.
 
@@ -466,10 +469,10 @@ A single register in ``out_fifo``, ``stall``, freezes the middle of the
 pipeline when the FIFO runs out of room. While ``stall`` is 1 the reader, the
 block-floating unit, the transform, the lanes, the lane pointer and the packer
 hold their state. Data registers hold through their clock gates, and valid and
-control flops through their enables. ``stall`` rises one edge after the FIFO's
-words, counting the words registered in the packer but not yet written, first
-exceed 522. The 6 places that are left cover the packer's at most three words
-at each of the two edges before the freeze takes effect.
+control flops through their enables. ``stall`` rises at the edge after which
+the SRAMs and the two overflow registers will hold 512 words or more. The
+overflow registers take the words that the packer hands over in the cycle
+before the freeze takes effect, so no word is lost.
 
 The writer is not frozen. It keeps filling its SRAM. A group's last beat is
 not accepted while the reader is frozen, and a group's first beat that finds
@@ -495,21 +498,22 @@ starting phase. We count it in words.
   512 cycles the design holds 512 more words than before. When the stall ends,
   the input and output both run at one word per cycle again, so the extra
   words stay in the FIFO until the source pauses.
-* The FIFO plus the packer therefore reach at most 512 + 7 = 519 words, below
-  the freeze threshold of 522. The freeze never acts, the reader keeps its
-  schedule, and the group rule never holds a last beat.
+* The FIFO plus the packer therefore reach at most 512 + 7 = 519 words, which
+  the 523 words of the FIFO hold. The stall register never rises, the reader
+  keeps its schedule, and the group rule never holds a last beat.
 
-Fewer register words would not do. With 8 of them the threshold is 514, a full
-stream reaches it, and by our count ``in_ready`` falls about 510 cycles into the
-stall at WIDTH 8. At lower rates a stall adds fewer words, because a beat
-makes less than one word.
+With only the 512 SRAM words, ``in_ready`` would fall about 510 cycles into the
+stall at WIDTH 8, which is why the register words are there. At lower rates a
+stall adds fewer words, because a beat makes less than one word.
 
-A longer stall does freeze the pipeline. The frozen pipeline then holds about
-30 words of blocks in flight, the reader's SRAM holds its unread part, and the
-writer fills its own SRAM before ``in_ready`` falls. By our cycle count this is
-518 cycles into the stall at WIDTH 8 at the worst phase, and later at wider
-rows, because a staged group holds more. No data is lost for a stall of any
-length.
+A longer stall does freeze the pipeline. The stall register rises after the
+514th edge of the stall, with the SRAMs holding all 512 words. The frozen
+pipeline keeps its blocks in flight, and the writer goes on filling its own
+SRAM until a group's last beat must wait. The bench measures where
+``in_ready`` first falls in such a stall that starts 150 beats into a steady
+stream: edge 515 at WIDTH 8 and edge 619 at WIDTH 512 (run ``+test=stall``,
+figures ``stall_in_ready_fall_width8`` and ``stall_in_ready_fall_width512``).
+No data is lost for a stall of any length.
 
 Clocks and the configuration crossing
 =====================================
