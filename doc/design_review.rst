@@ -156,8 +156,8 @@ found four more cases.
        512-cycle stall at RATE 8, WIDTH 8, because words also wait in the FIFO
        in normal flow.
      - serious
-     - The FIFO gets register storage beside its 512 SRAM words. Eight words
-       cover the stall itself but not the six places that the freeze threshold
-       keeps free, so 16 are used. A 512-cycle stall then stays below the
-       threshold, and ``in_ready`` stays 1 through the stall and after it.
+     - The FIFO gets 11 words of register storage beside its 512 SRAM words,
+       and the stall rises only when the SRAMs hold all 512. A 512-cycle stall
+       never raises it, and ``in_ready`` first falls at stall edge 515 at
+       WIDTH 8 in a longer stall.
      - +test=stall

@@ -206,7 +206,7 @@ Module                 Work
                        register
 ``packer``             lane select register, bit offset, partial word, up to
                        three complete words per cycle
-``out_fifo``           four ``sram_1r1w_128x64`` banks, 16 register words,
+``out_fifo``           four ``sram_1r1w_128x64`` banks, 11 register words,
                        release timing, freeze control, output register
 ``reg_block``          CTRL, STATUS and INFO on ``clk_reg``
 ``cfg_cross``          ENABLE synchronizer, pending and working copies of
