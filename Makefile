@@ -30,9 +30,9 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
 
-# lock, design, bench and mutants in one run, so the bench is built once
+# lock, design, bench, mutants and coverage in one run, so the bench is built once
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage

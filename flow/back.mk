@@ -1,0 +1,54 @@
+# Molonglo-FPC back end: scan stitching, clock tree, routing, finishing and GDS
+KLAYOUT ?= klayout
+
+.PHONY: stitch cts route final gds
+
+stitch: $(FLOW_RESULTS)/stitch.odb
+cts: $(FLOW_RESULTS)/cts.odb
+route: $(FLOW_RESULTS)/route.odb $(FLOW_REPORTS)/route.png
+final: $(FLOW_RESULTS)/final.odb
+gds: $(FLOW_RESULTS)/final.gds
+
+# content stamps
+$(FLOW_STAMPS)/stitch.sha256: $(FLOW_STAMPS)/place.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/scan_stitch.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(FLOW_STAMPS)/cts.sha256: $(FLOW_STAMPS)/stitch.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/cts.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(FLOW_STAMPS)/route.sha256: $(FLOW_STAMPS)/cts.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/route.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(FLOW_STAMPS)/final.sha256: $(FLOW_STAMPS)/route.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/finish.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(FLOW_STAMPS)/gds.sha256: $(FLOW_STAMPS)/final.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/stream_gds.py)
+
+# stages, each from the previous database
+$(FLOW_RESULTS)/stitch.odb: $(FLOW_STAMPS)/stitch.sha256 $(FLOW_RESULTS)/place.odb
+	(time $(RUN_OPENROAD) flow/scripts/scan_stitch.tcl) 2>&1 | tee $(FLOW_LOGS)/stitch.log > /dev/null
+
+$(FLOW_RESULTS)/scan_chains.json: $(FLOW_RESULTS)/stitch.odb
+
+$(FLOW_RESULTS)/cts.odb: $(FLOW_STAMPS)/cts.sha256 $(FLOW_RESULTS)/stitch.odb
+	(time $(RUN_OPENROAD) flow/scripts/cts.tcl) 2>&1 | tee $(FLOW_LOGS)/cts.log > /dev/null
+
+$(FLOW_RESULTS)/route.odb: $(FLOW_STAMPS)/route.sha256 $(FLOW_RESULTS)/cts.odb
+	(time $(RUN_OPENROAD) flow/scripts/route.tcl) 2>&1 | tee $(FLOW_LOGS)/route.log > /dev/null
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_RESULTS)/route.odb
+	(time $(RUN_OPENROAD) flow/scripts/finish.tcl) 2>&1 | tee $(FLOW_LOGS)/final.log > /dev/null
+
+$(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/final.odb
+
+# The kit's lists come from the variables that ORFS resolved
+$(FLOW_RESULTS)/final.gds: $(FLOW_STAMPS)/gds.sha256 $(FLOW_RESULTS)/final.odb
+	(time ORFS_VARS=$(abspath $(ORFS_VARS)) FLOW_HOME=$(FLOW_HOME) $(KLAYOUT) -zz -r flow/scripts/stream_gds.py \
+	  -rd def_file=$(abspath $(FLOW_RESULTS)/final.def) -rd out_file=$(abspath $@)) \
+	  2>&1 | tee $(FLOW_LOGS)/gds.log > /dev/null
+
+# picture of the routed layout
+$(FLOW_REPORTS)/route.png: $(FLOW_RESULTS)/route.odb flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=route IMAGE=$(abspath $@) $(RUN_OPENROAD) flow/scripts/save_image.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/route_image.log > /dev/null

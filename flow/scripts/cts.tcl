@@ -1,0 +1,106 @@
+# Molonglo-FPC clock trees for clk and clk_reg, then repair at the slow and fast corners
+source [file join [file dirname [info script]] load.tcl]
+read_db $results/stitch.odb
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 to M7. M5's figures give the tree builder the real wire delay.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder would put the six SRAMs on a macro tree of their own and
+# clock them well ahead of the flops. They are hung on the register tree
+# after it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[$net getName] in {clk clk_reg}} {
+      lappend macro_clocks [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "SRAM clock pins held back: [llength $macro_clocks]"
+
+# Both trees start at their north-edge pins, clk at the centre of the edge.
+# Clock gates sit inside the tree and their branches are balanced by level.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -apply_ndr none \
+  -repair_clock_nets
+
+# SRAM clock pins onto the nearest ungated leaf buffer of their clock
+proc ungated {inst clock} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {[$net getName] eq $clock} {
+      return 1
+    }
+    set inst ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {$inst eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+  }
+}
+
+foreach entry $macro_clocks {
+  lassign $entry iterm clock
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {![ungated $inst $clock]} continue
+    lassign [$inst getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set leaf_net [[$best findITerm Y] getNet]
+  $iterm connect $leaf_net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName]"
+}
+
+# propagated clocks, and the port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+
+# Shift paths get hold repair only with scan_en free
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+
+# repair at both corners
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_skew
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $results/cts.odb
