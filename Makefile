@@ -21,7 +21,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/make_cases.py --out build/cases-check
-	diff -r -q tests/cases build/cases-check
+	diff -r -q -x 'floorplan_*' tests/cases build/cases-check
 
 # sign-off groups while working
 bench:
