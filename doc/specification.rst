@@ -769,6 +769,21 @@ Run                  What it covers
                      and the config case (seed 3)
 ===================  ===========================================================
 
+Three mutants of the sign-off draw survive the bench, within the bar of 26
+caught of 30. They are listed here until better tests catch them.
+
+* ``cfg_cross``: the synchronized ENABLE inverted in the capture of the pending
+  copy, which then follows CTRL while ENABLE is 0. RATE and WIDTH can change
+  only while ENABLE is 0, so the copy holds the same fields when ENABLE rises.
+  By our reading no sequence at the ports tells the two apart.
+* ``block_float``: the aligned stage's clock gate enable stuck on. Blocks are
+  at least 2 cycles apart, so the extra loads write only a stage whose valid
+  flag is 0. By our reading it changes power and nothing else.
+* ``line_stager``: the frozen writer refusing every beat. It makes ``in_ready``
+  fall as soon as the pipeline freezes in a stall longer than 512 cycles. The
+  stall run checks only that ``in_ready`` stays 1 for 512 cycles, so the exact
+  fall edge (619 at WIDTH 512) must become a check.
+
 Beside the testbench the project runs its own short checks:
 
 * the model's tests (``pytest``), which check the closed form against the loop

@@ -2,35 +2,42 @@
 
 Molonglo-FPC is a fixed-rate compressor for BF16 activations, which transforms every 4x4 block of a tensor and codes it into exactly 16 x RATE bits (RATE 2 to 8), at one block every 2 cycles. It is hardened flat in ASAP7 at 850 MHz, with a 128-bit input stream on the west edge, a 64-bit output stream on the east edge and a small register port on the north edge.
 
-![Routed layout of molonglo](runs/layout.png)
+![Placed layout of molonglo at 1.176 ns, run r02](runs/layout.png)
+
+The picture is the placed design of run r02: staging SRAMs at the west edge, FIFO banks at the east edge, the eight coder lanes between them.
 
 ## Targets and results
 
-The targets are those of the requirements. Each measured figure will name the run and commit it comes from.
+The targets are those of the requirements. Figures name the run (records in `runs/`) and the RTL commit they come from. The design is not signed off.
 
 | Target | Required | Measured | Run | Commit |
 |---|---|---|---|---|
-| Bit-plane loop in every lane | meets setup at SS with no timing exception, worst loop path reported per lane | not yet measured | | |
-| Latency, last beat of a group to its first word | constant, at most 41 cycles | not yet measured | | |
-| Code | bit-exact against the model at every rate | not yet measured | | |
-| Throughput | one block every 16/LANES cycles (2 cycles with 8 lanes) | not yet measured | | |
-| Lanes | 6 to 8 | not yet measured | | |
-| Main clock | 1,176 ps setup at SS, 0.63 V, 100 C with 5% OCV, hold at SS and FF | not yet measured | | |
-| Register clock | 10 ns, asynchronous to the main clock | not yet measured | | |
-| Clock uncertainty | setup 35 ps, hold 8 ps | not yet measured | | |
-| Port budgets | 470 ps west stream, 590 ps east stream, 4.5 ns register port | not yet measured | | |
-| Scan | full scan with synchronous reset, shift at 100 MHz | not yet measured | | |
-| Outline | 2:1, long side east-west, 54% starting utilization | not yet measured | | |
-| Layers | M1 to M7 for signals, M8 and M9 for power | not yet measured | | |
+| Bit-plane loop in every lane | meets setup at SS with no timing exception | worst lane slack +497 ps at placement (lane 5), every lane listed | r02 | 737702d |
+| Latency, last beat of a group to its first word | constant, at most 41 cycles | 39 cycles, spread 0, every group of every bench run | bench | 737702d |
+| Code | bit-exact against the model at every rate | every word of 12 bench runs, RATE 2 to 8 | bench | 737702d |
+| Throughput | one block every 16/LANES cycles | 2.000 cycles per block with 8 lanes | bench | 737702d |
+| Lanes | 6 to 8, nearest 50,000 cells as placed | 8 (59,218 cells at synthesis); 6 would be nearer, see open items | r01 | 737702d |
+| Main clock setup at SS | 1,176 ps with 5% OCV | WNS -4.6 ps at placement | r02 | 737702d |
+| Hold at SS and FF | met | not yet measured on the committed RTL; +9.3 ps after routing an earlier RTL | r03 | before 737702d |
+| Fabric stall | ride out 512 cycles | in_ready stays 1 through 512 cycles at RATE 8; first falls at stall edge 515 (WIDTH 8) and 619 (WIDTH 512) | bench | 737702d |
+| Outline | 2:1, long side east-west, 54% starting utilization | die 213.4 x 110.2 um, core 209.1 x 105.8 um, 54.0% | r02 | 737702d |
+| Layers | M1 to M7 for signals, M8 and M9 for power | routed on M1 to M7 with no violation | r03 | before 737702d |
+| Coverage | 90% of lines and branches | 100% and 100% | coverage | 737702d |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 | SLVT share | at most 35% of cells | not yet measured | | |
-| Sign-off | SIGNOFF PASS | not yet measured | | |
+| Sign-off | SIGNOFF PASS | not yet run in full | | |
 
 ## Status
 
-Closed: nothing yet.
+Closed: the RTL at full size with eight lanes, the reference model and the self-checking testbench (all runs pass, latency 39 at every rate, 100% line and branch coverage, mutants at the sign-off bar), constraints for both modes, and the flow through placement at 1.176 ns within 5 ps of the period at SS.
 
-Open: everything. The specification is written. The reference model, the RTL, the testbench, the flow scripts and the sign-off runs are still to come, and the design is not signed off.
+Open (each listed in `signoff/pending` where the sign-off command judges it):
+
+- The lane count. Eight lanes give 59,218 cells at synthesis, above the planned 50,000 as placed. Six lanes would come nearest, but the 16-cycle frame pacing that fewer lanes need is not built.
+- Setup at SS misses by 4.6 ps on the port-to-port path from `in_last` to `in_ready`.
+- The clock trees, routing and GDS have been run only on an earlier RTL (run r03). The full sign-off run, IR drop, the SLVT share, port-register skew and the scan shift simulation have not run on the committed RTL.
+- Three mutants survive the bench (listed in the specification's verification section). The bar is met, and better tests for them are still to be written.
+- The kit's staging SRAM model ORs writes into the old word. The sign-off command corrects it. The project's own Icarus reset check uses a run-time copy that overwrites.
 
 ## Documents
 
