@@ -769,8 +769,8 @@ Run                  What it covers
                      and the config case (seed 3)
 ===================  ===========================================================
 
-Three mutants of the sign-off draw survive the bench, within the bar of 26
-caught of 30. They are listed here until better tests catch them.
+Three mutants of the sign-off draw survived the bench, within the bar of 26
+caught of 30. They are listed here with what was done about each.
 
 * ``cfg_cross``: the synchronized ENABLE inverted in the capture of the pending
   copy, which then follows CTRL while ENABLE is 0. RATE and WIDTH can change
@@ -781,8 +781,8 @@ caught of 30. They are listed here until better tests catch them.
   flag is 0. By our reading it changes power and nothing else.
 * ``line_stager``: the frozen writer refusing every beat. It makes ``in_ready``
   fall as soon as the pipeline freezes in a stall longer than 512 cycles. The
-  stall run checks only that ``in_ready`` stays 1 for 512 cycles, so the exact
-  fall edge (619 at WIDTH 512) must become a check.
+  stall run now checks the exact fall edges given above (515 and 619), which
+  this mutant moves at WIDTH 512.
 
 Beside the testbench the project runs its own short checks:
 

@@ -1196,7 +1196,7 @@ module molonglo_tb;
   endtask
 
   // 512-cycle stalls at several phases of a group, then a long one
-  task automatic stall_case(string name, int phase_count, string figure);
+  task automatic stall_case(string name, int phase_count, string figure, int expected_fall);
     int group_beats;
     int phase;
     int stall_edges;
@@ -1246,6 +1246,8 @@ module molonglo_tb;
       fail($sformatf("%s: in_ready never fell in a stall of 4000 edges", name));
     else if (fall <= STALL_CYCLES)
       fail($sformatf("%s: in_ready fell at stall edge %0d, within 512", name, fall));
+    else if (fall != expected_fall)
+      fail($sformatf("%s: in_ready fell at stall edge %0d, expected %0d", name, fall, expected_fall));
     source_pause = 1'b1;
     wait_output_quiet(30);
     source_pause = 1'b0;
@@ -1265,8 +1267,8 @@ module molonglo_tb;
   endtask
 
   task automatic run_stall();
-    stall_case("stall8", 4, "stall_in_ready_fall_width8");
-    stall_case("stall512", 5, "stall_in_ready_fall_width512");
+    stall_case("stall8", 4, "stall_in_ready_fall_width8", 515);
+    stall_case("stall512", 5, "stall_in_ready_fall_width512", 619);
   endtask
 
   // stall until the pipeline is frozen, seen as in_ready low with the input streaming
