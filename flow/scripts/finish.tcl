@@ -11,7 +11,7 @@ check_placement -verbose
 # The DEF and database come before extraction, which drops the router's patches
 write_db $results/final.odb
 write_def $results/final.def
-write_verilog $results/final.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $results/final.v
 
 # extracted parasitics, read for each corner
 define_process_corner -ext_model_index 0 X

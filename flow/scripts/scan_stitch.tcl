@@ -92,8 +92,8 @@ proc port_buffer {bterm} {
       return $inst
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_port_$name"]
-  set inner [odb::dbNet_create $block "scan_port_$name"]
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+  set inner [odb::dbNet_create $block "${name}_buffered"]
   set pin [$bterm getBBox]
   set core [$block getCoreArea]
   $buffer setLocation [$pin xMin] [expr {[$core yMax] - 2 * $units}]
