@@ -11,7 +11,7 @@ Run                    RTL commit   Stage reached   WNS      TNS      Hold    Ov
 =====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 r01 (r01_sizing.rst)   14b17dc      synthesis       n/a      n/a      n/a     n/a       n/a    11,860
 r02 (r02_place.rst)    737702d      placement       -4.6     -4.6     -15.2   0         n/a    12,492
-r03 (r03_route.rst)    after        detailed route  -49.5    -49.5    +9.3    0         0      13,364
+r03 (r03_route.rst)    after        GDS             -22.3    -22.3    -0.1    0         0      13,364
                        14b17dc (1)
 =====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
