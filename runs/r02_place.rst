@@ -2,11 +2,13 @@ r02: placement at 1.176 ns on the designed floorplan
 ====================================================
 
 The RTL of commit 737702d was synthesized by ORFS with the project's settings
-(59,218 cells, 11,718 um2 with the macros) and taken through the project's
-floorplan, grid, scan swap and placement stages (``make place``). The die is
-213.4 um by 110.2 um, the core 209.1 um by 105.8 um, at 54% starting
-utilization. After placement and repair the design is at 12,492 um2, 57% of the
-core. The picture is ``layout.png``: the staging SRAMs stand at the west edge,
+(59,292 cells with 10,054 flops and 46 clock gates, 7,897 um2 of standard cells
+and 11,829 um2 with the macros, 13.7% SLVT) and taken through the project's
+floorplan, grid, scan swap and placement stages (``make place`` at commit
+fd2a1f2). The die is 215.6 um by 108.0 um, the core 211.2 um by 103.7 um, at
+54.0% starting utilization. After placement and repair there are 56,870 cells
+and 3,022 taps, 8,471 um2 of standard cells, 57% of the core, with 8.8% of the
+cells SLVT. The picture is ``layout.png``: the staging SRAMs stand at the west edge,
 the FIFO banks at the east edge, and the lanes fill the middle.
 
 Timing at the slow corner is within 5 ps of the period. Every lane's bit-plane
@@ -34,7 +36,8 @@ worst lane loop slack (ps)     478.2      497.0
 hold WNS at FF (ps)            -15.5      -15.2
 =============================  =========  =========
 
-Hold at FF is before the clock tree and hold repair. The remaining setup miss
+Hold at FF is before the clock tree and hold repair. It misses at the SRAMs'
+write-data pins, which need about 50 ps of hold. The remaining setup miss
 and the port paths are left to the clock tree stage, where the port budgets are
 taken from the mean clock arrival. The report lines are in
 ``r02_place_timing.txt``.

@@ -10,7 +10,7 @@ named in the first column.
 Run                    RTL commit   Stage reached   WNS      TNS      Hold    Overflow  DRC    Area (um2)
 =====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 r01 (r01_sizing.rst)   14b17dc      synthesis       n/a      n/a      n/a     n/a       n/a    11,860
-r02 (r02_place.rst)    737702d      placement       -4.6     -4.6     -15.2   0         n/a    12,492
+r02 (r02_place.rst)    737702d      placement       -4.6     -4.6     -15.2   0         n/a    12,404
 r03 (r03_route.rst)    after        GDS             -22.3    -22.3    -0.1    0         0      13,364
                        14b17dc (1)
 =====================  ===========  ==============  =======  =======  ======  ========  =====  ===========

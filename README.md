@@ -16,15 +16,15 @@ The targets are those of the requirements. Figures name the run (records in `run
 | Latency, last beat of a group to its first word | constant, at most 41 cycles | 39 cycles, spread 0, every group of every bench run | bench | 737702d |
 | Code | bit-exact against the model at every rate | every word of 12 bench runs, RATE 2 to 8 | bench | 737702d |
 | Throughput | one block every 16/LANES cycles | 2.000 cycles per block with 8 lanes | bench | 737702d |
-| Lanes | 6 to 8, nearest 50,000 cells as placed | 8 (59,218 cells at synthesis); 6 would be nearer, see open items | r01 | 737702d |
+| Lanes | 6 to 8, nearest 50,000 cells as placed | 8 (59,292 cells at synthesis, 56,870 placed plus 3,022 taps before the clock tree); 6 would be nearer, see open items | r02 | 737702d |
 | Main clock setup at SS | 1,176 ps with 5% OCV | WNS -4.6 ps at placement | r02 | 737702d |
 | Hold at SS and FF | met | -0.1 ps at FF on the extracted final database of an earlier RTL | r03 | before 737702d |
 | Fabric stall | ride out 512 cycles | in_ready stays 1 through 512 cycles at RATE 8; first falls at stall edge 515 (WIDTH 8) and 619 (WIDTH 512) | bench | 737702d |
-| Outline | 2:1, long side east-west, 54% starting utilization | die 213.4 x 110.2 um, core 209.1 x 105.8 um, 54.0% | r02 | 737702d |
+| Outline | 2:1, long side east-west, 54% starting utilization | die 215.6 x 108.0 um, core 211.2 x 103.7 um, 54.0% | r02 | 737702d |
 | Layers | M1 to M7 for signals, M8 and M9 for power | routed on M2 to M7 with no router violation, GDS streamed | r03 | before 737702d |
 | Coverage | 90% of lines and branches | 100% and 100% | coverage | 737702d |
 | Static IR drop | at most 3% per rail | not yet measured | | |
-| SLVT share | at most 35% of cells | not yet measured | | |
+| SLVT share | at most 35% of cells | 8.8% of placed cells (no script of the project's own yet) | r02 | 737702d |
 | Sign-off | SIGNOFF PASS | not yet run in full | | |
 
 ## Status
@@ -33,7 +33,7 @@ Closed: the RTL at full size with eight lanes, the reference model and the self-
 
 Open (each listed in `signoff/pending` where the sign-off command judges it):
 
-- The lane count. Eight lanes give 59,218 cells at synthesis, above the planned 50,000 as placed. Six lanes would come nearest, but the 16-cycle frame pacing that fewer lanes need is not built.
+- The lane count. Eight lanes give 59,292 cells at synthesis, above the planned 50,000 as placed. Six lanes would come nearest, but the 16-cycle frame pacing that fewer lanes need is not built.
 - Setup at SS misses by 4.6 ps on the port-to-port path from `in_last` to `in_ready`.
 - The clock trees, routing and GDS have been run only on an earlier RTL (run r03, -22.3 ps setup at SS on the same port path, -0.1 ps hold at FF). The SRAM clock pins need leaves chosen by latency. The IR drop, the SLVT share, port-register skew and the scan shift simulation have not been run, and `make signoff` is not written yet.
 - Two mutants survive the bench, both argued equivalent in the specification's verification section. A third was caught by an exact stall check.
