@@ -1,0 +1,34 @@
+r04: first whole sign-off run on the routed database
+====================================================
+
+``signoff run signoff/molonglo.toml`` was started on the final database and GDS
+of run r03 (``build/flow/results/final.odb`` and ``final.gds``). That database
+comes from an RTL older than commit 737702d, so the checks that compare the
+netlist with the RTL were expected to fail. The excerpt in
+``r04_signoff_excerpt.txt`` holds the verdict lines that had come out when this
+record was written. The checks drc, gatesim, mutants, clocks, sdc,
+constrained, exceptions, goals and faults had not finished then, and are not
+judged here.
+
+What passed: lock, design, bench, coverage, size, placement, macros, grid,
+routing (no router violation, no open, no short, nothing above M7), lvs (the
+GDS traced to every cell pin, supplies included, with the SRAMs as black
+boxes), corners and electrical.
+
+What failed, and why:
+
+* slack: output setup at SS misses by 22.3 ps on ``in_last`` to ``in_ready``,
+  the one combinational port-to-port path. Hold at FF misses by 0.07 ps at a
+  FIFO bank's write data, where the SRAM's clock pin sits on an early leaf.
+  Shift-mode hold misses by up to 58 ps from ``scan_in[7]``, because the scan
+  inputs were left out of hold repair.
+* parasitics: 14 nets lack full parasitics. They are the tie nets that
+  placement splits by area, whose names equal their cells' names, and the
+  ``scan_in[0]`` port net.
+* rtl, equiv, structure, crossings, power and ir: the final netlist that
+  sign-off writes from the database does not read back into Yosys, at the
+  same split tie nets. These checks therefore did not run, and ir needs power.
+
+Each miss stands in ``signoff/pending``. The next pass renames the split tie
+nets, repairs hold in shift mode, chooses the SRAM clock leaves by latency,
+and rebuilds the back end from the committed RTL.
