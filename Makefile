@@ -38,6 +38,11 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 
+# the whole sign-off: rebuilds to GDS, then the command and the own checks
+.PHONY: signoff
+signoff: gds xcheck xcheck-bad check-floorplan
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
 # four-state reset check in Icarus, and the same bench on a bad input that must fail
 XCHECK_DIR := build/xcheck
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
