@@ -25,7 +25,7 @@ The targets are those of the requirements. Figures name the run (records in `run
 | Coverage | 90% of lines and branches | 100% and 100% | coverage | 737702d |
 | Static IR drop | at most 3% per rail | not yet measured | | |
 | SLVT share | at most 35% of cells | 8.8% of placed cells (no script of the project's own yet) | r02 | 737702d |
-| Sign-off | SIGNOFF PASS | not yet run in full | | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 16 checks passed, misses in `signoff/pending` | r04 | before 737702d |
 
 ## Status
 
@@ -35,7 +35,7 @@ Open (each listed in `signoff/pending` where the sign-off command judges it):
 
 - The lane count. Eight lanes give 59,292 cells at synthesis, above the planned 50,000 as placed. Six lanes would come nearest, but the 16-cycle frame pacing that fewer lanes need is not built.
 - Setup at SS misses by 4.6 ps on the port-to-port path from `in_last` to `in_ready`.
-- The clock trees, routing and GDS have been run only on an earlier RTL (run r03, -22.3 ps setup at SS on the same port path, -0.1 ps hold at FF). The SRAM clock pins need leaves chosen by latency. The whole sign-off run on that database (run r04) fails on the misses listed in `signoff/pending`. `make signoff` rebuilds to GDS and runs the command with the reset and floorplan checks, but the project's own scripts for the SLVT share, port-register skew, loop slack on the final run and the scan shift simulation are not written yet.
+- The clock trees, routing and GDS have been run only on an earlier RTL (run r03, -22.3 ps setup at SS on the same port path, -0.1 ps hold at FF). The SRAM clock pins need leaves chosen by latency. The whole sign-off run on that database (run r04) passes drc, lvs, routing, grid and placement, and ends `SIGNOFF FAIL` on the misses listed in `signoff/pending`. `make signoff` rebuilds to GDS and runs the command with the reset and floorplan checks, but the project's own scripts for the SLVT share, port-register skew, loop slack on the final run and the scan shift simulation are not written yet.
 - Two mutants survive the bench, both argued equivalent in the specification's verification section. A third was caught by an exact stall check.
 - The kit's staging SRAM model ORs writes into the old word. The sign-off command corrects it. The project's own Icarus reset check uses a run-time copy that overwrites.
 
