@@ -6,6 +6,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_sp_256x128.sv",
     "rtl/sram_1r1w_128x64.sv",
+    "rtl/stream_ready.sv",
     "rtl/line_stager.sv",
     "rtl/block_float.sv",
     "rtl/block_transform.sv",

@@ -143,7 +143,15 @@ module line_stager (
   assign plain_frozen = stream_open & (~input_full | write_frozen) & ~next_group_end;
   assign ready_any = freeze ? any_frozen : any_running;
   assign ready_plain = freeze ? plain_frozen : plain_running;
-  assign in_ready = rst_n & (ready_any | (ready_plain & ~in_last));
+
+  stream_ready u_stream_ready (
+    .rst_n       (rst_n),
+    .ready_any   (ready_any),
+    .ready_plain (ready_plain),
+    .in_last     (in_last),
+    .in_ready    (in_ready)
+  );
+
   assign accept = in_valid & in_ready;
   assign tensor_start = accept & ~in_tensor;
 
