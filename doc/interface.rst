@@ -304,3 +304,10 @@ In functional mode ``scan_en`` is 0 and ``scan_in`` is ignored. In scan shift
 mode ``scan_en`` is 1 and both clocks run at 10 ns. Chain i (0 to 8) runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are clocked by ``clk`` and
 chain 8 by ``clk_reg``. The chain lengths are given with the hand-off views.
+
+The specification's port budgets cover the stream and register ports only.
+For the scan ports the block takes half the period of the chain's clock on
+each side, counted like the other budgets from the mean clock arrival at the
+registers: in shift mode 5 ns for every scan input and output; in functional
+mode, where the chains carry nothing, 588 ps for chains 0 to 7 and 5 ns for
+chain 8, with a minimum of 0 on both sides.

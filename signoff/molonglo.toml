@@ -16,6 +16,30 @@ sdc = ["flow/constraints/molonglo_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/molonglo_shift.sdc"]
 
+# Scan port budgets, which the specification leaves to the block: half the
+# period of the chain's clock in each mode (Molonglo-FPC interface, Modes)
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # kit macros; the register file's own model has the pins of its views
 [[macro]]
 name = "fakeram_256x128"

@@ -61,6 +61,23 @@ set_input_delay {*}$clk_reg_outside -min 0 $register_inputs
 set_output_delay {*}$clk_reg_outside -max 4500 $register_outputs
 set_output_delay {*}$clk_reg_outside -min 0 $register_outputs
 
+# scan chains, north edge
+# In this mode the chains carry nothing: scan_in reaches only SI pins, which
+# scan_en deselects, and scan_out follows the last flop of its chain. Each
+# port gets half the period of its chain's clock on both sides, and the
+# minimum of 0 keeps the hold check that shift needs, since the flow frees
+# scan_en for repair.
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_outside -max 588 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 588 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$clk_reg_outside -max 5000 [get_ports {scan_in[8]}]
+set_input_delay {*}$clk_reg_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$clk_reg_outside -max 5000 [get_ports {scan_out[8]}]
+set_output_delay {*}$clk_reg_outside -min 0 [get_ports {scan_out[8]}]
+
 # rst_n, asynchronous
 # rst_n is sampled only by its two-flop synchronizer, so it needs no hold check,
 # and it must reach the first stage within one clk period.

@@ -39,7 +39,7 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
-# SRAM clock pins onto the nearest ungated leaf buffer of their clock
+# A leaf buffer whose path up to the clock port passes buffers only
 proc ungated {inst clock} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -58,6 +58,11 @@ proc ungated {inst clock} {
   }
 }
 
+# SRAM clock pins on buffers of their own
+# Each SRAM clock pin gets a buffer of the leaf master, fed from the input net
+# of the nearest ungated leaf buffer, so that it sits at the leaves' level of
+# the tree without loading a leaf net that already drives its flops.
+set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm clock
   lassign [$iterm getAvgXY] found x y
@@ -72,10 +77,20 @@ foreach entry $macro_clocks {
       set best_distance $distance
     }
   }
-  set leaf_net [[$best findITerm Y] getNet]
-  $iterm connect $leaf_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName]"
+  set parent_net [[$best findITerm A] getNet]
+  incr index
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on clkbuf_sram_$index, beside [$best getName] from [$parent_net getName]"
 }
+global_connect
+detailed_placement
 
 # propagated clocks, and the port budgets from the built tree
 set ::clock_tree_built 1

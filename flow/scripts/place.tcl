@@ -60,9 +60,10 @@ proc split_tie {inst bin} {
     if {$index == 0} {
       set tie $inst
     } else {
-      set name "[$inst getName]_$index"
+      # A net and a cell of one name would clash in the written netlist
+      set name "tie_split_[incr ::tie_split_count]"
       set tie [odb::dbInst_create $block [$inst getMaster] $name]
-      set tie_net [odb::dbNet_create $block $name]
+      set tie_net [odb::dbNet_create $block "${name}_net"]
       [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
       foreach iterm $loads {
         $iterm disconnect
@@ -77,6 +78,7 @@ proc split_tie {inst bin} {
 }
 
 set tie_insts {}
+set ::tie_split_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
     lappend tie_insts $inst
