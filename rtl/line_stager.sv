@@ -72,6 +72,7 @@ module line_stager (
   logic         plain_frozen;
   logic         ready_any;
   logic         ready_plain;
+  logic         beat_ready;
   logic         accept;
 
   // reader
@@ -152,7 +153,10 @@ module line_stager (
     .in_ready    (in_ready)
   );
 
-  assign accept = in_valid & in_ready;
+  // The raw rst_n gates only the port. Inside, a beat is taken without it,
+  // so that the asynchronous reset reaches no flop but its synchronizer.
+  assign beat_ready = ready_any | (ready_plain & ~in_last);
+  assign accept = in_valid & beat_ready;
   assign tensor_start = accept & ~in_tensor;
 
   // tensor position
