@@ -197,7 +197,8 @@ Module                 Work
 =====================  =====================================================
 ``line_stager``        input register, two ``sram_sp_256x128`` staging
                        SRAMs, writer and reader, a four-word assembly buffer
-                       and a 256-bit register for the second block of a pair
+                       and a 256-bit register for the second block of a pair,
+                       and the last gate of ``in_ready`` (``stream_ready``)
 ``block_float``        largest exponent, alignment, truncation, sign, zero
                        flush, in two stages
 ``block_transform``    row and column lifting in four stages, sequency order,
@@ -694,7 +695,11 @@ cross a macro.
 
 The tightest port path is ``in_last`` to ``in_ready``, a combinational path
 through the stager. It gets 1,176 - 470 - 470 - 35 = 201 ps inside the block,
-so the logic that forms it sits in the channel right behind SRAM A.
+so the logic that forms it sits in the channel right behind SRAM A. Flat
+synthesis merged ``in_last`` into the ready logic and gave it five gates
+(-4.6 ps at placement in run r02, -22.3 ps routed in run r03). The last gate
+is therefore the module ``stream_ready``, which synthesis keeps whole
+(``keep_hierarchy``), and ``in_last`` meets only that gate.
 
 Power grid
 ==========

@@ -3,9 +3,13 @@ include = "signoff/molonglo.limits.toml"
 design = "design.json"
 patience = 4
 
+# stage = "stitch" judges the netlist checks on an earlier database
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb = "build/flow/results/final.odb"
+odb = "build/flow/results/$stage.odb"
 gds = "build/flow/results/final.gds"
 
 [[mode]]
@@ -54,6 +58,42 @@ scheme = "synchroniser"
 from = ["rst_n", "rst_reg_n"]
 modes = ["func"]
 reason = "outside pins, sampled by reset_sync in their own domain"
+
+# configuration crossing (specification, Clocks and the configuration crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.ctrl_enable"]
+modes = ["func"]
+reason = "CTRL.ENABLE enters clk through u_cfg_cross.u_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.busy"]
+modes = ["func"]
+reason = "BUSY enters clk_reg through u_reg_block.u_busy_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.ctrl_rate", "u_reg_block.ctrl_last_column"]
+to = ["u_cfg_cross.pending_rate", "u_cfg_cross.pending_last_column"]
+modes = ["func"]
+reason = "RATE and WIDTH cannot change while ENABLE is 1; the pending copy loads on the rising edge of the synchronized ENABLE"
+
+# register bits that the interface leaves unused
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[1]", "reg_rdata[2]", "reg_rdata[4]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]",
+         "reg_rdata[12]", "reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]",
+         "reg_rdata[18]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]",
+         "reg_rdata[31]"]
+reason = "bits outside every register field read 0; WIDTH is a multiple of 8, so its low three bits read 0, and INFO.LANES is 8"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+         "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits outside the CTRL and STATUS fields are ignored on writes"
 
 # scan is compared in functional mode
 [[inserted]]
