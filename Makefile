@@ -38,10 +38,18 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 
-# the whole sign-off: rebuilds to GDS, then the command and the own checks
+# the whole sign-off: rebuilds to GDS, then the own checks and the command
+# Every check runs, whatever an earlier one gave, and the target fails if any did.
+OWN_CHECKS := xcheck xcheck-bad check-floorplan shift-sim shift-sim-bad final-checks final-checks-bad
+
 .PHONY: signoff
-signoff: gds xcheck xcheck-bad check-floorplan
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+signoff: gds
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # four-state reset check in Icarus, and the same bench on a bad input that must fail
 XCHECK_DIR := build/xcheck
@@ -66,3 +74,5 @@ xcheck-bad: $(XCHECK_DIR)/sim
 
 -include flow/flow.mk
 -include flow/back.mk
+-include flow/shift.mk
+-include flow/checks.mk

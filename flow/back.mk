@@ -1,11 +1,12 @@
 # Molonglo-FPC back end: scan stitching, clock tree, routing, finishing and GDS
 KLAYOUT ?= klayout
 
-.PHONY: stitch cts route final gds
+.PHONY: stitch cts route eco final gds
 
 stitch: $(FLOW_RESULTS)/stitch.odb
 cts: $(FLOW_RESULTS)/cts.odb
 route: $(FLOW_RESULTS)/route.odb $(FLOW_REPORTS)/route.png
+eco: $(FLOW_RESULTS)/eco.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
 
@@ -19,7 +20,10 @@ $(FLOW_STAMPS)/cts.sha256: $(FLOW_STAMPS)/stitch.sha256 FORCE
 $(FLOW_STAMPS)/route.sha256: $(FLOW_STAMPS)/cts.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/route.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
 
-$(FLOW_STAMPS)/final.sha256: $(FLOW_STAMPS)/route.sha256 FORCE
+$(FLOW_STAMPS)/eco.sha256: $(FLOW_STAMPS)/route.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/eco.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+
+$(FLOW_STAMPS)/final.sha256: $(FLOW_STAMPS)/eco.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/finish.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
 
 $(FLOW_STAMPS)/gds.sha256: $(FLOW_STAMPS)/final.sha256 FORCE
@@ -37,7 +41,10 @@ $(FLOW_RESULTS)/cts.odb: $(FLOW_STAMPS)/cts.sha256 $(FLOW_RESULTS)/stitch.odb
 $(FLOW_RESULTS)/route.odb: $(FLOW_STAMPS)/route.sha256 $(FLOW_RESULTS)/cts.odb
 	(time $(RUN_OPENROAD) flow/scripts/route.tcl) 2>&1 | tee $(FLOW_LOGS)/route.log > /dev/null
 
-$(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_RESULTS)/route.odb
+$(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_RESULTS)/route.odb
+	(time $(RUN_OPENROAD) flow/scripts/eco.tcl) 2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
+
+$(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_RESULTS)/eco.odb
 	(time $(RUN_OPENROAD) flow/scripts/finish.tcl) 2>&1 | tee $(FLOW_LOGS)/final.log > /dev/null
 
 $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v: $(FLOW_RESULTS)/final.odb

@@ -1,6 +1,6 @@
 # Molonglo-FPC final database, netlist and DEF, then timing on extracted parasitics
 source [file join [file dirname [info script]] load.tcl]
-read_db $results/route.odb
+read_db $results/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)

@@ -1,0 +1,93 @@
+# Molonglo-FPC timing ECO on the routed database, judged on extracted parasitics
+source [file join [file dirname [info script]] load.tcl]
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(SET_RC_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Shift paths are repaired with the functional ones
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+proc extract {name} {
+  global results
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $results/$name.spef
+  read_spef -corner slow $results/$name.spef
+  read_spef -corner fast $results/$name.spef
+}
+
+proc slack_summary {label} {
+  set worst 1e9
+  foreach scene {slow fast} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
+    puts [format "%s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $scene $setup $hold]
+    set worst [expr {min($worst, $setup, $hold)}]
+  }
+  return $worst
+}
+
+# extracted parasitics of the routed design
+define_process_corner -ext_model_index 0 X
+extract eco_before
+set worst [slack_summary "Before ECO"]
+if {$worst >= 0} {
+  puts "ECO: no setup or hold miss, database unchanged"
+  write_db $results/eco.odb
+  exit
+}
+
+# Cells as they stand, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set before [$inst getName] "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+}
+
+# repair on extracted parasitics
+# Fill comes out so that repair cells find room, and goes back after.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again
+set touched_nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set now "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched_nets [$net getName] $net
+  }
+}
+foreach net [dict values $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed cells new or changed, [dict size $touched_nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+global_connect
+
+extract eco_after
+slack_summary "After ECO"
+report_design_area
+write_db $results/eco.odb
