@@ -58,10 +58,24 @@ proc ungated {inst clock} {
   }
 }
 
+# A leaf buffer of the register tree, which drives flops. The tree builder
+# puts the clock gates on a tree of their own, about 250 ps shorter.
+proc drives_flops {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match *DFF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SRAM clock pins on buffers of their own
 # Each SRAM clock pin gets a buffer of the leaf master, fed from the input net
-# of the nearest ungated leaf buffer, so that it sits at the leaves' level of
-# the tree without loading a leaf net that already drives its flops.
+# of the nearest ungated leaf buffer of the register tree, so that it sits at
+# the leaves' level without loading a leaf net that already drives its flops.
 set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm clock
@@ -69,7 +83,7 @@ foreach entry $macro_clocks {
   set best ""
   foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    if {![ungated $inst $clock]} continue
+    if {![ungated $inst $clock] || ![drives_flops $inst]} continue
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
