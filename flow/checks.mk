@@ -1,0 +1,53 @@
+# Molonglo-FPC final checks: the project's own targets on the routed run
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+OPENROAD ?= openroad
+FINAL_CHECKS_THREADS ?= 4
+FINAL_CHECKS_DIR := build/final_checks
+
+# The final run by default. Another database and its SPEF can be given instead.
+CHECK_ODB ?= $(FLOW_RESULTS)/final.odb
+CHECK_SPEF ?= $(FLOW_RESULTS)/final.spef
+
+# The checks read the flow's variables and results and write only to their own folder
+FINAL_CHECKS_RUN = ORFS_VARS=$(abspath $(ORFS_VARS)) \
+  FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
+  FLOW_REPORTS=$(abspath $(FINAL_CHECKS_DIR)) \
+  FLOW_SDC=$(abspath $(FUNC_SDC)) \
+  CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
+  $(OPENROAD) -exit -no_init -threads $(FINAL_CHECKS_THREADS)
+
+.PHONY: final-checks final-checks-bad
+
+final-checks: $(CHECK_ODB)
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	rm -f $(FINAL_CHECKS_DIR)/final_checks.rpt
+	status=0; \
+	CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_REPORT=$(abspath $(FINAL_CHECKS_DIR)/final_checks.rpt) \
+	  $(FINAL_CHECKS_RUN) flow/scripts/final_checks.tcl > $(FINAL_CHECKS_DIR)/final_checks.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|NOTE|FINAL)' $(FINAL_CHECKS_DIR)/final_checks.rpt; \
+	test $$status -eq 0
+
+# bad inputs
+# The checks must fail the same database against an SLVT limit of 5% and a
+# skew limit of 1 ps, and a copy of it in which every lane's loop is too slow.
+final-checks-bad: $(CHECK_ODB)
+	@mkdir -p $(FINAL_CHECKS_DIR)
+	rm -f $(FINAL_CHECKS_DIR)/tight_limits.rpt $(FINAL_CHECKS_DIR)/weak_loop.rpt
+	if CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SLVT_LIMIT=5 CHECK_SKEW_LIMIT=1 \
+	  CHECK_REPORT=$(abspath $(FINAL_CHECKS_DIR)/tight_limits.rpt) \
+	  $(FINAL_CHECKS_RUN) flow/scripts/final_checks.tcl > $(FINAL_CHECKS_DIR)/tight_limits.log 2>&1; then \
+	  echo "final checks passed the limits of 5% SLVT and 1 ps skew"; exit 1; fi
+	grep -q '^FAIL slvt_share:' $(FINAL_CHECKS_DIR)/tight_limits.rpt
+	test $$(grep -c '^FAIL skew_' $(FINAL_CHECKS_DIR)/tight_limits.rpt) -eq 6
+	grep -q '^FINAL CHECKS FAIL' $(FINAL_CHECKS_DIR)/tight_limits.rpt
+	CHECK_ODB=$(abspath $(CHECK_ODB)) WEAK_ODB=$(abspath $(FINAL_CHECKS_DIR)/weak_loop.odb) \
+	  $(FINAL_CHECKS_RUN) flow/scripts/weaken_loop.tcl > $(FINAL_CHECKS_DIR)/weaken_loop.log 2>&1
+	if CHECK_ODB=$(abspath $(FINAL_CHECKS_DIR)/weak_loop.odb) \
+	  CHECK_REPORT=$(abspath $(FINAL_CHECKS_DIR)/weak_loop.rpt) \
+	  $(FINAL_CHECKS_RUN) flow/scripts/final_checks.tcl > $(FINAL_CHECKS_DIR)/weak_loop.log 2>&1; then \
+	  echo "final checks passed a database with slow lane loops"; exit 1; fi
+	test $$(grep -c '^FAIL loop_lane' $(FINAL_CHECKS_DIR)/weak_loop.rpt) -eq 8
+	grep -q '^FINAL CHECKS FAIL' $(FINAL_CHECKS_DIR)/weak_loop.rpt
+	@grep -E '^FAIL' $(FINAL_CHECKS_DIR)/tight_limits.rpt $(FINAL_CHECKS_DIR)/weak_loop.rpt
+	@echo "final checks rejected both bad inputs"
