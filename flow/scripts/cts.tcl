@@ -94,9 +94,9 @@ foreach entry $macro_clocks {
     }
   }
   set parent_net [[$best findITerm A] getNet]
-  foreach iterm [$parent_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set parent_net [[[$iterm getInst] findITerm A] getNet]
+  foreach parent_pin [$parent_net getITerms] {
+    if {[$parent_pin isOutputSignal] && [string match BUF* [[[$parent_pin getInst] getMaster] getName]]} {
+      set parent_net [[[$parent_pin getInst] findITerm A] getNet]
     }
   }
   incr index
