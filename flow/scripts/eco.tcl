@@ -55,29 +55,28 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose
 
-# Nets of new, resized or moved cells lose their wires and are routed again
-set touched_nets [dict create]
+# Full detailed route on the updated guides
+# The router of this OpenROAD routes every net that has a guide, over the
+# wires already there, so keeping the untouched wires gave over 600,000
+# violations on a test of the run r03 database. Every signal wire goes, and
+# the guides of the incremental global route are kept.
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
   lassign [$inst getLocation] x y
   set now "[[$inst getMaster] getName] $x $y [$inst getOrient]"
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched_nets [$net getName] $net
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    incr changed
   }
 }
-foreach net [dict values $touched_nets] {
+puts "ECO: $changed cells new or changed"
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: $changed cells new or changed, [dict size $touched_nets] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
