@@ -73,11 +73,9 @@ proc drives_flops {inst} {
 }
 
 # SRAM clock pins on buffers of their own
-# Each SRAM clock pin gets a buffer of the leaf master, fed one level above
-# the nearest ungated leaf buffer of the register tree. Fed beside that leaf
-# (run r06), the SRAMs were clocked 36 ps after the ungated flops and 66 ps
-# after the gated ones at SS, and their read paths, the longest in the block,
-# lost that time. One level up they lead the flops instead.
+# Each SRAM clock pin gets a buffer of the leaf master, fed from the input net
+# of the nearest ungated leaf buffer of the register tree, so that it sits at
+# the leaves' level without loading a leaf net that already drives its flops.
 set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm clock
@@ -94,11 +92,6 @@ foreach entry $macro_clocks {
     }
   }
   set parent_net [[$best findITerm A] getNet]
-  foreach parent_pin [$parent_net getITerms] {
-    if {[$parent_pin isOutputSignal] && [string match BUF* [[[$parent_pin getInst] getMaster] getName]]} {
-      set parent_net [[[$parent_pin getInst] findITerm A] getNet]
-    }
-  }
   incr index
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
   set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
