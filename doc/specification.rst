@@ -17,6 +17,12 @@ What is seen at the ports and registers is specified in the interface
 document. This document describes how the design produces it. The Python model
 (``model/molonglo_model.py``) is the reference for every bit of the code.
 
+The RTL is frozen at commit 5054200. From there on an RTL change needs a reason
+from a report, a review or a failing test. At the freeze the block synthesizes
+to 59,144 standard cells (10,054 flops) with 7,838 um2 of cell area, beside the
+six SRAM macros (3,933 um2). At 54% starting utilization and 2:1 that gives a
+core of 210.384 x 103.680 um and a die of 214.704 x 108.000 um (run r06).
+
 Data flow
 =========
 
@@ -550,6 +556,30 @@ The capture also completes before the next ``clk_reg`` edge, so a register
 reset can never change RATE or WIDTH under a capture. The port timing that
 results is given in the interface, Configuration timing.
 
+Clock trees
+-----------
+
+The ``clk`` tree starts at the pin in the middle of the north edge and the
+``clk_reg`` tree at its own north pin. The tree builder gets buffers of
+BUFx4f to BUFx12f and the wire figures of M5, on which the trunk runs. It puts
+the 46 clock gates on a tree of their own, which reaches them earlier by the
+depth of the gated branches, so that the flops behind a gate and the free
+flops are clocked together.
+
+The six SRAM clock pins are taken off the net before the tree is built,
+because the tree builder would give the macros a short tree of their own. Each
+pin then gets its own buffer, fed from the same net as the nearest leaf buffer
+of the register tree, so that the leaf nets keep their flops alone. The SRAMs
+are then clocked about 36 ps after the free flops at SS (run r06). A variant
+fed one level higher (run r07) was stopped at routing, because the read paths
+met timing without it.
+
+The port budgets count from the mean clock arrival at the registers, so the
+registers of one interface should be clocked close together. The design holds
+the port registers of each interface to a skew of at most 60 ps at each corner
+and the stream interfaces to a mean insertion delay of at most 450 ps at SS.
+The project's final checks measure both.
+
 Resets
 ======
 
@@ -795,10 +825,22 @@ Beside the testbench the project runs its own short checks:
   and the examples above,
 * a four-state reset simulation (Icarus) in which no control output is unknown
   after reset,
-* a scan shift simulation through every chain,
-* the per-lane loop timing report,
+* a scan shift simulation of the final netlist, which flushes all nine chains
+  in Icarus with cell models built from the kit's Liberty,
+* the per-lane loop timing report at placement,
+* the final checks on the routed database with its extracted parasitics: the
+  loop slack of every lane at SS, the SLVT share of cells (at most 35%),
+  utilization, and the insertion delay and skew of each interface's port
+  registers at both corners,
 * the floorplan and scan check in CI (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers).
+
+Each of these checks has a bad input on which it must fail, run by make beside
+it: the reset check without a reset, a floorplan with a turned macro and pins
+on the wrong edge, a netlist with one chain's middle flop bypassed and a chain
+list one cell short, and the final checks at tight limits and on a copy of the
+database whose lane loops are too slow. ``make signoff`` runs every check and
+its bad input.
 
 The ``signoff`` command reruns the testbench on the synthesized and final
 netlists and judges coverage, mutants, equivalence, clock-domain crossings,

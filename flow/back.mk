@@ -1,7 +1,7 @@
 # Molonglo-FPC back end: scan stitching, clock tree, routing, finishing and GDS
 KLAYOUT ?= klayout
 
-.PHONY: stitch cts route eco final gds
+.PHONY: stitch cts route eco final gds picture
 
 stitch: $(FLOW_RESULTS)/stitch.odb
 cts: $(FLOW_RESULTS)/cts.odb
@@ -9,6 +9,7 @@ route: $(FLOW_RESULTS)/route.odb $(FLOW_REPORTS)/route.png
 eco: $(FLOW_RESULTS)/eco.odb
 final: $(FLOW_RESULTS)/final.odb
 gds: $(FLOW_RESULTS)/final.gds
+picture: $(FLOW_REPORTS)/final.png
 
 # content stamps
 $(FLOW_STAMPS)/stitch.sha256: $(FLOW_STAMPS)/place.sha256 FORCE
@@ -59,3 +60,8 @@ $(FLOW_RESULTS)/final.gds: $(FLOW_STAMPS)/gds.sha256 $(FLOW_RESULTS)/final.odb
 $(FLOW_REPORTS)/route.png: $(FLOW_RESULTS)/route.odb flow/scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_STAGE=route IMAGE=$(abspath $@) $(RUN_OPENROAD) flow/scripts/save_image.tcl \
 	  2>&1 | tee $(FLOW_LOGS)/route_image.log > /dev/null
+
+# picture of the final layout
+$(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/final.odb flow/scripts/save_image.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final IMAGE=$(abspath $@) $(RUN_OPENROAD) flow/scripts/save_image.tcl \
+	  2>&1 | tee $(FLOW_LOGS)/final_image.log > /dev/null

@@ -13,6 +13,11 @@ r01 (r01_sizing.rst)   14b17dc      synthesis       n/a      n/a      n/a     n/
 r02 (r02_place.rst)    737702d      placement       -4.6     -4.6     -15.2   0         n/a    12,404
 r03 (r03_route.rst)    after        GDS             -22.3    -22.3    -0.1    0         0      13,364
                        14b17dc (1)
+r05 (r05_route.rst)    be2e6a0      detailed        +0.1     0.0      +9.7    0         n/a    13,449
+                                    route (2)
+r06 (r06_final.rst)    5054200      GDS             +16.6    0.0      +1.2    0         0      13,392
+r07 (r06_final.rst)    5054200      global          +7.0     0.0      +10.0   0         n/a    13,317
+                                    route (3)
 =====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -20,3 +25,10 @@ hold figure is not a result. (1) r03 was routed from an earlier placement, whose
 RTL lay between commits 14b17dc and 737702d and was never committed as such.
 Its figures show that the full design routes. They are not those of the
 committed RTL.
+
+(2) r05 was stopped in detailed routing once r06 had started from a newer
+RTL. Its slacks are those after repair at global route, on estimated wires.
+(3) r07 restarted r06 from its stitched database with the SRAM clock buffers
+fed one level higher, and was stopped in routing once r06 met timing. r06's
+slacks are on parasitics extracted by the flow, and sign-off's own figures
+for it are in ``r06_signoff.rst``.
