@@ -24,7 +24,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair with global-route parasitics
-repair_design
+# A margin of 10% on slew and load, because a net of 91 loads in the FIFO
+# control ended at the edge of the fast corner's slew table (0.3201 ns against
+# 0.32 ns) in run r06.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_route -start_incremental

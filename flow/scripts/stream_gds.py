@@ -29,8 +29,46 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = True
 
+# Wire ends
+# The router ends some wires with a step of a few nanometres that has no
+# extension, for example ( 70680 * ) ( 70677 * 0 ). KLayout cannot draw such an
+# end as separate segments, so it joins the wire into one path and loses the
+# extension of the segment before the step. The step lies inside that
+# extension, so dropping it leaves the drawn metal exactly as the router
+# made it. Steps shorter than half the narrowest wire (9 nm) are dropped.
+plain_point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)"
+wire_end = re.compile(r"(?P<lead>(?:\)|[A-Za-z]\w*)\s+)(?P<last>" + plain_point + r")\s*"
+                      r"\(\s*(?P<x>-?\d+|\*)\s+(?P<y>-?\d+|\*)\s+0\s*\)(?=\s*(?:;|NEW\s))")
+
+
+def drop_step(found):
+    last_x, last_y = found.group(3), found.group(4)
+    end_x, end_y = found.group("x"), found.group("y")
+    if end_y == "*" and end_x != "*" and last_x != "*":
+        step = abs(int(end_x) - int(last_x))
+    elif end_x == "*" and end_y != "*" and last_y != "*":
+        step = abs(int(end_y) - int(last_y))
+    else:
+        return found.group(0)
+    # a step right after the layer name has no segment before it
+    if step >= 9 or re.fullmatch(r"M\d+", found.group("lead").split()[0]):
+        return found.group(0)
+    drop_step.count += 1
+    return found.group("lead") + found.group("last")
+
+
+drop_step.count = 0
+with open(def_file) as stream:  # noqa: F821
+    text = stream.read()
+start = text.index("\nNETS ")
+text = text[:start] + wire_end.sub(drop_step, text[start:])
+stream_def = os.path.join(os.path.dirname(out_file), "stream.def")  # noqa: F821
+with open(stream_def, "w") as stream:
+    stream.write(text)
+print(f"Wire ends without their step: {drop_step.count}")
+
 layout = pya.Layout()
-layout.read(def_file, options)  # noqa: F821
+layout.read(stream_def, options)
 top_index = layout.cell(top_cell).cell_index()
 
 # The DEF reader makes a cell of each LEF macro. They are cleared for the
