@@ -30,12 +30,15 @@ proc slack_summary {label} {
 }
 
 # extracted parasitics of the routed design
+# Extraction drops the router's patches from the database in memory, so a
+# database is never written after it. Run r06 wrote one and lost them, which
+# gave thousands of corner-spacing and via-enclosure errors at sign-off.
 define_process_corner -ext_model_index 0 X
 extract eco_before
 set worst [slack_summary "Before ECO"]
 if {$worst >= 0} {
   puts "ECO: no setup or hold miss, database unchanged"
-  write_db $results/eco.odb
+  file copy -force $results/route.odb $results/eco.odb
   exit
 }
 
@@ -85,8 +88,8 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 global_connect
+report_design_area
+write_db $results/eco.odb
 
 extract eco_after
 slack_summary "After ECO"
-report_design_area
-write_db $results/eco.odb
