@@ -2,8 +2,8 @@
 Molonglo-FPC integration
 =========================
 
-Molonglo-FPC is a flat ASAP7 block of about 178 x 89 um (an estimate until the
-first synthesis). It takes BF16 tensor rows on its west edge and sends
+Molonglo-FPC is a flat ASAP7 block with a die of 214.704 x 108.000 um (run
+r06). It takes BF16 tensor rows on its west edge and sends
 fixed-rate code words to the fabric on its east edge, and it is set up through
 a small register port on its north edge. This note covers what the chip needs
 to place, clock, reset, power and program the block. The port behaviour is in
@@ -69,14 +69,19 @@ Ports                     Clock        Budget (max)  Load    Driver assumed
 ``in_*``                  ``clk``      470 ps        2 fF    BUFx2_ASAP7_75t_L
 ``out_*``                 ``clk``      590 ps        10 fF   BUFx2_ASAP7_75t_L
 ``reg_*``                 ``clk_reg``  4.5 ns        4 fF    BUFx2_ASAP7_75t_L
-clocks, resets and scan                              4 fF    BUFx2_ASAP7_75t_L
+``scan_*`` (shift)        both         5 ns          4 fF    BUFx2_ASAP7_75t_L
+``scan_*`` (functional)   ``clk``      588 ps        4 fF    BUFx2_ASAP7_75t_L
+clocks and resets                                    4 fF    BUFx2_ASAP7_75t_L
 ========================  ===========  ============  ======  =====================
+
+The scan budgets are the block's own, since the specification gives none. In
+functional mode chain 8 keeps 5 ns against ``clk_reg``.
 
 ``in_ready`` depends combinationally on ``in_last`` within the cycle. The
 producer must therefore not form ``in_last`` from ``in_ready`` in the same
 cycle, or the two would make a loop. Inside the block this path gets
-1,176 - 470 - 470 - 35 = 201 ps. The block's Liberty view carries it as a
-combinational arc.
+1,176 - 470 - 470 - 35 = 201 ps, and in run r06 it met timing at SS. A timing
+model of the block must carry it as a combinational arc.
 
 Register driver sequences
 =========================
@@ -135,13 +140,18 @@ Scan
 ====
 
 There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on
-``clk`` and chain 8 is on ``clk_reg``. In functional mode ``scan_en`` must be
+``clk`` and hold 1,253 flops each, and chain 8 is on ``clk_reg`` and holds 30
+(run r06). Every scan flop stores SI inverted at QN, so a bit leaves a chain
+inverted once for each flop it passed. The chain order is written with the
+final database (``scan_chains.json``). In functional mode ``scan_en`` must be
 tied or driven to 0. The clock gates open while ``scan_en`` is 1.
 
 Views handed over
 =================
 
-The Makefile builds these views from the final database.
+The Makefile builds the GDS, netlist and SPEF from the final database, and the
+SDC files are part of the repository. The LEF and Liberty views are not built
+yet.
 
 ======================  ====================================================
 View                    Contents

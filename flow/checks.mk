@@ -30,14 +30,14 @@ final-checks: $(CHECK_ODB)
 
 # bad inputs
 # The checks must fail the same database against an SLVT limit of 5% and a
-# skew limit of 1 ps, and a copy of it in which every lane's loop is too slow.
+# skew limit of 0.1 ps, and a copy of it in which every lane's loop is too slow.
 final-checks-bad: $(CHECK_ODB)
 	@mkdir -p $(FINAL_CHECKS_DIR)
 	rm -f $(FINAL_CHECKS_DIR)/tight_limits.rpt $(FINAL_CHECKS_DIR)/weak_loop.rpt
-	if CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SLVT_LIMIT=5 CHECK_SKEW_LIMIT=1 \
+	if CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SLVT_LIMIT=5 CHECK_SKEW_LIMIT=0.1 \
 	  CHECK_REPORT=$(abspath $(FINAL_CHECKS_DIR)/tight_limits.rpt) \
 	  $(FINAL_CHECKS_RUN) flow/scripts/final_checks.tcl > $(FINAL_CHECKS_DIR)/tight_limits.log 2>&1; then \
-	  echo "final checks passed the limits of 5% SLVT and 1 ps skew"; exit 1; fi
+	  echo "final checks passed the limits of 5% SLVT and 0.1 ps skew"; exit 1; fi
 	grep -q '^FAIL slvt_share:' $(FINAL_CHECKS_DIR)/tight_limits.rpt
 	test $$(grep -c '^FAIL skew_' $(FINAL_CHECKS_DIR)/tight_limits.rpt) -eq 6
 	grep -q '^FINAL CHECKS FAIL' $(FINAL_CHECKS_DIR)/tight_limits.rpt

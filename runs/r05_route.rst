@@ -1,5 +1,5 @@
 r05: back end with unique tie names and the kept ready gate
-=========================================================
+===========================================================
 
 Run r05 rebuilt the block from synthesis at RTL commit be2e6a0, with the fixes
 that run r04 called for: split tie cells and nets named apart, scan port

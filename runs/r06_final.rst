@@ -1,5 +1,5 @@
 r06: the frozen RTL from a clean checkout to GDS
-===============================================
+================================================
 
 Run r06 built the block with ``make gds`` in a fresh checkout with an empty
 ``build/``, from the frozen RTL (commit 5054200). The flow scripts were those of
