@@ -149,9 +149,8 @@ tied or driven to 0. The clock gates open while ``scan_en`` is 1.
 Views handed over
 =================
 
-The Makefile builds the GDS, netlist and SPEF from the final database, and the
-SDC files are part of the repository. The LEF and Liberty views are not built
-yet.
+``make views`` gathers these views from the final database in
+``build/flow/views``.
 
 ======================  ====================================================
 View                    Contents
@@ -160,7 +159,9 @@ GDS                     the block's layout. The kit's SRAM macros have no
                         layout, so their cells are empty
 LEF                     outline, pins, supply straps on M9, obstructions
 Liberty                 timing model of the block at the slow and fast
-                        corners, with the ``in_last`` to ``in_ready`` arc
+                        corners, each written alone, with the ``in_last`` to
+                        ``in_ready`` arc. The inputs are taken as ideal, so
+                        the chip times its own drivers
 netlist                 final Verilog netlist with the scan chains
 SPEF                    parasitics extracted from the routed block
 SDC                     constraints of the functional and shift modes
