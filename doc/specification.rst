@@ -850,22 +850,26 @@ IR drop, DRC and LVS.
 Measured results
 ================
 
-These figures will be filled from the runs record. None has been measured yet.
+The figures come from run r06, the frozen RTL built from a clean checkout,
+with sign-off's own extraction where timing is concerned. The runs record
+holds the rest.
 
-===================================  ===================
+===================================  ==========================================
 Figure                               Value
-===================================  ===================
-cells and cell area at synthesis     not yet measured
-core size and utilization            not yet measured
-worst loop slack in each lane        not yet measured
-setup and hold slack, both modes     not yet measured
-latency and its spread               not yet measured
-cycles per block                     not yet measured
-power in the workload run            not yet measured
-static IR drop                       not yet measured
-SLVT share of cells                  not yet measured
-scan chain lengths                   not yet measured
-===================================  ===================
+===================================  ==========================================
+cells and cell area at synthesis     59,144 cells, 7,838 um2 (10,054 flops)
+core size and utilization            210.384 x 103.680 um, 53.96% at floorplan,
+                                     61.4% with the tree and repair
+worst loop slack in each lane        +545.5, +513.5, +466.5, +487.7, +517.3,
+                                     +520.3, +480.5, +529.9 ps at SS
+setup and hold slack, both modes     setup +16.6 ps at SS, hold +1.7 ps at FF
+latency and its spread               39 cycles, spread 0
+cycles per block                     2.000
+power in the workload run            63.3 mW at TT (39.7 mW of it in the SRAMs)
+static IR drop                       1.38% on VDD, 1.25% on VSS
+SLVT share of cells                  8.79%
+scan chain lengths                   8 x 1,253 on ``clk``, 30 on ``clk_reg``
+===================================  ==========================================
 
 The SRAM macros have a single typical timing view and no layout, so every
 result that rests on them is an estimate.

@@ -46,8 +46,12 @@ Sign-off
 --------
 
 ``SIGNOFF FAIL molonglo (not signed off): 18 passed``. Setup slack is
-+16.6 ps and hold slack +1.7 ps over both modes and all corners, and the
-workload run draws 63.3 mW. Every check that run r04 could not run now runs.
++16.6 ps at SS, on a staging SRAM's read data into ``block_float``, and
+``in_last`` to ``in_ready`` has +31.9 ps. Hold slack is +1.7 ps at FF and
++10.5 ps at SS, over both modes. The workload run draws 63.3 mW, and static
+IR drop is 1.38% on VDD and 1.25% on VSS. Clock slew is at most 47.4 ps at
+TT, and the port registers of ``clk`` lie within 36.4 ps of their mean
+arrival. Every check that run r04 could not run now runs.
 rtl, equiv, structure, gatesim, power, mutants, coverage, bench and goals
 pass.
 
