@@ -24,11 +24,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair with global-route parasitics
-# A net of 91 loads in the FIFO control reached 0.3201 ns of slew at FF in
-# sign-off's extraction of run r06, against 0.32 ns, while the flow's own
-# figures and a 10% margin saw none. Nets of more than 64 loads are split.
-set_max_fanout 64 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_route -start_incremental
