@@ -850,9 +850,11 @@ IR drop, DRC and LVS.
 Measured results
 ================
 
-The figures come from run r06, the frozen RTL built from a clean checkout,
-with sign-off's own extraction where timing is concerned. The runs record
-holds the rest.
+The figures come from runs r06 and r09: the frozen RTL built from a clean
+checkout, and the whole sign-off of that database, with sign-off's own
+extraction where timing is concerned. The sign-off ends ``SIGNOFF OPEN`` with
+27 checks passed, and the one open item is the slew of a 91-load net at FF
+(0.3201 ns against 0.32 ns). The runs record holds the rest.
 
 ===================================  ==========================================
 Figure                               Value

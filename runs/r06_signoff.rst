@@ -77,4 +77,5 @@ clocks. Those rows are removed. The real misses were four:
   global routing keeps 10% of margin.
 * record: no ``runs/signoff.csv`` yet.
 
-Run r08 routes again from r06's clock-tree database with these fixes.
+Run r08 routed again from r06's clock-tree database with these fixes, and
+run r09 finished r06's routed database with the fixed ECO and GDS stages.

@@ -18,6 +18,8 @@ r05 (r05_route.rst)    be2e6a0      detailed        +0.1     0.0      +9.7    0 
 r06 (r06_final.rst)    5054200      GDS             +16.6    0.0      +1.2    0         0      13,392
 r07 (r06_final.rst)    5054200      global          +7.0     0.0      +10.0   0         n/a    13,317
                                     route (3)
+r08 (r08_route.rst)    5054200      GDS (4)         +13.4    0.0      +0.9    0         0      13,397
+r09 (r09_signoff.rst)  5054200      GDS (5)         +16.6    0.0      +1.2    0         0      13,392
 =====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -32,3 +34,7 @@ RTL. Its slacks are those after repair at global route, on estimated wires.
 fed one level higher, and was stopped in routing once r06 met timing. r06's
 slacks are on parasitics extracted by the flow, and sign-off's own figures
 for it are in ``r06_signoff.rst``.
+(4) r08 restarted r06 from its clock-tree database with a fanout limit of 64
+at global route, which left 1,215 pins over the slew limit. Its sign-off
+was stopped after the electrical check. (5) r09 is r06's routed database,
+finished again by the fixed ECO and GDS stages and signed off as a whole.

@@ -30,12 +30,13 @@ options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = True
 
 # Wire ends
-# The router ends some wires with a step of a few nanometres that has no
-# extension, for example ( 70680 * ) ( 70677 * 0 ). KLayout cannot draw such an
-# end as separate segments, so it joins the wire into one path and loses the
-# extension of the segment before the step. The step lies inside that
-# extension, so dropping it leaves the drawn metal exactly as the router
-# made it. Steps shorter than half the narrowest wire (9 nm) are dropped.
+# A database written after extraction (run r06) ended some wires with a step
+# of a few nanometres and no extension, for example ( 70680 * ) ( 70677 * 0 ).
+# KLayout cannot draw such an end as separate segments, so it joins the wire
+# into one path and loses the extension of the segment before the step. The
+# step lies inside that extension, so dropping it leaves the metal as it is
+# in the database. Steps shorter than half the narrowest wire (9 nm) are
+# dropped, and the count is printed.
 plain_point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)"
 wire_end = re.compile(r"(?P<lead>(?:\)|[A-Za-z]\w*)\s+)(?P<last>" + plain_point + r")\s*"
                       r"\(\s*(?P<x>-?\d+|\*)\s+(?P<y>-?\d+|\*)\s+0\s*\)(?=\s*(?:;|NEW\s))")
