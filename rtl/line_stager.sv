@@ -1,11 +1,15 @@
 // The line stager registers each input beat and writes every four-row group
 // into one of two staging SRAMs, alternating between them, while the reader
 // takes the other SRAM back one column pair at a time (rows 0 to 3 of one beat
-// column, which hold two 4x4 blocks). The reader takes a group over at the
-// edge that writes its last beat and reads from the next edge on, and that
-// beat is accepted only when this is sure, so the delay from the last beat to
-// the first block is fixed.
-module line_stager (
+// column, which hold two 4x4 blocks). Pairs are read in the slots of a 16-cycle
+// frame, LANES/2 slots of four cycles, so that every lane gets a block at most
+// once in 16 cycles. The reader takes a group over at the edge that writes its
+// last beat and reads from the next edge on, in the first cycle of a slot, and
+// that beat is accepted only when this is sure, so the delay from the last beat
+// to the first block is fixed.
+module line_stager #(
+  parameter int LANES = 6
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         rst_n,
@@ -75,6 +79,13 @@ module line_stager (
   logic         beat_ready;
   logic         accept;
 
+  // frame
+  logic [3:0]   frame;
+  logic [1:0]   slot_after;
+  logic         read_slot;
+  logic         slot_ahead;
+  logic         slot_ahead_two;
+
   // reader
   logic         read_active;
   logic         read_bank;
@@ -122,11 +133,30 @@ module line_stager (
   assign column_after = row_done ? 6'd0 : next_column + 6'd1;
   assign group_end_after = (row_after == 2'd3) & (column_after == column_limit);
 
+  // Frame of 16 cycles with LANES/2 read slots. The reset phase puts offset 2
+  // in the first cycle that can take a beat, so a one-beat tensor offered then
+  // is not held.
+  localparam int SLOTS = LANES / 2;
+  localparam logic [3:0] FRAME_RESET = 4'd14;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame <= FRAME_RESET;
+    end else if (~freeze) begin
+      frame <= frame + 4'd1;
+    end
+  end
+
+  assign slot_after = frame[3:2] + 2'd1;
+  assign read_slot = 32'(frame[3:2]) < SLOTS;
+  assign slot_ahead = (frame[1:0] == 2'd3) & (32'(slot_after) < SLOTS);
+  assign slot_ahead_two = (frame[1:0] == 2'd2) & (32'(slot_after) < SLOTS);
+
   // write of the held beat
   assign bank_free = ~(read_active & (read_bank == write_bank));
   assign bank_free_frozen = bank_free & ~issued[write_bank];
   assign reader_free = ~read_active | read_final;
-  assign start_running = input_full & input_group_last & bank_free & reader_free;
+  assign start_running = input_full & input_group_last & bank_free & reader_free & slot_ahead;
   assign write_running = input_full & bank_free & (~input_group_last | reader_free);
   assign write_frozen = input_full & bank_free_frozen & ~input_group_last;
   assign write_go = freeze ? write_frozen : write_running;
@@ -134,12 +164,14 @@ module line_stager (
 
   // A beat that may end a group (in_last, or row 3 of the last column) is
   // taken only if the reader can start that group in the next cycle, that
-  // is when it is at most one read from the end of its group. in_ready
-  // therefore depends on in_last within the cycle. Both cases, frozen and
-  // running, come from flops so that freeze and in_last enter last.
+  // is when a slot starts one cycle after it and the reader is idle or one
+  // read from the end of its group. in_ready therefore depends on in_last
+  // within the cycle. Both cases, frozen and running, come from flops so
+  // that freeze and in_last enter last. Two cycles ahead of a slot the reader
+  // is never at its final read, and no held group-ending beat can start.
   assign stream_open = in_tensor | accept_enable;
-  assign any_running = stream_open & (~input_full | write_running) & ~start_running & (~read_active | read_final | read_penultimate);
-  assign any_frozen = stream_open & (~input_full | write_frozen) & reader_free;
+  assign any_running = stream_open & (~input_full | write_running) & (~read_active | read_penultimate) & slot_ahead_two;
+  assign any_frozen = stream_open & (~input_full | write_frozen) & reader_free & slot_ahead;
   assign plain_running = stream_open & (~input_full | write_running) & ~next_group_end;
   assign plain_frozen = stream_open & (~input_full | write_frozen) & ~next_group_end;
   assign ready_any = freeze ? any_frozen : any_running;
@@ -241,7 +273,7 @@ module line_stager (
       read_end_column <= input_column;
       read_rate <= working_rate;
       read_tensor_last <= input_tensor_last;
-    end else if (read_active & ~freeze) begin
+    end else if (read_active & ~freeze & read_slot) begin
       read_active <= ~read_final;
       read_row <= read_row + 2'd1;
       if (read_row == 2'd3) begin
@@ -267,10 +299,10 @@ module line_stager (
       issued_rate <= 4'd0;
       issued_tensor_last <= 1'b0;
     end else if (~freeze) begin
-      issued[0] <= read_active & ~read_bank;
-      issued[1] <= read_active & read_bank;
-      issued_keep[0] <= read_active & ~read_bank & read_written;
-      issued_keep[1] <= read_active & read_bank & read_written;
+      issued[0] <= read_active & read_slot & ~read_bank;
+      issued[1] <= read_active & read_slot & read_bank;
+      issued_keep[0] <= read_active & read_slot & ~read_bank & read_written;
+      issued_keep[1] <= read_active & read_slot & read_bank & read_written;
       issued_row <= read_row;
       issued_column <= read_column;
       issued_final <= read_final;
@@ -286,7 +318,7 @@ module line_stager (
   assign read_address = freeze ? {issued_row, issued_column} : {read_row, read_column};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    assign read_select[bank] = freeze ? issued[bank] : read_active & (read_bank == bank[0]);
+    assign read_select[bank] = freeze ? issued[bank] : read_active & read_slot & (read_bank == bank[0]);
     assign write_select[bank] = write_go & (write_bank == bank[0]);
     assign chip_enable[bank] = read_select[bank] | write_select[bank];
     assign bank_address[bank] = read_select[bank] ? read_address : {input_row, input_column};

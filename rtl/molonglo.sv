@@ -1,6 +1,6 @@
 // Molonglo-FPC, fixed-rate BF16 block-transform compressor
 module molonglo #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // clocks and resets
   input  logic         clk,
@@ -35,6 +35,11 @@ module molonglo #(
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]   scan_out
 );
+
+  // The frame and the lane pointer are built for 6 to 8 lanes
+  if (LANES < 6 || LANES > 8) begin : g_lanes_illegal
+    $error("LANES is %0d, and only 6 to 8 are legal", LANES);
+  end
 
   // resets
   logic         reset;
@@ -158,7 +163,9 @@ module molonglo #(
   );
 
   // front half
-  line_stager u_line_stager (
+  line_stager #(
+    .LANES (LANES)
+  ) u_line_stager (
     .clk                 (clk),
     .reset               (reset),
     .rst_n               (rst_n),

@@ -1,5 +1,5 @@
 // Output FIFO. Words from the packer go into four 128x64 register files
-// (word w in bank w mod 4), are read out in order into a queue of eight
+// (word w in bank w mod 4), are read out in order into a queue of two
 // registers and leave through the output register. The word that holds a
 // group's first bit is held in the SRAM until a fixed time after the packer's
 // group mark, so its latency does not depend on the rate or bit offset. The
@@ -22,7 +22,11 @@ module out_fifo (
   output logic         busy
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // The read is issued a cycle ahead, so two queue words take the word in
+  // flight and the one read in the cycle that out_ready falls.
+  localparam int QUEUE_DEPTH = 2;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // SRAM pointers, free slots and overflow
   logic [9:0]       write_pointer;
@@ -66,9 +70,9 @@ module out_fifo (
   logic       fetch_valid;
   logic [1:0] fetch_bank;
   logic       fetch_last;
-  logic [3:0] queue_count;
+  logic [COUNT_BITS-1:0] queue_count;
 
-  assign read_room = ({1'b0, queue_count} + {4'd0, out_valid} + {4'd0, fetch_valid}) < 5'(QUEUE_DEPTH + 1);
+  assign read_room = ({1'b0, queue_count} + (COUNT_BITS+1)'(out_valid) + (COUNT_BITS+1)'(fetch_valid)) < (COUNT_BITS+1)'(QUEUE_DEPTH + 1);
   assign read_now = ~sram_empty & ~(mark_pending & mark_at_head) & read_room;
 
   // Writes. Only with fewer than four free slots does this cycle's read
@@ -231,8 +235,8 @@ module out_fifo (
   // queue and output register
   logic [64*QUEUE_DEPTH-1:0] queue_data;
   logic [QUEUE_DEPTH-1:0]    queue_last;
-  logic [2:0]                queue_head;
-  logic [2:0]                queue_tail;
+  logic [QUEUE_BITS-1:0]     queue_head;
+  logic [QUEUE_BITS-1:0]     queue_tail;
   logic [63:0]               fetch_data;
   logic                      output_free;
   logic                      output_load;
@@ -241,7 +245,7 @@ module out_fifo (
 
   assign fetch_data = bank_read_data[64*fetch_bank +: 64];
   assign output_free = ~out_valid | out_ready;
-  assign from_queue = queue_count != 4'd0;
+  assign from_queue = queue_count != '0;
   assign output_load = output_free & (from_queue | fetch_valid);
   assign push = fetch_valid & ~(output_free & ~from_queue);
 
@@ -253,7 +257,7 @@ module out_fifo (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      ((push & (queue_tail == 3'(entry))) | reset),
+      .enable      ((push & (queue_tail == QUEUE_BITS'(entry))) | reset),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -274,18 +278,18 @@ module out_fifo (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-      queue_count <= 4'd0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
       out_valid <= 1'b0;
     end else begin
       if (push) begin
-        queue_tail <= queue_tail + 3'd1;
+        queue_tail <= queue_tail + 1'b1;
       end
       if (output_free & from_queue) begin
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head + 1'b1;
       end
-      queue_count <= queue_count + {3'd0, push} - {3'd0, output_free & from_queue};
+      queue_count <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(output_free & from_queue);
       if (output_free) begin
         out_valid <= from_queue | fetch_valid;
       end

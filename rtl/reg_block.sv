@@ -1,6 +1,6 @@
 // Register port on clk_reg with CTRL, STATUS and INFO
 module reg_block #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk_reg,
   input  logic        reset,

@@ -83,8 +83,9 @@ figure = "bench_lanes"
 min = 6
 max = 8
 
-# one block every 16/LANES cycles
+# One block every 16/LANES cycles. The bench measures cycles per block times
+# LANES over a whole number of 16-cycle lane periods of the sustained run, so
+# that 16/LANES is not rounded before the comparison.
 [[goal]]
-figure = "lane_cycles_per_block"
-value = "bench_cycles_per_block * bench_lanes"
+figure = "bench_lane_cycles_per_block"
 max = 16.0
