@@ -9,7 +9,7 @@ JOBS ?= 8
 .PHONY: test model-test cases cases-check bench mutants coverage ci-signoff xcheck xcheck-bad
 
 # what CI runs
-test: model-test cases-check xcheck xcheck-bad ci-signoff ci-flow early check-floorplan
+test: model-test cases-check lint lint-bad xcheck xcheck-bad ci-signoff ci-flow early check-floorplan
 
 # reference model and its vectors
 model-test:
@@ -71,6 +71,34 @@ xcheck: $(XCHECK_DIR)/sim
 xcheck-bad: $(XCHECK_DIR)/sim
 	vvp -n $< +skip_reset | tee $(XCHECK_DIR)/bad.log | tail -2
 	! grep -q '^XCHECK PASS' $(XCHECK_DIR)/bad.log
+
+# every legal lane count elaborates and lints, and an illegal one stops elaboration
+LINT_DIR := build/lint
+LINT_MODELS := $(LINT_DIR)/fakeram_256x128.v tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v
+LINT = verilator --lint-only -Wall -Wno-DECLFILENAME --top-module molonglo $(LINT_DIR)/models.vlt
+
+.PHONY: lint lint-bad
+
+# The kit's SRAM model is linted with its warnings off, as a run-time copy without its specify block
+$(LINT_DIR)/fakeram_256x128.v: $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+	mkdir -p $(@D)
+	sed -e '/specify/,/endspecify/d' $< > $@
+
+$(LINT_DIR)/models.vlt:
+	mkdir -p $(@D)
+	printf '`verilator_config\nlint_off -file "*/fakeram_256x128.v"\n' > $@
+
+lint: $(LINT_MODELS) $(LINT_DIR)/models.vlt
+	for lanes in 6 7 8; do \
+	  $(LINT) -GLANES=$$lanes $(RTL_FILES) $(LINT_MODELS) || exit 1; \
+	  echo "LANES=$$lanes: lint clean"; \
+	done
+
+lint-bad: $(LINT_MODELS) $(LINT_DIR)/models.vlt
+	if $(LINT) -GLANES=5 $(RTL_FILES) $(LINT_MODELS) > $(LINT_DIR)/bad.log 2>&1; then \
+	  echo "lint passed LANES=5"; exit 1; fi
+	grep -q 'only 6 to 8 are legal' $(LINT_DIR)/bad.log
+	@echo "LANES=5: elaboration stopped as it must"
 
 -include flow/flow.mk
 -include flow/back.mk

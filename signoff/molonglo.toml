@@ -82,11 +82,11 @@ reason = "RATE and WIDTH cannot change while ENABLE is 1; the pending copy loads
 # register bits that the interface leaves unused
 [[allow]]
 what = "constant_output"
-names = ["reg_rdata[1]", "reg_rdata[2]", "reg_rdata[4]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]",
+names = ["reg_rdata[3]", "reg_rdata[4]", "reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]",
          "reg_rdata[12]", "reg_rdata[13]", "reg_rdata[14]", "reg_rdata[15]", "reg_rdata[16]", "reg_rdata[17]",
          "reg_rdata[18]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]",
          "reg_rdata[31]"]
-reason = "bits outside every register field read 0; WIDTH is a multiple of 8, so its low three bits read 0, and INFO.LANES is 8"
+reason = "bits outside every register field read 0; WIDTH is a multiple of 8, so its low three bits read 0, and INFO.LANES is 6, so bit 3 reads 0"
 
 [[allow]]
 what = "unread_input"
