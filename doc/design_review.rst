@@ -161,3 +161,133 @@ found four more cases.
        never raises it, and ``in_ready`` first falls at stall edge 515 at
        WIDTH 8 in a longer stall.
      - +test=stall
+
+Six lanes
+---------
+
+The change from eight lanes to six, with the 16-cycle frame of the
+specification (Frame), was reviewed twice: once against the plan, by working
+the eight-lane rules through a six-lane frame, and once more on the changed
+specification and interface alone. The first review gave F1 to F5, the
+second F6 to F14. S4 above no longer applies in its old form, because at six
+lanes a 512-cycle stall adds only 384 words, and the FIFO's queue is now two
+words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - WIDTH 512 in a steady stream. The eight-lane rule accepts the next
+       group's last beat at T' + 256, when the reader is at about pair 48 of
+       64, and the next group's first read waits until about T' + 342. The
+       latency becomes 123.
+     - serious
+     - A group's last beat transfers only two cycles before a free slot of the
+       frame, at the first such cycle at which it is offered. The rule is
+       stated with slot numbers and the reset phase, in the specification
+       (Line stager) and the interface (Input pacing).
+     - the slot check of every run, +test=pacing, +test=workload
+   * - F2
+     - RATE 8, a stall of about 680 cycles that freezes the pipeline over the
+       idle offsets 12 to 14. Lane 0, loaded at 11 and held three edges,
+       finishes at 30, but a frame that ran on would load it again at 27,
+       after 13 planes.
+     - serious
+     - The frame counter holds with the lane pointer in a freeze.
+     - +test=freeze, with the freeze starting at each of the 16 offsets
+   * - F3
+     - RATE 3, WIDTH 16, a group whose first pair falls in the frame's last
+       slot. Word 1 ends in block 2, which is read in the next frame and is
+       in the FIFO only at T + 42. Timing every word from the block that holds
+       its first bit would send it at T + 39.
+     - serious
+     - The rule of the eight-lane design stays. Only the word that holds a
+       group's first bit is timed, and every later word leaves when complete.
+     - +test=pacing, RATE 3 at WIDTH 16 with groups starting in every slot
+   * - F4
+     - A one-beat tensor offered in the first cycle after a ``clk`` reset,
+       with the frame at offset 0 two edges after the reset ends. The beat
+       transfers two edges late.
+     - minor
+     - The frame resets to offset 14, so the first cycle that can take a beat
+       has offset 2.
+     - +test=pacing, one-beat tensor after a reset
+   * - F5
+     - A frame that restarts at every group leaves slots empty at each
+       boundary, about 3% at WIDTH 512 and two thirds of the rate at WIDTH 8.
+     - serious
+     - The frame's phase runs on across groups, tensors and WIDTH changes.
+     - ``FIGURE lane_cycles_per_block`` in +test=workload (WIDTH 512) and
+       ``FIGURE lane_cycles_per_block_width8`` in +test=pacing
+   * - F6
+     - RATE 8, WIDTH 8, ``out_ready`` alternating 1 and 0. Words arrive at
+       0.75 per cycle and leave at 0.5, so the FIFO freezes after about 2,000
+       cycles, although no single stall is longer than a cycle. The slot rule
+       and the 39-edge latency then cannot be checked at the ports without
+       knowing when a freeze happened.
+     - serious
+     - The specification states when ``stall`` rises and falls, that a freeze
+       needs more than 509 words waiting, and that none occurs while
+       ``out_ready`` has been 1 since the reset. The testbench checks the slot
+       rule only then.
+     - the slot check of every run, +test=random
+   * - F7
+     - The specification still gave eight-lane figures: per-lane slacks of
+       eight lanes, 2.000 cycles per block, the 2 x 4 lane array, stall fall
+       edges 515 and 619 and the 519-word count.
+     - serious
+     - Every figure was replaced by one of the six-lane runs, each naming its
+       run.
+     - the runs record, r10 and later
+   * - F8
+     - WIDTH 8, RATE 8. The previous group's last word enters the output
+       register at T + 37, not T + 35 as the latency derivation said.
+     - minor
+     - The derivation now works this case and shows that T + 38 is enough.
+     - +test=workload, +test=rates (WIDTH 8, RATE 8)
+   * - F9
+     - Two 512-cycle stalls 16 cycles apart at RATE 8 freeze the pipeline
+       about 170 cycles into the second.
+     - minor
+     - The 512-cycle promise is stated for a stall that starts from normal
+       flow, with the drain rate after it.
+     - +test=stall
+   * - F10
+     - The frame phase after a reset was given only by an internal event.
+     - minor
+     - The interface gives the offset of the cycle ending at edge e as
+       (e - d - 4) mod 16, with d from Resets, and the first group after a
+       reset takes the first slot it can.
+     - +test=pacing, +test=resets
+   * - F11
+     - A freeze that starts at the edge after a group's last beat, with the
+       frame at offset 15, 3 or 7. The text did not say where the group waits.
+     - minor
+     - The beat waits in the input register, and the reader takes the group
+       over at the first edge after the freeze.
+     - +test=freeze
+   * - F12
+     - Read strictly, the SRAM went back to the writer only after the last
+       read's data was captured, which would block the write at the same edge
+       that a steady WIDTH 8 stream needs.
+     - minor
+     - The hand-back is stated edge by edge.
+     - ``FIGURE lane_cycles_per_block_width8``
+   * - F13
+     - ``in_ready`` depends on ``in_last``, which has no required value while
+       ``in_valid`` is 0.
+     - minor
+     - The interface says that ``in_ready`` has no meaning then.
+     - no test needed
+   * - F14
+     - After a ``clk_reg`` reset the interface referred to configuration timing
+       without an edge r.
+     - minor
+     - r is the first ``clk_reg`` edge at which the synchronized reset acts.
+     - +test=resets

@@ -57,7 +57,8 @@ completed with zeros to the end of its group.
 Once ``in_valid`` is 1, the source must hold it, ``in_data`` and ``in_last``
 until the beat transfers. ``in_ready`` never depends on ``in_valid`` or
 ``in_data``. It can depend on ``in_last`` in the same cycle, because a beat
-that ends a group may have to wait (see Input pacing).
+that ends a group may have to wait (see Input pacing). While ``in_valid`` is 0,
+``in_ready`` follows whatever ``in_last`` is driven and has no meaning.
 
 Output
 ------
@@ -81,13 +82,32 @@ tensor is in progress or ENABLE (synchronized) is 1, and none of these holds it
 at 0:
 
 * A beat that ends a group (the last beat of the group's fourth row, or a beat
-  with ``in_last`` = 1) is accepted at edge T' + W'/2 at the earliest, where T'
-  is the edge at which the previous group's last beat transferred and W' is that
-  group's WIDTH. In a steady stream of one WIDTH this never holds a beat up.
-  It holds up the last beat of a short group, and of the first group after a
-  change to a narrower WIDTH.
+  with ``in_last`` = 1) is accepted only at an edge that leads a free slot of
+  the reader's frame by two edges, as follows.
 * During a long fabric stall the data path runs out of room (see Cases where
   requests meet, fabric stall).
+
+The frame is 16 ``clk`` cycles long, and its offset counts the cycles from 0 to
+15. It advances in every cycle except while the pipeline is frozen in a long
+fabric stall. Cycles at offsets 0 to 3, 4 to 7 and 8 to 11 are the three slots,
+and each slot reads one column pair (WIDTH/8 pairs make a group). Number the
+slots from the ``clk`` reset on. If the previous group's first pair took slot s
+and it had P pairs, the beat that ends the next group transfers only at the end
+of a cycle two cycles before a slot s' >= s + P starts, which is a cycle at
+offset 14, 2 or 6. It transfers at the first such cycle at which it is offered
+and nothing else holds it, and the group's first pair then takes slot s'. The
+first group after a ``clk`` reset takes the first slot it can. With d as in
+Resets, the cycle that ends at edge e has offset (e - d - 4) mod 16, so the
+first cycle in which a beat can transfer (ending at d+6) has offset 2. A
+freeze, which needs more than 509 words waiting in the FIFO, holds the frame
+and shifts this count. No freeze occurs while ``out_ready`` has been 1 in
+every cycle since the reset.
+
+For example, at WIDTH 16 a group is eight beats and two pairs. If group g's last
+beat transferred at the end of a cycle at offset 2, its pairs take the slots at
+offsets 4 and 8. Group g+1's last beat can transfer at the end of the next cycle
+at offset 14, and group g+2's at offset 6 of the frame after, because its first
+pair follows at offset 8.
 
 Latency
 -------
@@ -99,7 +119,10 @@ width and bit offset, and at tensor ends. The other words follow in order, and
 while complete words are waiting the output sends one per cycle.
 
 With a source that is always valid and ``out_ready`` held at 1, the design
-takes one beat per cycle, which is one block every 2 cycles.
+takes three column pairs, 12 beats, in every 16 cycles, which is one block every
+16/6 cycles. The other beats of a group are accepted one per cycle, so the
+input arrives in bursts of a group less one beat, and the group's last beat
+waits for its slot.
 
 Registers
 =========
@@ -117,7 +140,7 @@ CTRL      0        WIDTH       25:16     RW    512, values per row (8 to 512,
 STATUS    1        BUSY        0         RO    0, the ``clk`` side has a tensor in
                                                 progress or any data left
 STATUS    1        CFG_ERROR   8         W1C   0, a CTRL write was not accepted
-INFO      2        LANES       3:0       RO    8, coder lanes
+INFO      2        LANES       3:0       RO    6, coder lanes
 (none)    3                                    reads 0, writes are ignored
 ========  =======  ==========  ========  ====  ===================================
 
@@ -214,7 +237,9 @@ reset.
        new tensors. Everything already accepted is coded and leaves.
      - Let d be the first ``clk_reg`` edge at which ``rst_reg_n`` is sampled
        high. A request sampled at d+2 is taken, and none earlier. The streams go
-       on as after a write that clears ENABLE.
+       on as after a write that clears ENABLE, with r the first ``clk_reg``
+       edge at which the synchronized reset acts, the third edge after
+       ``rst_reg_n`` falls at the latest.
    * - Both together
      - Each as above.
      - Each as above.
@@ -259,9 +284,10 @@ Cases where requests meet
        words wait in order. A word that is due when the stall ends leaves at
        once, and the words behind it follow one per cycle as ``out_ready``
        permits. At RATE 8, with the source always valid and one WIDTH, a stall
-       of up to 512 cycles never makes ``in_ready`` fall, before, during or after
-       the stall. A longer stall can make ``in_ready`` fall until there is room
-       again, and no data is ever lost.
+       of up to 512 cycles leaves ``in_ready`` exactly as it would be without
+       the stall, before, during and after it. A longer stall freezes the
+       pipeline and the frame, and can hold ``in_ready`` at 0 until there is
+       room again. No data is ever lost.
    * - ENABLE falls in the middle of a tensor
      - The rest of the tensor is accepted with its own RATE and WIDTH and coded
        normally. After its last beat, ``in_ready`` stays 0. BUSY stays 1 until

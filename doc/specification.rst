@@ -10,9 +10,10 @@ words that leave through an SRAM FIFO on the east side. The block is hardened
 flat in ASAP7 as one level, ``molonglo``, with a main clock of 1.176 ns
 (850 MHz).
 
-With eight coder lanes the design takes one block every 2 cycles, which is one
-input beat per cycle or 13.6 GB/s of BF16. The latency from the last beat of a
-four-row group to the output word that holds the start of its code is constant.
+With six coder lanes the design takes one block every 16/6 cycles, which is
+12 input beats in 16 cycles or 10.2 GB/s of BF16. The latency from the last
+beat of a four-row group to the output word that holds the start of its code is
+constant.
 What is seen at the ports and registers is specified in the interface
 document. This document describes how the design produces it. The Python model
 (``model/molonglo_model.py``) is the reference for every bit of the code.
@@ -33,7 +34,7 @@ Data moves west to east, and so do the units on the floorplan.
    in_*  --> line_stager --> block_float --> block_transform --+
              (2 staging SRAMs)                                  | block bus
                                                                 v
-   out_* <-- out_fifo <-- packer <-- result bus <-- coder_lane x 8
+   out_* <-- out_fifo <-- packer <-- result bus <-- coder_lane x 6
              (4 FIFO banks)
 
 A tensor is a sequence of rows of WIDTH values. The line stager writes each
@@ -42,7 +43,7 @@ complete, while it reads the previous group from the other SRAM. The reader
 fetches one column of beats at a time (rows 0 to 3), and these four reads give
 two 4x4 blocks. The block-floating unit aligns a block's 16 values to a shared
 exponent. The transform unit decorrelates them and puts the coefficients in
-negabinary. A block then goes to one of eight coder lanes, which codes its 16
+negabinary. A block then goes to one of six coder lanes, which codes its 16
 bit planes at one plane per cycle and stops exactly at the block's budget. The
 packer appends the finished codes to the word stream, and the output FIFO
 holds the words until they are due and the fabric takes them.
@@ -202,18 +203,19 @@ Units and pipeline
 Module                 Work
 =====================  =====================================================
 ``line_stager``        input register, two ``sram_sp_256x128`` staging
-                       SRAMs, writer and reader, a four-word assembly buffer
+                       SRAMs, writer, frame counter and reader, a four-word
+                       assembly buffer
                        and a 256-bit register for the second block of a pair,
                        and the last gate of ``in_ready`` (``stream_ready``)
 ``block_float``        largest exponent, alignment, truncation, sign, zero
                        flush, in two stages
 ``block_transform``    row and column lifting in four stages, sequency order,
                        negabinary, block bus register
-``coder_lane`` (8)     block register, 16 plane updates, code buffer, result
+``coder_lane`` (6)     block register, 16 plane updates, code buffer, result
                        register
 ``packer``             lane select register, bit offset, partial word, up to
                        three complete words per cycle
-``out_fifo``           four ``sram_1r1w_128x64`` banks, 11 register words,
+``out_fifo``           four ``sram_1r1w_128x64`` banks, five register words,
                        release timing, freeze control, output register
 ``reg_block``          CTRL, STATUS and INFO on ``clk_reg``
 ``cfg_cross``          ENABLE synchronizer, pending and working copies of
@@ -222,8 +224,35 @@ Module                 Work
 
 The wrappers ``sram_sp_256x128``, ``sram_1r1w_128x64``, ``clock_gate``,
 ``sync_2ff`` and ``reset_sync`` hold every kit macro, clock gate and
-synchronizer. The top ``molonglo`` has the parameter ``LANES``. Only 8 is
-built and verified, and the timing below is for 8.
+synchronizer. The top ``molonglo`` has the parameter ``LANES``, which can be 6,
+7 or 8. Only 6 is built and verified, and the timing below is for 6. The other
+two values are elaborated and linted in CI (see Frame).
+
+Frame
+-----
+
+A lane codes one block in exactly 16 edges, so six lanes take six blocks, or
+three column pairs, in every 16 edges. The reader therefore works to a frame of
+16 cycles with three slots of four cycles, at frame offsets 0 to 3, 4 to 7 and
+8 to 11. Offsets 12 to 15 are idle. A column pair is always read within one
+slot, rows 0 to 3 in turn, and the pairs of a group take consecutive slots.
+The next group's first pair takes the slot after its predecessor's last pair.
+
+The frame counter ``frame`` in the stager advances at every edge at which the
+pipeline is not frozen, and it holds in a freeze together with the lane
+pointer (see Freeze). Its phase runs on from group to group, across tensor ends
+and WIDTH changes, and only a ``clk`` reset sets it (see Resets). A group at
+WIDTH 512 holds 64 pairs, 21 1/3 frames, so restarting the frame at each group
+would leave slots empty at every boundary. That would cost about 3% at WIDTH
+512 and two thirds of the rate at WIDTH 8, where a group is one pair.
+
+In a steady stream every slot carries a pair, and a lane receives a block
+exactly every 16 edges. That is one block every 16/6 cycles, and one beat in
+each of 12 cycles out of 16 on average.
+
+The frame has LANES/2 slots, rounded down. With 8 lanes it has four slots and no
+idle offsets, so the reader runs at one read per cycle. With 7 it has three, the
+same as with 6, and the seventh lane adds no throughput.
 
 Timing of one group
 -------------------
@@ -251,9 +280,13 @@ output register                                     38
 that word transfers                                 39
 ==================================================  ==========
 
-Block 2c and 2c+1 of a group come from column pair c, which is read at edges
-2+4c to 5+4c. Block 2c+1 runs two edges behind block 2c, so every block of a
-group is two edges behind the one before it.
+Block 2c and 2c+1 of a group come from column pair c, which is read in the
+c-th slot after the group's first. Pair 0 is read at edges 2 to 5. A pair in the
+next slot of the same frame is read four edges after the pair before it, and a
+pair that follows the idle offsets eight edges after it. Block 2c+1 runs two
+edges behind block 2c. The group's last beat transfers at the end of a cycle at
+frame offset 2, 6 or 14, so its first read falls in the cycle at offset 4, 8 or
+0, the first cycle of a slot.
 
 Line stager
 -----------
@@ -262,9 +295,12 @@ Every beat is registered at the port and written one edge later. The SRAM
 address is {row[1:0], beat column[5:0]}. Each staging SRAM belongs to the
 writer or to the reader. The writer fills one SRAM with a group, and at the
 group's last beat the SRAM passes to the reader. An SRAM passes back to the
-writer only after the data of the reader's last read has been captured in a
-register. The kit's SRAM model drives its output to X at every edge with chip
-enable low, so read data must be captured at the edge after the read.
+writer at the edge of the reader's last read, and the writer's first write to it
+comes one edge later at the earliest, at the same edge at which that read's data
+is captured in a register. The kit's SRAM model drives its output to X at every
+edge with chip enable low, so read data must be captured at the edge after the
+read. In a freeze the SRAM stays with the reader until the captured read is
+taken (see Freeze).
 
 The reader issues rows 0 to 3 of beat column c, one read per edge. The first
 three rows go into the assembly buffer. At the edge after the fourth read, the
@@ -274,14 +310,34 @@ copied into its own 256-bit register. The second block enters two edges later,
 because the next pair's reads overwrite the assembly buffer from the next edge
 on. The reader replaces every value that lies beyond the tensor's end by zero.
 
-The reader spends WIDTH/2 edges on a group. A group's last beat is accepted
-only when the reader can start that group at the next edge, that is, at an edge
-no earlier than T' + W'/2, where T' is the last-beat edge of the group before
-and W' its WIDTH. This keeps the path from the last beat to the first word the
-same for every group. In a steady stream of one WIDTH the next group's last
-beat arrives exactly WIDTH/2 edges after the previous one, so nothing is held
-up. A short group, or the first group after a change to a narrower WIDTH,
-waits for the reader.
+The reader reads only in the cycles of a slot, so a group of P = WIDTH/8 pairs
+takes P slots. A group's last beat is accepted only when the reader can take
+the group over at the next edge and read its first pair in the slot that starts
+one cycle later. This keeps the path from the last beat to the first word the
+same for every group. The rule, in the terms that the testbench checks, is this.
+Number the slots along the stream from the reset on. If a group's first pair
+takes slot s, the next group's first pair takes slot s + P at the earliest, and
+the next group's last beat transfers only at the end of a cycle two cycles
+before a slot s' >= s + P starts (frame offset 14, 2 or 6). It transfers at the
+first such cycle at which it is offered and the input register has room, and
+its first pair then takes slot s'.
+
+The other beats of a group are accepted whenever the input register has room.
+They take WIDTH/2 - 1 cycles, and the previous group's slots take at least 4P =
+WIDTH/2 cycles, so in a steady stream the writer is always ahead and every
+group's last beat waits for its slot. ``in_ready`` is 0 for that wait, which
+paces the input to the reader. In a steady stream of one WIDTH a group's last
+beat therefore comes 16P/3 cycles after the previous one on average, and the
+groups use every slot. A short group, the first group after a change of WIDTH
+and a beat after an input gap wait only for the next free slot.
+
+After a ``clk`` reset the cycle that follows the last edge at which the
+synchronized reset acts has frame offset 14. With d as in Resets, the cycle that
+ends at edge e has offset (e - d - 4) mod 16 until the first freeze. The cycle
+that ends at edge d+6, the first at which a beat can transfer, has offset 2, so
+a tensor of one beat offered at once transfers at d+6 and is not held. A reset
+leaves no slot taken, so the first group after it transfers its last beat at
+the first cycle at offset 14, 2 or 6 at which it is offered.
 
 Block bus
 ---------
@@ -302,8 +358,10 @@ Signal                 Bits    Meaning
 =====================  ======  ==============================================
 
 A lane pointer in the top advances on each ``block_valid`` and loads the lanes
-in turn. Blocks are at least two edges apart, so with eight lanes each lane
-gets a block every 16 edges or more, and its turn never comes while it is busy.
+in turn, so a lane's next block comes three pairs after its last. Any 16
+consecutive edges without a freeze contain exactly three slot starts, so three
+pairs later is at least 16 edges later, and a lane's turn never comes while it
+is busy. In a steady stream it is exactly 16 edges.
 
 Coder lanes
 -----------
@@ -348,11 +406,19 @@ Output FIFO
 
 The FIFO has four ``sram_1r1w_128x64`` banks, word w in bank w mod 4, so the
 three words of one cycle go to three different banks. Beside the 512 SRAM
-words it has 11 words of register storage (an 8-word queue, the output register
-and two overflow registers), for a capacity of 523 words. The overflow
-registers are needed because the registered stall is decided before the FIFO
-knows how many words (up to three) arrive next. The register words add no
-latency. The kit's register file returns the old word
+words it has five words of register storage, for a capacity of 517 words.
+
+* A two-word queue between the SRAM read and the output register. A read is
+  issued one cycle before its word is there, so when ``out_ready`` falls the
+  queue takes the word in flight and the word read in that cycle.
+* The output register, which drives the port.
+* Two overflow registers, because the registered stall is decided before the
+  FIFO knows how many words (up to three) arrive next.
+
+The eight-lane design had an eight-word queue, because its fabric stall of 512
+cycles needed 519 words of room (see FIFO capacity and fabric stalls). With six
+lanes the SRAMs have room to spare, so the queue keeps only the two words that
+the read latency needs. The register words add no latency. The kit's register file returns the old word
 when a word is read at the edge it is written, so a word is read at the edge
 after its write at the earliest. No word is ever lost or overwritten.
 
@@ -457,15 +523,20 @@ complete only when the second block arrives at edge 35. Both words are
 released at 37 and transfer at 39.
 
 The timed word also needs every earlier word out of the way by edge 37. Take
-the group before, with k' blocks and its last beat at T'. Its reads take 2k'
-edges, so the current group's last beat comes at T >= T' + 2k'. It has at most
-2k' words (B is at most 128 bits, and the padded final word of a tensor fits in
-that count). Its timed word enters the output register at T' + 38, and the rest
-follow one per edge. Every word is in the FIFO one edge after the block that
-completes it is packed, and the group's last block is packed at T' + 30 + 2k'.
+the group before, with k' blocks and its last beat at T'. Its k'/2 pairs take
+as many slots of four cycles, so the current group's last beat comes at T >= T'
++ 2k'. It has at most 2k' words (B is at most 128 bits, and the padded final
+word of a tensor fits in that count). Its timed word enters the output register
+at T' + 38, and the rest follow one per edge. Every word is in the FIFO one edge
+after the block that completes it is packed. The group's last pair is read in a
+slot before the current group's first, so its last block is packed at T + 30 at
+the latest. Idle offsets between the slots only spread these words out.
 Working the release rules through these bounds puts the group's last word in
-the output register by T + 35 at the latest, three edges before the current
-group's timed word needs it. So with ``out_ready`` held at 1, the
+the output register by T + 37 at the latest, so it transfers by T + 38, the edge
+at which the current group's timed word enters the register. The tightest case
+is WIDTH 8 at RATE 8, with T = T' + 4 and four words in the group before, whose
+last word enters at T' + 41 = T + 37. There is no spare edge, but none is
+needed. So with ``out_ready`` held at 1, the
 word holding a group's first bit transfers exactly 39 edges after the group's
 last beat, at every rate, offset and tensor end. The requirements allow 41.
 
@@ -474,8 +545,22 @@ Freeze
 
 A single register in ``out_fifo``, ``stall``, freezes the middle of the
 pipeline when the FIFO runs out of room. While ``stall`` is 1 the reader, the
-block-floating unit, the transform, the lanes, the lane pointer and the packer
-hold their state. Data registers hold through their clock gates, and valid and
+frame counter, the block-floating unit, the transform, the lanes, the lane
+pointer and the packer hold their state. The frame must hold with the lanes. A
+lane loaded at offset 11 and frozen for three edges finishes three edges late,
+and a frame that ran on would hand it its next block while it still had three
+planes to code.
+
+A freeze that begins at the edge after a group's last beat finds the frame at
+offset 15, 3 or 7 and the beat in the input register. The beat waits there,
+the reader takes the group over at the first edge after the freeze, and its
+first pair takes the slot that follows, so the group keeps its slot in frame
+time. ``stall`` rises at the edge after which the SRAMs and the overflow
+registers have no room left for the words that may arrive next, and it falls
+at the first edge after which they have room again. A freeze therefore needs
+more than 509 words in the FIFO. While ``out_ready`` has been 1 in every cycle
+since the ``clk`` reset, the FIFO never holds more than 7, and no freeze can
+occur. Data registers hold through their clock gates, and valid and
 control flops through their enables. ``stall`` rises at the edge after which
 the SRAMs and the two overflow registers will hold 512 words or more. The
 overflow registers take the words that the packer hands over in the cycle
@@ -492,35 +577,39 @@ FIFO capacity and fabric stalls
 -------------------------------
 
 A fabric stall of up to 512 cycles at RATE 8, with the source always valid
-and tensors of one WIDTH, never makes ``in_ready`` fall, at any WIDTH and any
-starting phase. We count it in words.
+and tensors of one WIDTH, leaves ``in_ready`` exactly as it would be without
+the stall, at any WIDTH and any starting phase. We count it in words.
 
-* At RATE 8 a beat becomes exactly one word, and the output takes at most one
-  word per cycle, so both run at one word per cycle in a full stream.
+* At RATE 8 a beat becomes exactly one word. In a full stream the reader takes
+  three pairs, 12 beats, in every 16 cycles, so words arrive at 0.75 per cycle,
+  and the output can take one per cycle.
 * In normal flow a word waits 5 or 6 edges between its FIFO write and the
   output register (the timed word from 33 to 38, its partner from 33 to 39).
   The FIFO therefore holds at most 6 words, and with the packer's registered
   words at most 7.
-* During a stall, a beat still enters every cycle and no word leaves. After
-  512 cycles the design holds 512 more words than before. When the stall ends,
-  the input and output both run at one word per cycle again, so the extra
-  words stay in the FIFO until the source pauses.
-* The FIFO plus the packer therefore reach at most 512 + 7 = 519 words, which
-  the 523 words of the FIFO hold. The stall register never rises, the reader
-  keeps its schedule, and the group rule never holds a last beat.
+* During a stall the reader keeps its slots and no word leaves. A stall of 512
+  cycles covers exactly 32 frames, so it adds 384 words. After it the output
+  drains at one word per cycle against 0.75 in.
+* The FIFO plus the packer therefore reach at most 384 + 7 = 391 words, well
+  inside the 512 SRAM words. The stall register never rises, the frame and the
+  reader keep their schedule, and the input is paced exactly as without the
+  stall.
 
-With only the 512 SRAM words, ``in_ready`` would fall about 510 cycles into the
-stall at WIDTH 8, which is why the register words are there. At lower rates a
-stall adds fewer words, because a beat makes less than one word.
+This holds for a stall that starts from normal flow, with at most 7 words in
+the design. The 384 words drain at a net 0.25 words per cycle, so a second
+long stall that follows within about 1,500 cycles can freeze the pipeline.
 
-A longer stall does freeze the pipeline. The stall register rises after the
-514th edge of the stall, with the SRAMs holding all 512 words. The frozen
-pipeline keeps its blocks in flight, and the writer goes on filling its own
-SRAM until a group's last beat must wait. The bench measures where
-``in_ready`` first falls in such a stall that starts 150 beats into a steady
-stream: edge 515 at WIDTH 8 and edge 619 at WIDTH 512 (run ``+test=stall``,
-figures ``stall_in_ready_fall_width8`` and ``stall_in_ready_fall_width512``).
-No data is lost for a stall of any length.
+At lower rates a stall adds fewer words, because a beat makes less than one
+word.
+
+A longer stall does freeze the pipeline. The stall register rises once the SRAMs
+and the overflow registers would hold 512 words, about 670 cycles into the
+stall. The frozen pipeline keeps its blocks in flight, and the writer goes on
+filling its own SRAM until a group's last beat must wait. The bench measures
+where ``in_ready`` first falls for longer than the pacing in such a stall that
+starts 150 beats into a steady stream (run ``+test=stall``, figures
+``stall_in_ready_fall_width8`` and ``stall_in_ready_fall_width512``). No data
+is lost for a stall of any length.
 
 Clocks and the configuration crossing
 =====================================
@@ -767,16 +856,28 @@ It reads the vectors that ``model/make_cases.py`` writes into ``tests/cases/``
 and compares every output word, ``out_last`` included, with the model. In every
 run it checks the handshake rules of all three ports. It measures the latency
 of every group from the group file and fails on any value other than 39 while
-``out_ready`` has been held at 1.
+``out_ready`` has been held at 1. While no freeze has occurred since the last
+``clk`` reset it also keeps the frame from the reset on and checks that every
+group's last beat transfers by the slot rule of Line stager, neither earlier nor
+later.
 
 ===================  ===========================================================
 Run                  What it covers
 ===================  ===========================================================
 +test=workload       RATE 8, WIDTH 512, three tensors of 16 rows (1,536 blocks),
                      source always valid and ``out_ready`` always 1. Prints
-                     ``FIGURE lanes``, ``FIGURE cycles_per_block`` (over at least
-                     1,000 blocks in steady state), ``FIGURE latency_cycles`` and
-                     ``FIGURE latency_spread``, and gives the activity for power
+                     ``FIGURE lanes``, ``FIGURE lane_cycles_per_block`` (cycles
+                     per block times LANES, over a whole number of 16-cycle
+                     lane periods of the steady stretch), ``FIGURE
+                     latency_cycles`` and ``FIGURE latency_spread``, and gives
+                     the activity for power
++test=pacing         the frame: a steady stream at WIDTH 8 (``FIGURE
+                     lane_cycles_per_block_width8``), widths whose block count
+                     is not a multiple of 6, WIDTH changes between tensors,
+                     short last groups, input gaps starting at every frame
+                     offset, a one-beat tensor in the first cycle after a
+                     ``clk`` reset, and RATE 3 at WIDTH 16 with groups starting
+                     in every slot
 +test=rates          every RATE from 2 to 8 at WIDTH 8, 24, 136 and 512, and a
                      tensor at WIDTH 40 that ends inside a row
 +test=narrow         RATE 3 at WIDTH 8 (groups at bit 0 and bit 32 in turn), and
@@ -785,10 +886,11 @@ Run                  What it covers
 +test=config         RATE and WIDTH changed between back-to-back tensors, a
                      five-row tensor followed by another, WIDTH 512 to 8
 +test=stall          512-cycle fabric stalls at RATE 8, WIDTH 8 and 512, from
-                     several starting phases. ``in_ready`` must stay 1
-+test=freeze         stalls long enough to freeze the pipeline, started in every
-                     cycle of a group's reads, and random ``out_ready``. No word
-                     lost or changed
+                     several starting phases. ``in_ready`` must follow the
+                     same pattern as the same input without the stall
++test=freeze         stalls long enough to freeze the pipeline, with the freeze
+                     starting at each of the 16 frame offsets, and random
+                     ``out_ready``. No word lost or changed
 +test=special        zeros, negative zero, subnormals, infinities, NaNs, largest
                      and smallest normals, single nonzero values, equal values,
                      alternating signs, exponent spreads of 13, 14 and 15
