@@ -117,7 +117,7 @@ report_clock_latency
 report_clock_skew
 
 # repair at both corners
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 

@@ -92,8 +92,11 @@ global_connect
 estimate_parasitics -placement
 
 # electrical repair, then setup at both corners
-# Hold is left for after the clock tree, where the real skew is known.
-repair_design
+# Hold is left for after the clock tree, where the real skew is known. Slew and
+# load are repaired with a 10% margin at every stage, because sign-off's
+# extraction read one 91-load net at 0.3201 ns against the 0.32 ns limit at FF
+# where the flow's own saw it inside (run r09).
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 
 detailed_placement

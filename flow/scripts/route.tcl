@@ -24,7 +24,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair with global-route parasitics
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
 global_route -start_incremental
