@@ -36,8 +36,12 @@ proc slack_summary {label} {
 define_process_corner -ext_model_index 0 X
 extract eco_before
 set worst [slack_summary "Before ECO"]
-if {$worst >= 0} {
-  puts "ECO: no setup or hold miss, database unchanged"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts "Before ECO: $electrical slew, load and fanout violations at either corner"
+# ECO_REPAIR=1 runs the repair branch on a database without misses as well
+set forced [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
+if {$worst >= 0 && $electrical == 0 && !$forced} {
+  puts "ECO: no setup, hold or electrical miss, database unchanged"
   file copy -force $results/route.odb $results/eco.odb
   exit
 }
@@ -53,6 +57,7 @@ foreach inst [$block getInsts] {
 # Fill comes out so that repair cells find room, and goes back after.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
@@ -93,3 +98,4 @@ write_db $results/eco.odb
 
 extract eco_after
 slack_summary "After ECO"
+puts "After ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}] slew, load and fanout violations at either corner"
