@@ -82,3 +82,30 @@ views: $(FLOW_RESULTS)/final.gds flow/scripts/views.tcl
 	cp $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.v $(FLOW_RESULTS)/final.spef \
 	  $(FLOW_RESULTS)/scan_chains.json flow/constraints/molonglo_func.sdc \
 	  flow/constraints/molonglo_shift.sdc $(VIEW_DIR)/
+
+# reports for the run records: cells by class at each stage, the clock
+# arrival of gated and free registers with the worst paths of the final run,
+# and where the placer put each unit
+.PHONY: cell-counts clock-balance unit-spread
+REPORT_RUN = ORFS_VARS=$(abspath $(ORFS_VARS)) FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
+  FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) FLOW_SDC=$(abspath $(FUNC_SDC)) \
+  $(OPENROAD) -exit -no_init -threads 4
+
+cell-counts: $(FLOW_RESULTS)/final.odb
+	for stage in place cts route final; do \
+	  echo "== $$stage"; \
+	  COUNT_ODB=$(abspath $(FLOW_RESULTS)/$$stage.odb) $(OPENROAD) -exit -no_init flow/scripts/count_cells.tcl \
+	    | sed -n '/^Class/,$$p'; \
+	done | tee $(FLOW_REPORTS)/cell_counts.rpt
+	test $$(grep -c '^standard cells' $(FLOW_REPORTS)/cell_counts.rpt) -eq 4
+
+clock-balance: $(FLOW_RESULTS)/final.odb
+	BALANCE_ODB=$(abspath $(FLOW_RESULTS)/final.odb) BALANCE_SPEF=$(abspath $(FLOW_RESULTS)/final.spef) \
+	  $(REPORT_RUN) flow/scripts/clock_balance.tcl > $(FLOW_LOGS)/clock_balance.log 2>&1
+	sed -n '/^Clock arrival/,$$p' $(FLOW_LOGS)/clock_balance.log | tee $(FLOW_REPORTS)/clock_balance.rpt
+	grep -q '^Worst 200 endpoints, hold' $(FLOW_REPORTS)/clock_balance.rpt
+
+unit-spread: $(FLOW_RESULTS)/place.odb
+	SPREAD_ODB=$(abspath $<) $(OPENROAD) -exit -no_init flow/scripts/unit_spread.tcl \
+	  | sed -n '/^Unit/,$$p' | tee $(FLOW_REPORTS)/unit_spread.rpt
+	test $$(wc -l < $(FLOW_REPORTS)/unit_spread.rpt) -gt 10

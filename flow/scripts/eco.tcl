@@ -18,6 +18,18 @@ proc extract {name} {
   read_spef -corner fast $results/$name.spef
 }
 
+# Slew, load and fanout misses at either corner, counted from the check report
+# because sta::max_fanout_violation_count crashed on the run r11 database.
+proc electrical_violations {name} {
+  global reports
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits \
+    > $reports/$name.rpt
+  set channel [open $reports/$name.rpt]
+  set count [regexp -all -line {\(VIOLATED\)$} [read $channel]]
+  close $channel
+  return $count
+}
+
 proc slack_summary {label} {
   set worst 1e9
   foreach scene {slow fast} {
@@ -36,7 +48,7 @@ proc slack_summary {label} {
 define_process_corner -ext_model_index 0 X
 extract eco_before
 set worst [slack_summary "Before ECO"]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+set electrical [electrical_violations eco_electrical_before]
 puts "Before ECO: $electrical slew, load and fanout violations at either corner"
 # ECO_REPAIR=1 runs the repair branch on a database without misses as well
 set forced [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
@@ -98,4 +110,4 @@ write_db $results/eco.odb
 
 extract eco_after
 slack_summary "After ECO"
-puts "After ECO: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}] slew, load and fanout violations at either corner"
+puts "After ECO: [electrical_violations eco_electrical_after] slew, load and fanout violations at either corner"
