@@ -6,10 +6,20 @@ SIGNOFF ?= signoff
 CONFIG := signoff/molonglo.toml
 JOBS ?= 8
 
-.PHONY: test model-test cases cases-check bench mutants coverage ci-signoff xcheck xcheck-bad
+.PHONY: test quick-checks flow-checks model-test cases cases-check bench mutants coverage ci-signoff xcheck xcheck-bad
 
 # what CI runs
-test: model-test cases-check lint lint-bad xcheck xcheck-bad ci-signoff ci-flow early check-floorplan
+# The sign-off groups, the pacing mutants and the flow up to placement run side
+# by side, because one after another they take longer than CI allows.
+test: quick-checks
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-signoff pacing-mutants flow-checks
+
+quick-checks: model-test cases-check lint lint-bad xcheck xcheck-bad
+
+flow-checks:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
 
 # reference model and its vectors
 model-test:
@@ -100,6 +110,7 @@ lint-bad: $(LINT_MODELS) $(LINT_DIR)/models.vlt
 	grep -q 'only 6 to 8 are legal' $(LINT_DIR)/bad.log
 	@echo "LANES=5: elaboration stopped as it must"
 
+-include tb/bench.mk
 -include flow/flow.mk
 -include flow/back.mk
 -include flow/shift.mk

@@ -55,6 +55,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=pacing",
       "+test=rates",
       "+test=narrow",
       "+test=config",
@@ -64,8 +65,7 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=random +case=rates +seed=1",
-      "+test=random +case=config +seed=3"
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

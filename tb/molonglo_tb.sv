@@ -11,8 +11,23 @@ module molonglo_tb;
   localparam int HISTORY = 4096;
   localparam int MAX_FAILS = 12;
   localparam int LATENCY = 39;
-  localparam int LANES = 8;
+  localparam int LANES = 6;
   localparam int STALL_CYCLES = 512;
+
+  // Frame of the reader (specification, Frame, Timing of one group, Line stager
+  // and Output FIFO): 16 offsets, slots at offsets 0, 4 and 8, the cycle ending
+  // at edge d+2 at offset 14 after a clk reset, a group's first word released at
+  // edge 37 and written to the FIFO at edge 33 (block 0), the stall register
+  // rising once the SRAMs and overflow registers hold 512 words, three words
+  // outside them (the two-word queue and the output register)
+  localparam int FRAME = 16;
+  localparam int SLOTS = 3;
+  localparam int SLOT_CYCLES = 4;
+  localparam int OFFSET_AT_D2 = 14;
+  localparam int FIFO_WRITE_EDGE = 33;
+  localparam int RELEASE_EDGE = 37;
+  localparam int FREEZE_WORDS = 512;
+  localparam int WORDS_OUTSIDE_SRAM = 3;
 
   // clk edges after the clk_reg edge of an ENABLE write: first that can accept, first from which
   // in_ready must be high, first that refuses
@@ -149,6 +164,15 @@ module molonglo_tb;
   int group_of_beat [MAX_BEATS];
   int group_of_word [MAX_WORDS];
 
+  // the block that completes each word (its group, column pair and which block
+  // of the pair), and the words that each group completes
+  int word_group [MAX_WORDS];
+  int word_pair [MAX_WORDS];
+  int word_odd [MAX_WORDS];
+  int group_tensor [MAX_GROUPS];
+  int group_first_done [MAX_GROUPS];
+  int group_last_done [MAX_GROUPS];
+
   task automatic load_case(string name);
     string base;
     int last_beat;
@@ -220,9 +244,54 @@ module molonglo_tb;
       group_of_beat[last_beat] = g;
       group_of_word[first_word] = g;
     end
+    completing_blocks(name);
     $display("case %s: %0d tensors, %0d beats, %0d words, %0d groups",
              name, tensor_count, beat_count, word_count, group_count);
   endtask
+
+  // Block j of a tensor (B = 16 x RATE bits) holds stream bits jB to jB+B-1,
+  // so word k is complete with block min((64k+63)/B, last block): the block
+  // that holds its last bit, or the tensor's last block for the padded word.
+  function automatic void completing_blocks(string name);
+    int g;
+    int first_group;
+    int groups;
+    int per_group;
+    int bits;
+    int j;
+    g = 0;
+    for (int t = 0; t < tensor_count; t++) begin
+      first_group = g;
+      while (g < group_count && int'(group_memory[g][39:20]) < tensor_first_beat[t] + tensor_beats[t]) begin
+        group_tensor[g] = t;
+        group_first_done[g] = 1 << 30;
+        group_last_done[g] = -1;
+        g++;
+      end
+      groups = g - first_group;
+      per_group = tensor_width[t] / 4;
+      bits = 16 * tensor_rate[t];
+      if (groups < 1) begin
+        fail($sformatf("case %s: tensor %0d has no group", name, t));
+        continue;
+      end
+      for (int k = 0; k < tensor_words[t]; k++) begin
+        int w;
+        w = tensor_first_word[t] + k;
+        j = (64 * k + 63) / bits;
+        if (j > groups * per_group - 1)
+          j = groups * per_group - 1;
+        word_group[w] = first_group + j / per_group;
+        word_pair[w] = (j % per_group) / 2;
+        word_odd[w] = j % 2;
+        if (w < group_first_done[word_group[w]])
+          group_first_done[word_group[w]] = w;
+        group_last_done[word_group[w]] = w;
+      end
+    end
+    if (g != group_count)
+      fail($sformatf("case %s: %0d groups lie outside the tensors", name, group_count - g));
+  endfunction
 
   function automatic int longest_tensor();
     int best = 0;
@@ -241,6 +310,262 @@ module molonglo_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Frame of the reader, as the bench keeps it
+  //
+  // The frame is 16 cycles with three slots of four cycles at offsets 0 to 3,
+  // 4 to 7 and 8 to 11. With d the first clk edge at which rst_n is sampled high,
+  // the synchronized reset acts up to edge d+1, and the cycle after it (the cycle
+  // that ends at edge d+2) has offset 14. While the frame has not been frozen,
+  // the cycle that ends at edge c therefore has offset (c - d + 12) mod 16, and
+  // the slot that starts in that cycle has number 3 x ((c - d + 12) / 16) +
+  // offset / 4, counting from the reset on.
+  //
+  // Slot rule: if the previous group's first pair took slot s and it had P =
+  // WIDTH/8 pairs, a group's last beat transfers only at an edge c at offset 14,
+  // 2 or 6 whose slot, starting at c+2, is s' >= s + P, and it transfers at the
+  // first such edge at which it is offered and nothing else holds it. Its first
+  // pair then takes slot s'. The first group after a clk reset may take any slot.
+  //
+  // No freeze since the clk reset: the bench does not look inside the design.
+  // The stall register rises only when the SRAMs and the overflow registers hold
+  // 512 words (Freeze), and they hold no more than the words in the FIFO. While
+  // the frame runs, the bench knows the edge at which each word is written to
+  // the FIFO (edge 33 of block 0, pairs in their slots), and so the words in the
+  // FIFO after each edge: those written and not yet transferred. While that
+  // count stays below 512, no freeze can start at the next edge, and the frame
+  // runs on. So the frame is known (frame_known) from a clk reset until the
+  // count first reaches 512, and the bench then checks the slot rule at every
+  // edge and the edge at which every word transfers.
+
+  bit frame_known = 1'b1;
+  longint next_slot_min = 0;
+  longint word_write_edge [$];
+  int words_written = 0;
+  longint group_slot [longint];
+  longint group_last [longint];
+  int pacing_groups = 0;
+  int timed_words = 0;
+  int slot_use [SLOTS] = '{0, 0, 0};
+  int rate3_slot_use [SLOTS] = '{0, 0, 0};
+
+  // group ends logged for the throughput figures
+  longint log_edge [$];
+  int log_pairs [$];
+
+  // the edge of each group's last read (the fourth read of its last pair), in
+  // the order of the groups since the clk reset
+  longint read_end_edge [$];
+
+  // the pacing of the beat offered at this edge, taken before its transfer
+  bit now_known = 1'b0;
+  bit now_expected = 1'b0;
+  bit now_group_end = 1'b0;
+  int now_position = -1;
+
+  // A freeze known to be on: from the edge after which the bench's count of
+  // words reached 512 in the SRAMs (see Freezes) to the first edge with
+  // out_ready 1, no word can leave, so the pipeline stays frozen, and no
+  // group's last beat may transfer (Freeze).
+  longint frozen_from = -1;
+
+  function automatic int frame_offset(longint c);
+    return int'((c - clk_d + FRAME - 2 + OFFSET_AT_D2) % FRAME);
+  endfunction
+
+  function automatic longint slot_number(longint c);
+    longint k;
+    k = c - clk_d + FRAME - 2 + OFFSET_AT_D2;
+    return SLOTS * (k / FRAME) + (k % FRAME) / SLOT_CYCLES;
+  endfunction
+
+  function automatic longint slot_start(longint n);
+    return clk_d + 2 - OFFSET_AT_D2 - FRAME + FRAME * (n / SLOTS) + SLOT_CYCLES * (n % SLOTS);
+  endfunction
+
+  // a group's last beat may transfer at edge c: c leads a free slot by two edges
+  function automatic bit slot_edge(longint c);
+    int offset;
+    offset = frame_offset(c + 2);
+    return offset % SLOT_CYCLES == 0 && offset / SLOT_CYCLES < SLOTS && slot_number(c + 2) >= next_slot_min;
+  endfunction
+
+  // FIFO write of block 2c+odd of a group whose first pair took slot s, counted
+  // from the group's last beat: pair c is read in slot s + c
+  function automatic longint write_delay(longint s, int pair, int odd);
+    return FIFO_WRITE_EDGE + (slot_start(s + pair) - slot_start(s)) + 2 * odd;
+  endfunction
+
+  // ENABLE has been 1 at the data path long enough that a first beat must be taken
+  function automatic bit enable_steady();
+    if (cycle < clk_d + 6 || (cycle >= uncertain_from && cycle <= uncertain_to))
+      return 1'b0;
+    for (int k = 0; k <= ENABLE_RISE_LAST - 1; k++)
+      if (!edge_enable[slot(cycle - k)])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // What in_ready must be at this edge for the beat offered (or, with in_valid
+  // at 0, for the beat that in_last and the position would make): 1 for a beat
+  // that does not end a group, the slot rule for one that does. known is 0
+  // where the interface leaves in_ready open: in reset, before d+6, or with
+  // no tensor in progress and ENABLE not settled at 1.
+  function automatic void pacing_expect(output bit known, output bit expected, output bit group_end);
+    int width;
+    known = 1'b0;
+    expected = 1'b0;
+    group_end = sampled_in_last === 1'b1;
+    if (sampled_rst_n !== 1'b1 || cycle < clk_d + 6)
+      return;
+    if (tensor_in_progress) begin
+      width = tensor_width[send_tensor[send_head]];
+      if ((beat_offset + 1) % (width / 2) == 0)
+        group_end = 1'b1;
+    end else if (!enable_steady()) begin
+      return;
+    end
+    known = 1'b1;
+    expected = group_end ? slot_edge(cycle) : 1'b1;
+  endfunction
+
+  // position of the offered beat in its group, -1 between tensors
+  function automatic int beat_in_group();
+    if (!tensor_in_progress)
+      return -1;
+    return beat_offset % (tensor_width[send_tensor[send_head]] / 2);
+  endfunction
+
+  function automatic void check_pacing();
+    bit known;
+    bit expected;
+    bit group_end;
+    int position;
+    string what;
+    pacing_expect(known, expected, group_end);
+    if (!known || sampled_in_ready === expected)
+      return;
+    what = (sampled_in_valid === 1'b1) ? "offered" : "not offered, in_valid 0";
+
+    // The writer is never frozen (Freeze): a beat that neither ends a group nor
+    // is the second of a group (whose first may wait in the input register for
+    // an SRAM after a freeze) is taken whenever offered, frozen or not.
+    position = beat_in_group();
+    if (!group_end && position != 1 && sampled_in_ready !== 1'b1) begin
+      fail($sformatf("in_ready 0 at edge d+%0d (frame offset %0d) for beat %0d of a group, which does not end it (%s)",
+                     cycle - clk_d, frame_offset(cycle), position < 0 ? 0 : position, what));
+      return;
+    end
+    if (!frame_known)
+      return;
+    if (!group_end)
+      fail($sformatf("in_ready 0 at edge d+%0d (frame offset %0d) for the second beat of a group, with no freeze since the reset (%s)",
+                     cycle - clk_d, frame_offset(cycle), what));
+    else if (expected)
+      fail($sformatf("a group's last beat held at edge d+%0d (frame offset %0d), whose slot %0d is free (earliest %0d) (%s)",
+                     cycle - clk_d, frame_offset(cycle), slot_number(cycle + 2), next_slot_min, what));
+    else if (sampled_in_valid === 1'b1)
+      fail($sformatf("a group's last beat transferred at edge d+%0d (frame offset %0d), not two edges before a free slot (slot %0d, earliest %0d)",
+                     cycle - clk_d, frame_offset(cycle), slot_number(cycle + 2), next_slot_min));
+    else
+      fail($sformatf("in_ready 1 at edge d+%0d (frame offset %0d) with in_last 1, not two edges before a free slot (%s)",
+                     cycle - clk_d, frame_offset(cycle), what));
+  endfunction
+
+  // at the transfer of a group's last beat: its slot, the next group's earliest
+  // slot, and the FIFO write edges of the words that its blocks complete
+  function automatic void note_group_end(int send, int g, int t);
+    longint key;
+    longint first_slot;
+    int pairs;
+    key = group_key(send, g);
+    pairs = tensor_width[t] / 8;
+    first_slot = slot_number(cycle + 2);
+    log_edge.push_back(cycle);
+    log_pairs.push_back(pairs);
+    for (int w = group_first_done[g]; w <= group_last_done[g]; w++)
+      word_write_edge.push_back(cycle + write_delay(first_slot, word_pair[w], word_odd[w]));
+    // the frame as it would run without a freeze; long_stall reads it after one
+    next_slot_min = first_slot + pairs;
+    read_end_edge.push_back(slot_start(first_slot + pairs - 1) + SLOT_CYCLES - 1);
+    if (frame_known) begin
+      group_slot[key] = first_slot;
+      group_last[key] = cycle;
+      pacing_groups++;
+      slot_use[int'(first_slot % SLOTS)]++;
+      if (tensor_rate[t] == 3 && tensor_width[t] == 16)
+        rate3_slot_use[int'(first_slot % SLOTS)]++;
+    end
+  endfunction
+
+  // Words in the FIFO after this edge: those whose predicted write edge has
+  // passed and that have not transferred (the FIFO write edges follow the
+  // word order). While no freeze has occurred the prediction holds, so while
+  // this count stays below 512 no freeze can occur at the next edge either.
+  function automatic void count_written();
+    while (words_written < word_write_edge.size() && word_write_edge[words_written] <= cycle)
+      words_written++;
+    if (frame_known && words_written >= FREEZE_WORDS) begin
+      frame_known = 1'b0;
+      $display("frame: %0d words in the FIFO after edge d+%0d, so a freeze is possible; slot and word timing unchecked until the next clk reset",
+               words_written, cycle - clk_d);
+    end
+  endfunction
+
+  // the slot rule may hold in_ready at 0 at this edge
+  function automatic bit pace_may_hold();
+    bit known;
+    bit expected;
+    bit group_end;
+    pacing_expect(known, expected, group_end);
+    return group_end && (!frame_known || !slot_edge(cycle));
+  endfunction
+
+  // Release of output words (Output FIFO): the word holding a group's first bit
+  // is released at edge 37 after the group's last beat, every other word one
+  // edge after its FIFO write, and not before the word ahead of it. A released
+  // word enters the output register at the next edge and transfers at the first
+  // edge after that with out_ready 1, one word per edge at most.
+  function automatic void check_word_time(int word, int send);
+    int g;
+    longint key;
+    longint released;
+    longint due;
+    longint late;
+    if (!frame_known)
+      return;
+    key = group_key(send, word_group[word]);
+    if (!group_last.exists(key))
+      return;
+    released = group_last[key] + write_delay(group_slot[key], word_pair[word], word_odd[word]) + 1;
+    g = group_of_word[word];
+    if (g >= 0) begin
+      key = group_key(send, g);
+      if (!group_last.exists(key))
+        return;
+      if (released > group_last[key] + RELEASE_EDGE)
+        fail($sformatf("bench: word %0d of case %s is complete only at edge %0d after its group's last beat",
+                       word, loaded_case, released - 1 - group_last[key]));
+      released = group_last[key] + RELEASE_EDGE;
+    end
+    due = released + 2;
+    if (words_since_reset > 0 && last_word_edge + 1 > due)
+      due = last_word_edge + 1;
+    if (cycle - due >= HISTORY)
+      return;
+    timed_words++;
+    late = -1;
+    for (longint c = due; c < cycle && late < 0; c++)
+      if (edge_out_ready[slot(c)])
+        late = c;
+    if (cycle < due)
+      fail($sformatf("word %0d of case %s (send %0d) transferred at edge d+%0d, before edge d+%0d when it is due",
+                     word, loaded_case, send, cycle - clk_d, due - clk_d));
+    else if (late >= 0)
+      fail($sformatf("word %0d of case %s (send %0d) transferred at edge d+%0d, due at d+%0d with out_ready 1",
+                     word, loaded_case, send, cycle - clk_d, late - clk_d));
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Source: tensors queued as sends, streamed beat by beat
 
   int send_tensor [MAX_SENDS];
@@ -254,13 +579,17 @@ module molonglo_tb;
   bit presenting = 1'b0;
   bit tensor_in_progress = 1'b0;
 
-  // 0 no gaps, 1 random gaps, 2 idle cycles before each group's last beat
+  // 0 no gaps, 1 random gaps, 2 idle cycles before each group's last beat,
+  // 3 one gap of gap_length cycles, from the next cycle at frame offset gap_offset
   int gap_mode = 0;
   int gap_percent = 0;
   int gap_longest = 1;
   int gap_before_last = 1;
   int gap_left = 0;
   bit source_pause = 1'b0;
+  bit gap_armed = 1'b0;
+  int gap_offset = 0;
+  int gap_length = 1;
 
   // sink
   int ready_percent = 100;
@@ -319,6 +648,10 @@ module molonglo_tb;
     in_valid = 1'b0;
     in_last = next_random() % 2 == 0;
     in_data = {next_random(), next_random(), next_random(), next_random()};
+    if (gap_mode == 3 && gap_armed && frame_known && cycle + 1 >= clk_d + 2 && frame_offset(cycle + 1) == gap_offset) begin
+      gap_left = gap_length;
+      gap_armed = 1'b0;
+    end
     if (gap_left > 0) begin
       gap_left--;
       return;
@@ -347,6 +680,7 @@ module molonglo_tb;
   event sampled;
   logic sampled_rst_n = 1'b0;
   logic sampled_in_valid = 1'b0;
+  logic sampled_in_last = 1'b0;
   logic sampled_in_ready = 1'b0;
   logic sampled_out_valid = 1'b0;
   logic sampled_out_ready = 1'b0;
@@ -358,6 +692,11 @@ module molonglo_tb;
   bit edge_in_ready [HISTORY];
   bit edge_in_valid [HISTORY];
   bit edge_enable [HISTORY];
+  bit edge_out_ready [HISTORY];
+
+  // the beat offered, or the one that in_last and the position would make with
+  // in_valid at 0, ends a group, and the slot rule may hold it at this edge
+  bit edge_pace_hold [HISTORY];
 
   // resets
   bit rst_n_before = 1'b0;
@@ -368,7 +707,6 @@ module molonglo_tb;
   // first beats and ENABLE, seen at the data path
   longint uncertain_from = -1;
   longint uncertain_to = -1;
-  bit require_ready = 1'b0;
   longint edge_after_take = -1;
   bit take_for_clk = 1'b0;
 
@@ -432,6 +770,14 @@ module molonglo_tb;
     words_since_reset = 0;
     gap_left = 0;
     clk_resets++;
+    frame_known = 1'b1;
+    next_slot_min = 0;
+    word_write_edge.delete();
+    words_written = 0;
+    group_slot.delete();
+    group_last.delete();
+    read_end_edge.delete();
+    frozen_from = -1;
   endfunction
 
   function automatic void watch_reset();
@@ -465,12 +811,7 @@ module molonglo_tb;
       return;
     if (started_up && $isunknown(sampled_in_ready))
       fail("in_ready is unknown");
-    if (require_ready) begin
-      if (sampled_in_valid !== 1'b1)
-        fail("bench: the source stopped inside a stall window");
-      else if (sampled_in_ready !== 1'b1)
-        fail("in_ready fell inside a 512-cycle stall with the input streaming");
-    end
+    check_pacing();
     if (!(sampled_in_valid === 1'b1 && sampled_in_ready === 1'b1))
       return;
     if (!presenting || send_head >= send_count) begin
@@ -500,9 +841,13 @@ module molonglo_tb;
       beat_log_count++;
     end
     g = group_of_beat[b];
+    if (g >= 0 && frozen_from >= 0 && cycle > frozen_from)
+      fail($sformatf("a group's last beat transferred at edge d+%0d, %0d edges into a freeze with out_ready held at 0",
+                     cycle - clk_d, cycle - frozen_from));
     if (g >= 0) begin
       group_edge[group_key(s, g)] = cycle;
       last_group_end = cycle;
+      note_group_end(s, g, t);
     end
     beat_offset++;
     presenting = 1'b0;
@@ -581,6 +926,12 @@ module molonglo_tb;
         fail($sformatf("word %0d of case %s (send %0d): got %0b %h, expected %0b %h",
                        word, loaded_case, send, sampled_out_last, sampled_out_data, expected[64], expected[63:0]));
       check_latency(word, send);
+      check_word_time(word, send);
+      if (word_write_edge.size() > 0) begin
+        void'(word_write_edge.pop_front());
+        if (words_written > 0)
+          words_written--;
+      end
       words_moved++;
       words_since_reset++;
       last_word_edge = cycle;
@@ -594,6 +945,8 @@ module molonglo_tb;
     if (quiet_output == 4000)
       fail($sformatf("no output word for 4000 edges with out_ready 1 and %0d words outstanding", expect_word.size()));
 
+    if (sampled_out_ready === 1'b1)
+      frozen_from = -1;
     if (sampled_out_ready !== 1'b1) begin
       last_ready_low = cycle;
       ready_low_since_reset = 1'b1;
@@ -617,6 +970,7 @@ module molonglo_tb;
     cycle = cycle + 1;
     sampled_rst_n = rst_n;
     sampled_in_valid = in_valid;
+    sampled_in_last = in_last;
     sampled_in_ready = in_ready;
     sampled_out_valid = out_valid;
     sampled_out_ready = out_ready;
@@ -630,9 +984,14 @@ module molonglo_tb;
     edge_in_ready[slot(cycle)] = sampled_in_ready === 1'b1;
     edge_in_valid[slot(cycle)] = sampled_in_valid === 1'b1;
     edge_enable[slot(cycle)] = mirror_enable;
+    edge_out_ready[slot(cycle)] = out_ready === 1'b1;
+    edge_pace_hold[slot(cycle)] = pace_may_hold();
     watch_reset();
+    pacing_expect(now_known, now_expected, now_group_end);
+    now_position = beat_in_group();
     watch_input();
     watch_output();
+    count_written();
     watch_busy();
     -> sampled;
   end
@@ -1000,7 +1359,7 @@ module molonglo_tb;
     for (longint c = first; c < rise; c++)
       if (edge_in_ready[slot(c)])
         fail($sformatf("%s: in_ready high at edge %0d, expected first at edge %0d", what, c - first + 1, rise - first + 1));
-    if (!edge_in_ready[slot(rise)])
+    if (!edge_in_ready[slot(rise)] && !edge_pace_hold[slot(rise)])
       fail($sformatf("%s: in_ready low at edge %0d, expected high from there", what, rise - first + 1));
   endfunction
 
@@ -1012,7 +1371,7 @@ module molonglo_tb;
       if (edge_in_ready[slot(c)])
         fail($sformatf("%s: in_ready high at edge %0d after the ENABLE write, expected first at edge %0d or %0d",
                        what, c - first + 1, ENABLE_RISE_FIRST, ENABLE_RISE_LAST));
-    if (!edge_in_ready[slot(first + ENABLE_RISE_LAST - 1)])
+    if (!edge_in_ready[slot(first + ENABLE_RISE_LAST - 1)] && !edge_pace_hold[slot(first + ENABLE_RISE_LAST - 1)])
       fail($sformatf("%s: in_ready low at edge %0d after the ENABLE write, expected high from there",
                      what, ENABLE_RISE_LAST));
   endfunction
@@ -1086,39 +1445,197 @@ module molonglo_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // tasks for the runs that start from a clk reset
+
+  // CTRL set for tensor t, with the manager held
+  task automatic program_for(int t);
+    if (mirror_enable && mirror_rate == tensor_rate[t] && mirror_width == tensor_width[t])
+      return;
+    if (mirror_enable)
+      write_register(CTRL, ctrl_word(mirror_rate, mirror_width, 1'b0));
+    write_register(CTRL, ctrl_word(tensor_rate[t], tensor_width[t], 1'b1));
+    wait_edges(10);
+  endtask
+
+  // a clk reset at idle, with tensor t offered from the start; returns at edge d
+  task automatic restart_with(int t, output int s);
+    wait_idle(100000, "before a clk reset");
+    @(sampled);
+    #(clk_period / 4.0);
+    assert_clk_reset();
+    s = queue_send(t, 1'b1);
+    release_clk_reset(3);
+  endtask
+
+  // Words held in the FIFO after the current edge (count_written)
+  function automatic int held_words();
+    return words_written;
+  endfunction
+
+  // Cycles per block times LANES over the steady stretch of the group log, from
+  // group `first` to the latest group for which the pairs in between fill whole
+  // frames (a multiple of three slots). In a steady stream every slot carries a
+  // pair, so the stretch is a whole number of 16-cycle lane periods, and 16/LANES
+  // is not rounded.
+  function automatic real lane_cycles(int first, string what);
+    int last;
+    longint pairs;
+    longint total;
+    longint cycles;
+    last = -1;
+    pairs = 0;
+    total = 0;
+    for (int g = first + 1; g < log_edge.size(); g++) begin
+      pairs += log_pairs[g - 1];
+      if (pairs % SLOTS == 0) begin
+        last = g;
+        total = pairs;
+      end
+    end
+    if (last < 0) begin
+      fail($sformatf("%s: no steady stretch of whole frames among %0d groups", what, log_edge.size()));
+      return 0.0;
+    end
+    cycles = log_edge[last] - log_edge[first];
+    if (cycles % FRAME != 0)
+      fail($sformatf("%s: %0d pairs took %0d cycles, not a whole number of 16-cycle lane periods", what, total, cycles));
+    $display("%s: groups %0d to %0d, %0d blocks in %0d cycles (%0d lane periods)",
+             what, first, last, 2 * total, cycles, cycles / FRAME);
+    return real'(cycles) * real'(LANES) / real'(2 * total);
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
     logic [31:0] info;
-    int first;
-    int last;
-    int blocks;
-    real cycles_per_block;
+    real lane_cycles_per_block;
     load_case("workload");
     read_register(INFO, info);
     start_manager();
+    log_edge.delete();
+    log_pairs.delete();
     queue_all(1'b0);
     wait_idle(200000, "workload");
 
-    // steady stretch from the second group on, two beats per block at any width
-    first = (beat_log_count > 2256) ? 256 : 0;
-    last = beat_log_count - 1;
-    if ((last - first) % 2 != 0)
-      last--;
-    blocks = (last - first) / 2;
-    if (blocks < 1000)
-      fail($sformatf("workload: steady stretch holds %0d blocks, at least 1000 needed", blocks));
-    cycles_per_block = real'(beat_log[last] - beat_log[first]) / real'(blocks);
+    // steady stretch from the second group on
+    lane_cycles_per_block = lane_cycles(1, "workload");
     if (latency_checked == 0)
       fail("workload: no group latency measured");
     if (ready_low_ever)
       fail("bench: out_ready fell during the workload");
-    $display("workload: %0d beats, %0d words, %0d groups timed, stretch of %0d blocks",
-             beats_moved, words_moved, latency_checked, blocks);
+    if (pacing_groups != group_count)
+      fail($sformatf("workload: %0d of %0d groups checked against the slot rule", pacing_groups, group_count));
+    $display("workload: %0d beats, %0d words, %0d groups timed, %0d words timed",
+             beats_moved, words_moved, latency_checked, timed_words);
     $display("FIGURE lanes %0d", info[3:0]);
-    $display("FIGURE cycles_per_block %0.3f", cycles_per_block);
+    $display("FIGURE lane_cycles_per_block %0.3f", lane_cycles_per_block);
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("FIGURE latency_spread %0d", latency_max - latency_min);
+  endtask
+
+  // a one-beat tensor offered in the first cycle after a clk reset goes at d+6
+  // a one-beat tensor after a clk reset, offered from the reset on (at_once)
+  // or first in the cycle that ends at edge d+6, the first that can take it:
+  // either way it transfers at d+6 (Line stager, reset phase)
+  task automatic one_beat_after_reset(int t, bit at_once);
+    int s;
+    longint start;
+    string offered;
+    hold_manager();
+    program_for(t);
+    if (at_once) begin
+      restart_with(t, s);
+    end else begin
+      wait_idle(100000, "before a clk reset");
+      @(sampled);
+      #(clk_period / 4.0);
+      assert_clk_reset();
+      s = queue_send(t, 1'b0);
+      release_clk_reset(3);
+      while (cycle < clk_d + 5)
+        @(sampled);
+      send_cleared[s] = 1'b1;
+    end
+    start = cycle;
+    while (send_status[s] != DONE) begin
+      @(sampled);
+      if (cycle - start > 200) begin
+        fail("one-beat tensor after a clk reset: not taken in 200 edges");
+        stop_run();
+      end
+    end
+    offered = at_once ? "from the reset on" : "first in the cycle that ends at edge d+6";
+    expect_first_beat(s, clk_d + 6, $sformatf("one-beat tensor at WIDTH %0d after a clk reset, offered %s",
+                                              tensor_width[t], offered));
+    wait_idle(5000, "one-beat tensor after a clk reset");
+  endtask
+
+  // The frame: tensors of the pacing case by index (model/make_cases.py)
+  task automatic run_pacing();
+    int unused;
+    int order [30] = '{1, 1, 2, 2, 3, 3, 4, 4, 1, 2, 3, 4, 5, 6, 7, 6, 5, 8, 9, 9, 10, 10, 8, 12, 12, 12, 11, 11, 9, 12};
+    int rate3 [7] = '{13, 13, 14, 13, 14, 14, 13};
+    longint start;
+    real width8;
+    load_case("pacing");
+    one_beat_after_reset(11, 1'b1);
+    one_beat_after_reset(12, 1'b1);
+    one_beat_after_reset(12, 1'b0);
+
+    // steady stream at WIDTH 8, where a group is one pair
+    start_manager();
+    log_edge.delete();
+    log_pairs.delete();
+    unused = queue_send(0, 1'b0);
+    wait_idle(20000, "pacing WIDTH 8");
+    width8 = lane_cycles(1, "pacing WIDTH 8");
+    $display("FIGURE lane_cycles_per_block_width8 %0.3f", width8);
+
+    // widths whose pairs do not fill whole frames, WIDTH 512 to 8 and back,
+    // tensors that end inside a row or a group, one-beat tensors
+    foreach (order[i])
+      unused = queue_send(order[i], 1'b0);
+    wait_idle(100000, "pacing widths");
+
+    // RATE 3 at WIDTH 16: groups of two pairs start in every slot in turn
+    foreach (rate3[i])
+      unused = queue_send(rate3[i], 1'b0);
+    wait_idle(20000, "pacing RATE 3");
+    $display("pacing: RATE 3 WIDTH 16 groups in slots 0, 1, 2 of the frame: %0d, %0d, %0d",
+             rate3_slot_use[0], rate3_slot_use[1], rate3_slot_use[2]);
+    foreach (rate3_slot_use[i])
+      if (rate3_slot_use[i] == 0)
+        fail($sformatf("pacing: no RATE 3 WIDTH 16 group started in slot %0d of the frame", i));
+
+    // an input gap starting at every frame offset, of lengths 1 to 24
+    gap_mode = 3;
+    for (int offset = 0; offset < FRAME; offset++)
+      for (int k = 0; k < 4; k++) begin
+        if (beats_queued() < 60) begin
+          unused = queue_send(13, 1'b0);
+          unused = queue_send(13, 1'b0);
+          unused = queue_send((offset % 2 == 0) ? 0 : 3, 1'b0);
+        end
+        gap_offset = offset;
+        gap_length = (k == 0) ? 1 : (k == 1) ? pick(2, 5) : (k == 2) ? pick(6, 12) : pick(13, 24);
+        gap_armed = 1'b1;
+        start = cycle;
+        while (gap_armed || gap_left > 0) begin
+          @(sampled);
+          if (cycle - start > 2000) begin
+            fail($sformatf("pacing: no gap could start at frame offset %0d", offset));
+            stop_run();
+          end
+        end
+        wait_edges(pick(0, 11));
+      end
+    gap_mode = 0;
+    wait_idle(100000, "pacing gaps");
+    if (!frame_known || ready_low_ever)
+      fail("bench: the pacing run lost the frame or stalled the output");
+    $display("pacing: %0d groups checked against the slot rule, in slots 0, 1, 2: %0d, %0d, %0d; %0d words timed",
+             pacing_groups, slot_use[0], slot_use[1], slot_use[2], timed_words);
   endtask
 
   task automatic run_rates();
@@ -1195,138 +1712,286 @@ module molonglo_tb;
     wait_idle(20000, "special reversed with gaps");
   endtask
 
-  // 512-cycle stalls at several phases of a group, then a long one
-  task automatic stall_case(string name, int phase_count, string figure, int expected_fall);
-    int group_beats;
-    int phase;
+
+  // ---------------------------------------------------------------------------
+  // Fabric stalls
+
+  bit trace_ref [$];
+  bit trace_run [$];
+
+  // One pass from a clk reset: tensor t offered from the start, out_ready 0 at
+  // the `length` edges from edge d+start on (no stall for length 0), and in_ready
+  // recorded at every edge from d+6 to the tensor's last beat. The source is
+  // always valid, so two passes see the same input.
+  task automatic traced_pass(int t, int start, int length, string what);
+    int s;
+    int stalled;
+    longint d;
+    restart_with(t, s);
+    d = clk_d;
+    trace_run.delete();
+    stalled = 0;
+    while (send_status[s] != DONE) begin
+      if (length > 0 && cycle == d + start - 1)
+        sink_hold = 1'b1;
+      if (length > 0 && cycle == d + start + length - 1)
+        sink_hold = 1'b0;
+      @(sampled);
+      if (sampled_out_ready !== 1'b1)
+        stalled++;
+      if (cycle >= d + 6)
+        trace_run.push_back(sampled_in_ready === 1'b1);
+      if (cycle - d > 100000) begin
+        fail($sformatf("%s: tensor not taken in 100000 edges", what));
+        stop_run();
+      end
+    end
+    sink_hold = 1'b0;
+    if (stalled != length)
+      fail($sformatf("bench: %s: the stall covered %0d of the tensor's edges, %0d planned", what, stalled, length));
+    if (!frame_known)
+      fail($sformatf("%s: the design could hold 512 words in a stall of %0d cycles", what, length));
+    wait_idle(20000, what);
+  endtask
+
+  function automatic void compare_traces(string what);
+    if (trace_run.size() != trace_ref.size())
+      fail($sformatf("%s: the tensor's last beat transferred at edge d+%0d, at d+%0d without the stall",
+                     what, trace_run.size() + 5, trace_ref.size() + 5));
+    for (int i = 0; i < trace_run.size() && i < trace_ref.size(); i++)
+      if (trace_run[i] != trace_ref[i]) begin
+        fail($sformatf("%s: in_ready %0b at edge d+%0d (frame offset %0d), %0b without the stall",
+                       what, trace_run[i], i + 6, (i + 6 + FRAME - 2 + OFFSET_AT_D2) % FRAME, trace_ref[i]));
+        break;
+      end
+  endfunction
+
+  // 512-cycle stalls from five starting edges 37 apart (five frame offsets and
+  // five phases of a group), each against the same input without a stall
+  task automatic stall_patterns(string name, int first_start);
+    int start;
+    string what;
+    load_case(name);
+    hold_manager();
+    program_for(0);
+    traced_pass(0, 0, 0, {name, " without a stall"});
+    trace_ref = trace_run;
+    for (int p = 0; p < 5; p++) begin
+      start = first_start + 37 * p;
+      what = $sformatf("%s, 512-cycle stall from edge d+%0d (frame offset %0d)", name, start,
+                       (start + FRAME - 2 + OFFSET_AT_D2) % FRAME);
+      traced_pass(0, start, STALL_CYCLES, what);
+      compare_traces(what);
+    end
+  endtask
+
+  // The frozen reader still holds the SRAM that the offered beat's group needs:
+  // the group two before it used that SRAM, and its last read came at or after
+  // the edge after which the freeze began (Line stager: the SRAM stays with the
+  // reader until that read's data is captured).
+  function automatic bit sram_held(longint freeze_start);
+    return read_end_edge.size() >= 2 && read_end_edge[read_end_edge.size() - 2] >= freeze_start;
+  endfunction
+
+  // One edge of a freeze that began after edge freeze_start, with out_ready
+  // held at 0 since: the first edge at which in_ready is 0 while the source
+  // offers a beat that the pacing would take (fall), and the first at which the
+  // freeze must hold the offered beat (expected), as long_stall explains.
+  function automatic void freeze_hold_step(longint freeze_start, int edge_number, inout int expected, inout int fall,
+                                           inout string why);
+    if (expected < 0 && sampled_in_valid === 1'b1 && now_known && now_expected) begin
+      if (now_group_end) begin
+        expected = edge_number;
+        why = "a group's last beat that the pacing would take";
+      end else if (now_position == 1 && sram_held(freeze_start)) begin
+        expected = edge_number;
+        why = "the second beat of a group, whose first waits for an SRAM";
+      end else if (now_position <= 0 && last_group_end == freeze_start) begin
+        expected = edge_number;
+        why = "the first beat of a group, behind a group's last beat";
+      end
+    end
+    if (fall < 0 && sampled_in_valid === 1'b1 && sampled_in_ready !== 1'b1 && now_known && now_expected)
+      fall = edge_number;
+  endfunction
+
+  // A stall that freezes the pipeline, from the edge after the 150th beat of a
+  // steady stream from a clk reset. Stall edge 1 is the first edge with
+  // out_ready 0. The figure is the first stall edge at which in_ready is 0 while
+  // the source offers a beat that the pacing would take: a beat that does not
+  // end a group, or a group's last beat at an edge that leads a free slot by two
+  // in the frame as it would run without a freeze (pacing_expect).
+  //
+  // The specification gives that edge. The freeze begins at the edge after
+  // which the SRAMs hold 512 words (the bench's count of 515 less the two-word
+  // queue and the output register), and from the next edge on the reader is
+  // frozen while the writer goes on (Freeze). So in_ready first falls beyond
+  // the pacing at the first edge after that at which the source offers either
+  // a group's last beat that the pacing would take (not accepted while the
+  // reader is frozen), or the second beat of a group whose first beat waits in
+  // the input register for the SRAM that the frozen reader still holds, or the
+  // first beat of a group when a group's last beat waits there (a freeze that
+  // begins at the edge after that beat).
+  task automatic long_stall(string name, string figure);
+    int s;
     int stall_edges;
     int fall;
+    int freeze_edge;
+    int expected_fall;
+    longint freeze_start;
+    string why;
     load_case(name);
-    start_manager();
-    gap_mode = 0;
-    group_beats = tensor_width[0] / 2;
-    keep_fed(0, 1200);
-    for (int p = 0; p < phase_count; p++) begin
-      phase = (p == phase_count - 1) ? group_beats - 1 : p * (group_beats / phase_count);
-      keep_fed(0, 2 * STALL_CYCLES + group_beats + 400);
-      wait_beats(150);
-      wait_phase(group_beats, phase);
-      sink_hold = 1'b1;
-      require_ready = 1'b1;
-      stall_edges = 0;
-      while (stall_edges < STALL_CYCLES) begin
-        @(sampled);
-        if (sampled_out_ready !== 1'b1)
-          stall_edges++;
-      end
-      require_ready = 1'b0;
-      sink_hold = 1'b0;
-      source_pause = 1'b1;
-      wait_output_quiet(30);
-      source_pause = 1'b0;
-    end
-
-    // a long stall shows where in_ready first falls
-    keep_fed(0, 1500);
+    hold_manager();
+    program_for(0);
+    restart_with(0, s);
     wait_beats(150);
     sink_hold = 1'b1;
     stall_edges = 0;
     fall = -1;
-    while (fall < 0 && stall_edges < 4000) begin
+    freeze_edge = -1;
+    freeze_start = -1;
+    expected_fall = -1;
+    why = "";
+    while (fall < 0 && stall_edges < 6000) begin
       @(sampled);
-      if (sampled_out_ready !== 1'b1)
-        stall_edges++;
-      if (sampled_in_valid === 1'b1 && sampled_in_ready !== 1'b1)
+      stall_edges++;
+      if (freeze_start >= 0)
+        freeze_hold_step(freeze_start, stall_edges, expected_fall, fall, why);
+      else if (sampled_in_valid === 1'b1 && sampled_in_ready !== 1'b1 && now_known && now_expected)
         fall = stall_edges;
+      if (freeze_edge < 0 && held_words() >= FREEZE_WORDS + WORDS_OUTSIDE_SRAM) begin
+        freeze_edge = stall_edges;
+        freeze_start = cycle;
+        frozen_from = cycle;
+      end
     end
     wait_edges(20);
     sink_hold = 1'b0;
+    $display("%s: the FIFO holds 515 words (512 beside the queue and output register) after stall edge %0d, in_ready held beyond the pacing from stall edge %0d, expected %0d (%s)",
+             name, freeze_edge, fall, expected_fall, why);
     $display("FIGURE %s %0d", figure, fall);
     if (fall < 0)
-      fail($sformatf("%s: in_ready never fell in a stall of 4000 edges", name));
+      fail($sformatf("%s: in_ready never fell beyond the pacing in a stall of 6000 edges", name));
     else if (fall <= STALL_CYCLES)
-      fail($sformatf("%s: in_ready fell at stall edge %0d, within 512", name, fall));
+      fail($sformatf("%s: in_ready held beyond the pacing at stall edge %0d, within 512", name, fall));
+    else if (freeze_edge < 0 || fall <= freeze_edge)
+      fail($sformatf("%s: in_ready held beyond the pacing at stall edge %0d, before the freeze (the SRAMs full after edge %0d)",
+                     name, fall, freeze_edge));
     else if (fall != expected_fall)
-      fail($sformatf("%s: in_ready fell at stall edge %0d, expected %0d", name, fall, expected_fall));
-    source_pause = 1'b1;
-    wait_output_quiet(30);
-    source_pause = 1'b0;
+      fail($sformatf("%s: in_ready held beyond the pacing at stall edge %0d, expected at %0d (%s), the SRAMs full after edge %0d",
+                     name, fall, expected_fall, expected_fall < 0 ? string'("no beat held by the freeze yet") : why, freeze_edge));
     wait_idle(100000, name);
   endtask
 
-  task automatic wait_phase(int group_beats, int phase);
-    longint start;
-    start = cycle;
-    while (beat_offset % group_beats != phase) begin
-      @(sampled);
-      if (cycle - start > 4 * group_beats + 1000) begin
-        fail($sformatf("input stopped before beat %0d of a group", phase));
-        stop_run();
-      end
-    end
-  endtask
-
   task automatic run_stall();
-    stall_case("stall8", 4, "stall_in_ready_fall_width8", 515);
-    stall_case("stall512", 5, "stall_in_ready_fall_width512", 619);
+    stall_patterns("stallrun8", 200);
+    stall_patterns("stall512", 150);
+    long_stall("stall8", "stall_in_ready_fall_width8");
+    long_stall("stall512", "stall_in_ready_fall_width512");
   endtask
 
-  // stall until the pipeline is frozen, seen as in_ready low with the input streaming
-  task automatic wait_frozen();
-    int low;
-    longint start;
-    low = 0;
-    start = cycle;
-    while (low < 8) begin
+  // ---------------------------------------------------------------------------
+  // Freezes
+  //
+  // The bench finds the start of a freeze from its own count of words, not from
+  // inside the design: during a stall that began at a known edge, the words held
+  // after edge e are those whose predicted FIFO write edge (block timing from the
+  // frame) has passed, and the stall register rises at the edge after which 512
+  // of them are in the SRAMs, that is 515 with the two-word queue and the output
+  // register full. The frame then holds at the offset of the cycle after that
+  // edge. Words reach the FIFO only two edges apart in a slot (blocks 2c and
+  // 2c+1), so a freeze can start at six frame offsets only; the run starts its
+  // stalls at all 16 offsets and prints where each freeze is predicted to start.
+
+  int freeze_seen [FRAME];
+
+  task automatic freeze_pass(int t, int start, bit toggle, string what);
+    int s;
+    int offset;
+    int frozen_edges;
+    int expected;
+    int fall;
+    string why;
+    longint d;
+    longint freeze_edge;
+    restart_with(t, s);
+    d = clk_d;
+    while (cycle < d + start - 1)
       @(sampled);
-      low = (sampled_in_valid === 1'b1 && sampled_in_ready !== 1'b1) ? low + 1 : 0;
-      if (cycle - start > 5000) begin
-        fail("freeze: in_ready never fell with the output stalled");
+    sink_hold = 1'b1;
+    freeze_edge = -1;
+    while (freeze_edge < 0) begin
+      @(sampled);
+      if (held_words() >= FREEZE_WORDS + WORDS_OUTSIDE_SRAM)
+        freeze_edge = cycle;
+      if (cycle - d > 40000) begin
+        fail($sformatf("%s: the FIFO never filled", what));
         stop_run();
       end
     end
-  endtask
+    frozen_from = freeze_edge;
+    offset = frame_offset(freeze_edge + 1);
+    freeze_seen[offset]++;
+    $display("%s: stall from edge d+%0d (frame offset %0d), freeze from edge d+%0d at frame offset %0d",
+             what, start, frame_offset(d + start), freeze_edge - d, offset);
 
-  task automatic freeze_once(int offset, bit toggle);
-    keep_fed(0, 1500);
-    wait_beats(40);
-
-    // stall onset counted from a group's last beat
-    while (last_group_end != cycle)
+    // frozen for 1 to 40 edges, in which in_ready must first fall beyond the
+    // pacing where the freeze holds a beat; then out_ready at random, freezing
+    // again and again
+    frozen_edges = pick(1, 40);
+    expected = -1;
+    fall = -1;
+    why = "";
+    for (int k = 1; k <= frozen_edges; k++) begin
       @(sampled);
-    wait_edges(offset);
-    sink_hold = 1'b1;
-    wait_frozen();
-    wait_edges(pick(0, 9));
-
-    // out_ready pulses unfreeze and refreeze the pipeline at many phases
+      freeze_hold_step(freeze_edge, k, expected, fall, why);
+    end
+    if (fall >= 0)
+      $display("%s: in_ready held beyond the pacing from frozen edge %0d, %s", what, fall, why);
+    if (fall != expected)
+      fail($sformatf("%s: in_ready first held beyond the pacing at frozen edge %0d, expected %0d (%s) in %0d frozen edges",
+                     what, fall, expected, expected < 0 ? string'("no beat held by the freeze") : why, frozen_edges));
     if (toggle) begin
-      repeat (pick(40, 90)) begin
+      repeat (pick(100, 300)) begin
         @(sampled);
         sink_hold = next_random() % 3 != 0;
       end
-      sink_hold = 1'b1;
-      wait_frozen();
     end
     sink_hold = 1'b0;
-    source_pause = 1'b1;
-    wait_output_quiet(30);
-    source_pause = 1'b0;
+    while (send_status[s] != DONE)
+      @(sampled);
+    wait_idle(40000, what);
   endtask
 
   task automatic run_freeze();
-    load_case("stall8");
-    start_manager();
-    gap_mode = 2;
-    gap_before_last = 1;
-    for (int offset = 0; offset < 10; offset++)
-      freeze_once(offset, 1'b0);
-    for (int i = 0; i < 12; i++) begin
-      gap_before_last = pick(1, 7);
-      freeze_once(pick(0, 15), 1'b1);
-    end
-    gap_before_last = 1;
-    wait_idle(100000, "freeze");
+    int distinct;
+    foreach (freeze_seen[i])
+      freeze_seen[i] = 0;
+    load_case("stallrun8");
+    hold_manager();
+    program_for(0);
+    for (int i = 0; i < FRAME; i++)
+      freeze_pass(0, 60 + i, 1'b0, "freeze RATE 8 WIDTH 8");
+    for (int i = 0; i < 6; i++)
+      freeze_pass(0, pick(20, 300), 1'b1, "freeze RATE 8 WIDTH 8 with random out_ready");
+    load_case("freeze3");
+    hold_manager();
+    program_for(0);
+    for (int i = 0; i < 4; i++)
+      freeze_pass(0, 40 + 5 * i, i % 2, "freeze RATE 3 WIDTH 16");
+    load_case("stall512");
+    hold_manager();
+    program_for(0);
+    for (int i = 0; i < 4; i++)
+      freeze_pass(0, 100 + 67 * i, i % 2, "freeze RATE 8 WIDTH 512");
+    distinct = 0;
+    foreach (freeze_seen[i])
+      if (freeze_seen[i] > 0)
+        distinct++;
+    $display("freeze: predicted freezes start at %0d frame offsets: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             distinct, freeze_seen[0], freeze_seen[1], freeze_seen[2], freeze_seen[3], freeze_seen[4], freeze_seen[5],
+             freeze_seen[6], freeze_seen[7], freeze_seen[8], freeze_seen[9], freeze_seen[10], freeze_seen[11],
+             freeze_seen[12], freeze_seen[13], freeze_seen[14], freeze_seen[15]);
   endtask
 
   // every CTRL rule, STATUS, INFO and address 3, in every state of the data path
@@ -1821,8 +2486,11 @@ module molonglo_tb;
   // random input gaps and back-pressure with long stalls among them
   bit stalls_on = 1'b0;
 
+  bit stalls_running = 1'b0;
+
   task automatic random_stalls();
     int percent;
+    stalls_running = 1'b1;
     percent = ready_percent;
     while (stalls_on) begin
       ready_percent = (next_random() % 2 == 0) ? 100 : percent;
@@ -1834,12 +2502,14 @@ module molonglo_tb;
       sink_hold = 1'b0;
     end
     ready_percent = percent;
+    stalls_running = 1'b0;
   endtask
 
-  task automatic run_random();
-    string name;
+  task automatic random_case(string name, int case_seed);
     int percent;
-    name = (case_option == "") ? "rates" : case_option;
+    random_state = 32'h9e37_79b9 ^ (32'(case_seed) * 32'h85eb_ca6b);
+    if (random_state == 0)
+      random_state = 1;
     load_case(name);
     start_manager();
     gap_mode = 1;
@@ -1856,11 +2526,27 @@ module molonglo_tb;
       int unused;
       unused = queue_send(pick(0, tensor_count - 1), 1'b0);
     end
-    wait_idle(400000, "random");
+    wait_idle(400000, {"random ", name});
     stalls_on = 1'b0;
+    while (stalls_running)
+      @(sampled);
     sink_hold = 1'b0;
-    $display("random: gaps %0d%% up to %0d, out_ready %0d%%, %0d groups timed, %0d behind a stall",
-             gap_percent, gap_longest, percent, latency_checked, latency_skipped);
+    gap_mode = 0;
+    wait_idle(100000, {"random ", name});
+    ready_percent = 100;
+    $display("random %s, seed %0d: gaps %0d%% up to %0d, out_ready %0d%%, %0d groups timed, %0d behind a stall",
+             name, case_seed, gap_percent, gap_longest, percent, latency_checked, latency_skipped);
+  endtask
+
+  // +case=NAME runs one case with +seed; without it, the rates case with seed 1
+  // and the config case with seed 3 (the plusargs list holds one run of each test)
+  task automatic run_random();
+    if (case_option != "") begin
+      random_case(case_option, seed);
+    end else begin
+      random_case("rates", 1);
+      random_case("config", 3);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1924,6 +2610,7 @@ module molonglo_tb;
     start_up();
     case (test_name)
       "workload": run_workload();
+      "pacing": run_pacing();
       "rates": run_rates();
       "narrow": run_narrow();
       "config": run_config();

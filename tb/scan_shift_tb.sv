@@ -3,14 +3,15 @@
 module scan_shift_tb;
 
   localparam int CHAINS = 9;
+  localparam int CLOCKS = 2;
   localparam int MARGIN = 128;
   localparam int MAX_SHIFTS = 4096;
   localparam int ALTERNATING = 32;
   localparam real HALF_PERIOD = 5.0;
   localparam real SAMPLE_DELAY = 1.0;
 
-  // Both clocks start high, so that the first falling edge loads every
-  // clock gate with scan_en before the first rising edge.
+  // Each clock idles high, so that its first falling edge loads its clock
+  // gates with scan_en before its first rising edge.
   logic         clk = 1'b1;
   logic         clk_reg = 1'b1;
   logic         rst_n = 1'b1;
@@ -38,13 +39,14 @@ module scan_shift_tb;
   integer                length [CHAINS];
   logic                  inverts [CHAINS];
   logic [8*8-1:0]        clock_name [CHAINS];
+  integer                clock_of [CHAINS];
   logic [MAX_SHIFTS-1:0] pattern [CHAINS];
   integer                compared [CHAINS];
   integer                mismatches [CHAINS];
   integer                first_mismatch [CHAINS];
   integer                observed [CHAINS];
   logic                  passed [CHAINS];
-  integer                shifts;
+  integer                shifts [CLOCKS];
   integer                failed;
   string                 first;
 
@@ -70,6 +72,12 @@ module scan_shift_tb;
         $fatal(1, "SHIFT FAIL: bad line for chain %0d in %0s", index, path);
       if (length[index] != -1)
         $fatal(1, "SHIFT FAIL: chain %0d twice in %0s", index, path);
+      if (name == "clk")
+        clock_of[index] = 0;
+      else if (name == "clk_reg")
+        clock_of[index] = 1;
+      else
+        $fatal(1, "SHIFT FAIL: chain %0d on clock %0s, the bench drives clk and clk_reg", index, name);
       length[index] = chain_length;
       clock_name[index] = name;
       inverts[index] = chain_inverts[0];
@@ -85,7 +93,7 @@ module scan_shift_tb;
     logic [15:0] lfsr;
     for (int k = 0; k < CHAINS; k++) begin
       lfsr = 16'hACE1 ^ (16'h1F35 * (k + 1));
-      for (int i = 0; i < shifts; i++) begin
+      for (int i = 0; i < MAX_SHIFTS; i++) begin
         if (i < ALTERNATING) begin
           pattern[k][i] = i[0];
         end else begin
@@ -96,10 +104,19 @@ module scan_shift_tb;
     end
   endtask
 
-  // scan_out after a number of rising edges
-  task automatic check_outputs(input integer edges);
+  task automatic drive_clock(input integer clock, input logic level);
+    if (clock == 0)
+      clk = level;
+    else
+      clk_reg = level;
+  endtask
+
+  // scan_out of the chains on one clock after a number of its rising edges
+  task automatic check_outputs(input integer clock, input integer edges);
     logic expected;
     for (int k = 0; k < CHAINS; k++) begin
+      if (clock_of[k] != clock)
+        continue;
       if (observed[k] < 0 && !$isunknown(scan_out[k]))
         observed[k] = edges;
       if (edges >= length[k]) begin
@@ -120,34 +137,43 @@ module scan_shift_tb;
   initial begin
     read_chains();
 
-    shifts = 0;
+    for (int c = 0; c < CLOCKS; c++)
+      shifts[c] = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      if (length[k] + MARGIN > shifts)
-        shifts = length[k] + MARGIN;
+      if (length[k] + MARGIN > shifts[clock_of[k]])
+        shifts[clock_of[k]] = length[k] + MARGIN;
       compared[k] = 0;
       mismatches[k] = 0;
       first_mismatch[k] = -1;
       observed[k] = -1;
     end
-    if (shifts > MAX_SHIFTS)
-      $fatal(1, "SHIFT FAIL: %0d shifts exceed the bench's %0d", shifts, MAX_SHIFTS);
+    for (int c = 0; c < CLOCKS; c++)
+      if (shifts[c] > MAX_SHIFTS)
+        $fatal(1, "SHIFT FAIL: %0d shifts exceed the bench's %0d", shifts[c], MAX_SHIFTS);
     make_patterns();
 
-    // shift
-    // scan_in changes on the falling edge and scan_out is sampled 1 ns after
-    // the rising edge, so that neither races the flops.
-    #(HALF_PERIOD);
-    for (int i = 0; i < shifts; i++) begin
-      clk = 1'b0;
-      clk_reg = 1'b0;
-      for (int k = 0; k < CHAINS; k++)
-        scan_in[k] = pattern[k][i];
+    // shift, one clock at a time
+    // The chains of one clock shift while the other clock is held high, so a
+    // flop stitched onto the wrong clock stops its chain. scan_in changes on
+    // the falling edge and scan_out is sampled 1 ns after the rising edge, so
+    // that neither races the flops.
+    for (int c = 0; c < CLOCKS; c++) begin
+      if (shifts[c] == 0)
+        continue;
+      $display("%0s: %0d shifts, %0s held high", c == 0 ? "clk" : "clk_reg", shifts[c],
+               c == 0 ? "clk_reg" : "clk");
       #(HALF_PERIOD);
-      clk = 1'b1;
-      clk_reg = 1'b1;
-      #(SAMPLE_DELAY);
-      check_outputs(i + 1);
-      #(HALF_PERIOD - SAMPLE_DELAY);
+      for (int i = 0; i < shifts[c]; i++) begin
+        drive_clock(c, 1'b0);
+        for (int k = 0; k < CHAINS; k++)
+          if (clock_of[k] == c)
+            scan_in[k] = pattern[k][i];
+        #(HALF_PERIOD);
+        drive_clock(c, 1'b1);
+        #(SAMPLE_DELAY);
+        check_outputs(c, i + 1);
+        #(HALF_PERIOD - SAMPLE_DELAY);
+      end
     end
 
     // report
