@@ -7,11 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 SHIFT_NETLIST ?= build/flow/results/final.v
 SHIFT_CHAINS ?= build/flow/results/scan_chains.json
 SHIFT_TIMEOUT ?= 900
-SHIFT_DIR := build/shiftsim
+SHIFT_DIR ?= build/shiftsim
 SHIFT_BROKEN_CHAIN := 3
 SHIFT_SHORT_CHAIN := 8
+SHIFT_RECLOCKED_CHAIN := 5
 
-.PHONY: shift-sim shift-sim-bad shift-sim-broken shift-sim-short
+.PHONY: shift-sim shift-sim-bad shift-sim-broken shift-sim-short shift-sim-reclocked
 
 # cell models
 # The standard cells are modelled from the kit's typical Liberty files. The
@@ -48,7 +49,18 @@ shift-sim: $(SHIFT_MODELS)
 
 # bad inputs
 # Each run must end in SHIFT FAIL with exactly the spoiled chain failing.
-shift-sim-bad: shift-sim-broken shift-sim-short
+shift-sim-bad: shift-sim-broken shift-sim-short shift-sim-reclocked
+
+# bench run in folder $(1) for target $(2), which must fail chain $(3) alone
+define shift_expect_fail
+	if (time timeout $(SHIFT_TIMEOUT) vvp -n $(1)/sim.vvp +chains=$(1)/chains.txt) \
+	  > $(1)/run.log 2>&1; then \
+	  echo "$(2): the bench passed the spoiled chain $(3)"; exit 1; fi
+	grep -v '^$$' $(1)/run.log
+	grep -q '^SHIFT FAIL' $(1)/run.log
+	test "$$(awk '$$1 ~ /^[0-9]+$$/ && $$NF == "FAIL" {print $$1}' $(1)/run.log | xargs)" = "$(3)"
+	@echo "$(2): the bench failed chain $(3) alone"
+endef
 
 # the middle flop of one chain bypassed in the netlist
 shift-sim-broken: $(SHIFT_MODELS)
@@ -57,14 +69,7 @@ shift-sim-broken: $(SHIFT_MODELS)
 	$(PYTHON) flow/scripts/break_chain.py netlist --chain $(SHIFT_BROKEN_CHAIN) \
 	  $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(SHIFT_DIR)/broken/final.v
 	$(call shift_build,$(SHIFT_DIR)/broken,$(SHIFT_DIR)/broken/final.v,$(SHIFT_CHAINS))
-	if (time timeout $(SHIFT_TIMEOUT) vvp -n $(SHIFT_DIR)/broken/sim.vvp +chains=$(SHIFT_DIR)/broken/chains.txt) \
-	  > $(SHIFT_DIR)/broken/run.log 2>&1; then \
-	  echo "shift-sim-broken: the bench passed a broken chain $(SHIFT_BROKEN_CHAIN)"; exit 1; fi
-	grep -v '^$$' $(SHIFT_DIR)/broken/run.log
-	grep -q '^SHIFT FAIL' $(SHIFT_DIR)/broken/run.log
-	test "$$(awk '$$1 ~ /^[0-9]+$$/ && $$NF == "FAIL" {print $$1}' $(SHIFT_DIR)/broken/run.log | xargs)" \
-	  = "$(SHIFT_BROKEN_CHAIN)"
-	@echo "shift-sim-broken: the bench failed chain $(SHIFT_BROKEN_CHAIN) alone"
+	$(call shift_expect_fail,$(SHIFT_DIR)/broken,$@,$(SHIFT_BROKEN_CHAIN))
 
 # one chain listed a cell short in the JSON
 shift-sim-short: $(SHIFT_MODELS)
@@ -73,11 +78,13 @@ shift-sim-short: $(SHIFT_MODELS)
 	$(PYTHON) flow/scripts/break_chain.py length --chain $(SHIFT_SHORT_CHAIN) \
 	  $(SHIFT_CHAINS) $(SHIFT_DIR)/short/scan_chains.json
 	$(call shift_build,$(SHIFT_DIR)/short,$(SHIFT_NETLIST),$(SHIFT_DIR)/short/scan_chains.json)
-	if (time timeout $(SHIFT_TIMEOUT) vvp -n $(SHIFT_DIR)/short/sim.vvp +chains=$(SHIFT_DIR)/short/chains.txt) \
-	  > $(SHIFT_DIR)/short/run.log 2>&1; then \
-	  echo "shift-sim-short: the bench passed chain $(SHIFT_SHORT_CHAIN) a cell short"; exit 1; fi
-	grep -v '^$$' $(SHIFT_DIR)/short/run.log
-	grep -q '^SHIFT FAIL' $(SHIFT_DIR)/short/run.log
-	test "$$(awk '$$1 ~ /^[0-9]+$$/ && $$NF == "FAIL" {print $$1}' $(SHIFT_DIR)/short/run.log | xargs)" \
-	  = "$(SHIFT_SHORT_CHAIN)"
-	@echo "shift-sim-short: the bench failed chain $(SHIFT_SHORT_CHAIN) alone"
+	$(call shift_expect_fail,$(SHIFT_DIR)/short,$@,$(SHIFT_SHORT_CHAIN))
+
+# the middle flop of one clk chain clocked from the clk_reg tree
+shift-sim-reclocked: $(SHIFT_MODELS)
+	rm -rf $(SHIFT_DIR)/reclocked
+	mkdir -p $(SHIFT_DIR)/reclocked
+	$(PYTHON) flow/scripts/break_chain.py clock --chain $(SHIFT_RECLOCKED_CHAIN) \
+	  $(SHIFT_NETLIST) $(SHIFT_CHAINS) $(SHIFT_DIR)/reclocked/final.v
+	$(call shift_build,$(SHIFT_DIR)/reclocked,$(SHIFT_DIR)/reclocked/final.v,$(SHIFT_CHAINS))
+	$(call shift_expect_fail,$(SHIFT_DIR)/reclocked,$@,$(SHIFT_RECLOCKED_CHAIN))

@@ -6,6 +6,9 @@
       flop before it, so that one flop drops out of the chain.
   break_chain.py length --chain K SCAN_CHAINS.json OUT.json
       Leaves the last cell of chain K out of the JSON, one short of the netlist.
+  break_chain.py clock --chain K FINAL.v SCAN_CHAINS.json OUT.v
+      Moves the CLK pin of the middle flop of chain K onto the clock net of a
+      flop in a chain of the other clock.
 """
 import argparse
 import json
@@ -32,10 +35,10 @@ def instance_span(text, name):
     return start, text.index(");", start) + 2
 
 
-def si_net(text, span):
-    found = re.search(r"\.SI\(([^()]*)\)", text[span[0]:span[1]])
+def pin_net(text, span, pin):
+    found = re.search(rf"\.{pin}\(([^()]*)\)", text[span[0]:span[1]])
     if not found:
-        sys.exit("break_chain: instance without an SI pin")
+        sys.exit(f"break_chain: instance without a {pin} pin")
     return found
 
 
@@ -48,9 +51,9 @@ def break_netlist(arguments):
     if middle < 1:
         sys.exit(f"break_chain: chain {arguments.chain} is too short")
 
-    bypassed = si_net(text, instance_span(text, cells[middle - 1])).group(1)
+    bypassed = pin_net(text, instance_span(text, cells[middle - 1]), "SI").group(1)
     span = instance_span(text, cells[middle])
-    pin = si_net(text, span)
+    pin = pin_net(text, span, "SI")
     start, end = span[0] + pin.start(1), span[0] + pin.end(1)
     text = text[:start] + bypassed + text[end:]
 
@@ -58,6 +61,31 @@ def break_netlist(arguments):
         out.write(text)
     print(f"break_chain: chain {arguments.chain} stage {middle} ({cells[middle]}) "
           f"SI now on {bypassed.strip()}, bypassing stage {middle - 1}")
+
+
+def reclock_flop(arguments):
+    with open(arguments.netlist) as source:
+        text = source.read()
+    design, chain = load_chain(arguments.chains, arguments.chain)
+    others = [other for other in design["chains"] if other["clock"] != chain["clock"]]
+    if not others:
+        sys.exit(f"break_chain: no chain on a clock other than {chain['clock']}")
+    donor = others[0]["cells"][0]
+    clock_net = pin_net(text, instance_span(text, donor), "CLK").group(1)
+
+    cells = chain["cells"]
+    middle = len(cells) // 2
+    span = instance_span(text, cells[middle])
+    pin = pin_net(text, span, "CLK")
+    if pin.group(1).strip() == clock_net.strip():
+        sys.exit(f"break_chain: {cells[middle]} is already on {clock_net.strip()}")
+    start, end = span[0] + pin.start(1), span[0] + pin.end(1)
+    text = text[:start] + clock_net + text[end:]
+
+    with open(arguments.out, "w") as out:
+        out.write(text)
+    print(f"break_chain: chain {arguments.chain} ({chain['clock']}) stage {middle} ({cells[middle]}) "
+          f"CLK now on {clock_net.strip()}, the {others[0]['clock']} net of {donor}")
 
 
 def shorten_chain(arguments):
@@ -83,6 +111,12 @@ def main():
     length.add_argument("chains")
     length.add_argument("out")
     length.set_defaults(run=shorten_chain)
+    clock = modes.add_parser("clock")
+    clock.add_argument("--chain", type=int, required=True)
+    clock.add_argument("netlist")
+    clock.add_argument("chains")
+    clock.add_argument("out")
+    clock.set_defaults(run=reclock_flop)
     arguments = parser.parse_args()
     arguments.run(arguments)
 

@@ -11,6 +11,7 @@ proc setting {name default} {
 set odb_file [setting CHECK_ODB $root/build/flow/results/final.odb]
 set spef_file [setting CHECK_SPEF $root/build/flow/results/final.spef]
 set report_file [setting CHECK_REPORT ""]
+set lane_count [setting CHECK_LANES ""]
 
 # limits, in ps and percent
 # The skew and the mean insertion delay at the stream ports are the design's
@@ -19,6 +20,14 @@ set loop_limit [setting CHECK_LOOP_LIMIT 0]
 set slvt_limit [setting CHECK_SLVT_LIMIT 35]
 set skew_limit [setting CHECK_SKEW_LIMIT 60]
 set insertion_limit [setting CHECK_INSERTION_LIMIT 450]
+
+# Slew, capacitance and fanout are judged against the Liberty files and the
+# SDC, as the flow's repair sees them. A value given here is set on the whole
+# design in ps, fF or loads, which can only tighten them because the smaller
+# limit applies.
+set max_slew [setting CHECK_MAX_SLEW ""]
+set max_capacitance [setting CHECK_MAX_CAPACITANCE ""]
+set max_fanout [setting CHECK_MAX_FANOUT ""]
 
 # verdicts
 # Every line of the report goes through say, so that the report file holds the
@@ -46,6 +55,23 @@ proc judge {name passed figure limit} {
   }
 }
 
+proc relative {path} {
+  if {$path eq ""} {
+    return "(not set)"
+  }
+  set parts [file split [file normalize $path]]
+  set base [file split $::root]
+  set common 0
+  while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
+    incr common
+  }
+  set parts [concat [lrepeat [expr {[llength $base] - $common}] ..] [lrange $parts $common end]]
+  if {[llength $parts] == 0} {
+    return .
+  }
+  return [file join {*}$parts]
+}
+
 proc fault {name reason} {
   say "FAIL $name: $reason"
   lappend ::failures $name
@@ -66,20 +92,35 @@ proc finish {} {
 }
 
 say "Molonglo-FPC final checks"
-say "Database    $odb_file"
-say "Parasitics  $spef_file"
+set electrical "from the Liberty files and the SDC"
+if {"$max_slew$max_capacitance$max_fanout" ne ""} {
+  set electrical "tightened to slew $max_slew ps, capacitance $max_capacitance fF, fanout $max_fanout"
+}
+say "Database    [relative $odb_file]"
+say "Parasitics  [relative $spef_file]"
+say "Lanes       $lane_count (CHECK_LANES)"
 say "Limits      loop slack >= $loop_limit ps, SLVT <= $slvt_limit% of cells,\
   port skew <= $skew_limit ps, stream insertion <= $insertion_limit ps"
+say "            slew, capacitance and fanout $electrical"
 
 foreach limit {loop_limit slvt_limit skew_limit insertion_limit} {
   if {![string is double -strict [set $limit]]} {
     fault limits "$limit is '[set $limit]', not a number"
   }
 }
-foreach {name file} [list database $odb_file parasitics $spef_file \
-  "flow variables" [setting ORFS_VARS ""] constraints [setting FLOW_SDC ""]] {
+foreach limit {max_slew max_capacitance max_fanout} {
+  if {[set $limit] ne "" && !([string is double -strict [set $limit]] && [set $limit] > 0)} {
+    fault limits "$limit is '[set $limit]', not a positive number"
+  }
+}
+if {![string is integer -strict $lane_count] || $lane_count < 1} {
+  fault lanes "CHECK_LANES is '$lane_count', not a lane count"
+}
+set input_files [list database $odb_file parasitics $spef_file \
+  "flow variables" [setting ORFS_VARS ""] constraints [setting FLOW_SDC ""]]
+foreach {name file} $input_files {
   if {![file isfile $file]} {
-    fault inputs "$name file '$file' not found"
+    fault inputs "$name file '[relative $file]' not found"
   }
 }
 if {[llength $failures] > 0} {
@@ -95,11 +136,26 @@ if {[catch {
   set step "the constraints"
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC)
+  if {$max_slew ne ""} {
+    set_max_transition $max_slew [current_design]
+  }
+  if {$max_capacitance ne ""} {
+    set_max_capacitance $max_capacitance [current_design]
+  }
+  if {$max_fanout ne ""} {
+    set_max_fanout $max_fanout [current_design]
+  }
   set step "the parasitics"
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
 } message]} {
-  fault inputs "reading $step failed: $message (details in the log)"
+  set names {}
+  foreach {name file} $input_files {
+    if {$file ne ""} {
+      lappend names [file normalize $file] [relative $file]
+    }
+  }
+  fault inputs "reading $step failed: [string map $names $message] (details in the log)"
   finish
 }
 set block [ord::get_db_block]
@@ -181,7 +237,7 @@ say "\nBit-plane loop at the slow corner, slack in ps"
 say [format "%-24s %8s %8s  %s" Lane Loop Into "Loop path"]
 set loop_results {}
 set worst_lane ""
-foreach index {0 1 2 3 4 5 6 7} {
+for {set index 0} {$index < $lane_count} {incr index} {
   set lane "g_lane\[$index\].u_coder_lane"
   if {[catch {
     set loop_cells {}
@@ -239,6 +295,36 @@ if {$worst_lane ne ""} {
   file delete $path_file
   say ""
 }
+
+# lanes in the database
+# Instance names in the database escape the brackets of the lane index.
+set lanes_found {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]\.} [$inst getName] -> index]} {
+    dict set lanes_found $index 1
+  }
+}
+set missing {}
+for {set index 0} {$index < $lane_count} {incr index} {
+  if {![dict exists $lanes_found $index]} {
+    lappend missing $index
+  }
+}
+set beyond {}
+foreach index [lsort -integer [dict keys $lanes_found]] {
+  if {$index >= $lane_count} {
+    lappend beyond $index
+  }
+}
+set lane_figure "[dict size $lanes_found] lanes in the database, $lane_count expected"
+if {[llength $missing] > 0} {
+  append lane_figure ", lane [join $missing {, }] missing"
+}
+if {[llength $beyond] > 0} {
+  append lane_figure ", lane [join $beyond {, }] beyond the count"
+}
+judge lanes [expr {[llength $missing] == 0 && [llength $beyond] == 0}] $lane_figure \
+  "lanes 0 to [expr {$lane_count - 1}] required"
 
 dict for {index result} $loop_results {
   lassign $result slack registers pairs problem
@@ -431,6 +517,130 @@ foreach {interface clock inputs outputs} $interfaces {
     lassign [dict get $port_results $interface slow] low mean high registers
     judge insertion_$interface [expr {$mean <= $insertion_limit}] \
       [format "mean %.1f ps at slow" $mean] "at most $insertion_limit ps allowed"
+  }
+}
+
+# slew, capacitance and fanout
+# Each corner is reported from its own scene, and the report of both scenes
+# together serves as a cross-check that the two found every violator. The
+# sta::max_*_violation_count commands are not used, because the fanout one
+# crashed on the run r11 database. The report goes through a file, like the
+# loop path.
+proc check_rows {type scene violators} {
+  set file $::reports/final_checks_$type.rpt
+  set options [list -max_$type -no_line_splits -digits 2]
+  if {$violators} {
+    lappend options -violators
+  }
+  if {$scene ne "both"} {
+    lappend options -scenes $scene
+  }
+  report_check_types {*}$options > $file
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete $file
+  set rows {}
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max \w+|Pin\s+Limit.*|-+)$} $line]} continue
+    # The fanout report leaves the slack column empty
+    if {![regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(?:(-?[\d.]+)\s+)?\((MET|VIOLATED)\)$} $line -> pin limit value slack state]} {
+      error "unparsed line '$line' in the $type report at $scene"
+    }
+    if {$slack eq ""} {
+      set slack [format %.2f [expr {$limit - $value}]]
+    }
+    lappend rows [list $pin $limit $value $slack $state]
+  }
+  return $rows
+}
+
+# Without a fanout limit the tool reports no fanout, so the largest is taken
+# from the netlist and printed beside the missing limit.
+proc largest_fanout {block} {
+  set largest 0
+  set driver none
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set source "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      } else {
+        set source [$bterm getName]
+      }
+    }
+    if {$loads > $largest} {
+      set largest $loads
+      set driver [string map {\\ {}} $source]
+    }
+  }
+  return [list $largest $driver]
+}
+
+set electrical_units {slew ps capacitance fF fanout loads}
+say "\nSlew, capacitance and fanout on the extracted parasitics, each corner alone"
+say [format "%-12s %-6s %-5s %8s %8s %8s %9s  %s" Check Corner Unit Limit Worst Slack Violators Pin]
+set electrical_results {}
+set electrical_faults {}
+foreach {type unit} $electrical_units {
+  if {[catch {
+    set violating {}
+    foreach scene {slow fast} {
+      set worst [lindex [check_rows $type $scene 0] 0]
+      set violators [check_rows $type $scene 1]
+      if {$worst eq ""} {
+        if {$type ne "fanout" || [sta::max_fanout_check_limit] < 1e29} {
+          error "no $type check reported at $scene"
+        }
+        lassign [largest_fanout $block] largest driver
+        set worst [list $driver none $largest - MET]
+      }
+      lassign $worst pin limit value slack
+      say [format "%-12s %-6s %-5s %8s %8s %8s %9d  %s" $type $scene $unit $limit $value $slack [llength $violators] $pin]
+      foreach row [lrange $violators 1 9] {
+        say [format "%-12s %-6s %-5s %8s %8s %8s %9s  %s" "" "" "" [lindex $row 1] [lindex $row 2] [lindex $row 3] "" [lindex $row 0]]
+      }
+      if {[llength $violators] > 10} {
+        say [format "%-12s %-6s %-5s %8s %8s %8s %9s  and %d more" "" "" "" "" "" "" "" [expr {[llength $violators] - 10}]]
+      }
+      foreach row $violators {
+        dict set violating [lindex $row 0] 1
+      }
+      dict set electrical_results $type $scene [list $pin $limit $value $slack [llength $violators]]
+    }
+    set expected [llength [check_rows $type both 1]]
+    if {[dict size $violating] != $expected} {
+      error "[dict size $violating] $type violators at the two corners, $expected over both together"
+    }
+  } message]} {
+    say [format "%-12s %-6s %-5s %8s %8s %8s %9s  %s" $type - $unit - - - - $message]
+    dict set electrical_faults $type $message
+  }
+}
+
+foreach {type unit} $electrical_units {
+  foreach scene {slow fast} {
+    if {[dict exists $electrical_faults $type]} {
+      fault ${type}_$scene [dict get $electrical_faults $type]
+      continue
+    }
+    lassign [dict get $electrical_results $type $scene] pin limit value slack violators
+    if {$limit eq "none"} {
+      set figure "largest $value at $pin at $scene, no limit"
+    } else {
+      set figure "worst slack $slack $unit at $pin ($value against $limit) at $scene, $violators violators"
+    }
+    judge ${type}_$scene [expr {$violators == 0}] $figure "no violator allowed"
   }
 }
 

@@ -30,7 +30,11 @@ foreach cell [all_registers -cells] {
 }
 set swapped 0
 set loads 0
-foreach index {0 1 2 3 4 5 6 7} {
+set lane_count $::env(CHECK_LANES)
+if {![string is integer -strict $lane_count] || $lane_count < 1} {
+  error "CHECK_LANES is '$lane_count', not a lane count"
+}
+for {set index 0} {$index < $lane_count} {incr index} {
   set lane "g_lane\[$index\].u_coder_lane"
   set outputs {}
   set inputs {}
