@@ -746,56 +746,82 @@ Sizes
 -----
 
 Utilization counts standard cells and macros over the core area, as the
-floorplan tool does. The numbers below use the estimates of the architecture,
-Floorplan (about 42,000 cells and 4,600 um2 of cells at synthesis). They are
-estimates until the first synthesis.
+floorplan tool does. The outline comes from the six-lane synthesis of the
+frozen RTL (run r11).
 
 ============================================  ============================
 Item                                          Size
 ============================================  ============================
+standard cells at synthesis                   50,774 cells, 6,693 um2
+                                              (8,262 flops)
 staging SRAMs, 2 x fakeram_256x128            16.72 x 84.0 um, 2,809 um2
 FIFO banks, 4 x fakeregfile_128x64            8.36 x 33.6 um, 1,124 um2
 macros together                               3,933 um2
-core at 54% (4,600 + 3,933 um2 of content)    15,800 um2
-core at 2:1                                   about 178 x 89 um
+core at 54% (6,693 + 3,933 um2 of content)    19,659 um2
+core at 2:1, on the row and track grids       197.856 x 99.360 um
+die, 2.16 um margin on every side             202.176 x 103.680 um
 ============================================  ============================
 
-The staging SRAMs stand upright and flush with the south core edge, with a
-2 um channel to the north edge, so the core must be at least 86 um tall. At
-2:1 and 54% that is 2 x 86^2 x 0.54 - 3,933 = 4,050 um2 of cells at the least.
-The estimate leaves 550 um2 (12%) of margin. If synthesis comes out below
-4,050 um2, the staging SRAMs are laid along the north and south edges from
-x = 0 to 84 um with their pins toward the centre, and the stager, block-floating
-and transform share the band between them. That arrangement is used only after
-a trial shows pin access and the macro grid on the turned macros.
+The core height is rounded to 2.16 um (eight rows, and 45 pitches of the
+macros' M4 pins) and the width to 0.432 um, which gives 54.05%. The staging
+SRAMs stand upright and flush with the south core edge, which needs a core at
+least 86 um tall, and 99.36 um leaves a 13 um channel above them. The turned
+arrangement of the plan, with the staging SRAMs along the north and south
+edges, would have been needed only below 86 um, so it was not tried.
+
+The plan estimated 50,000 standard cells as placed. The placed six-lane design
+has 49,084 standard cells (run r11), 1.8% under the estimate, so the planned
+size stands. That count includes the 169 tie cells and the 1,524 buffers of
+placement repair, and leaves out the 2,796 tap cells, which the floorplan
+adds, and the six macros. Synthesis gives more cells (50,774), because its
+3,381 buffers are removed before placement and only part of them come back
+in repair. The clock tree and the hold buffers come later and are counted in
+the run record.
 
 Columns
 -------
 
+The macros stand in fixed columns at the west and east edges, and the
+standard cells between them are not fenced.
+
 ==============  ================================================================
 x (um)          Contents
 ==============  ================================================================
-0 to 48         staging SRAM A (mirrored, pins east) at 0 to 16.7, stager logic
-                in the 12 um channel, staging SRAM B (pins west) at 28.7 to 45.4
-48 to 74        block-floating and transform
-74 to 140       lanes in a 2 x 4 array, even lanes north and odd lanes south,
-                block bus and result bus on the centre line between the rows
-140 to 150      packer
-150 to 178      FIFO. Banks 0 and 1 in the north half, 2 and 3 in the south half.
+0 to 48         staging SRAM A (mirrored, pins east) at 2.2 to 18.9, stager logic
+                in the 12 um channel, staging SRAM B (pins west) at 30.7 to 47.4
+48 to 172       block-floating, transform, the six lanes and the packer
+172 to 200      FIFO. Banks 0 and 1 in the north half, 2 and 3 in the south half.
                 Banks 0 and 2 are mirrored with pins east, banks 1 and 3 face
                 them with pins west and stand flush with the east core edge.
-                FIFO control sits in the 11 um channel between them, and the
-                output register at the east edge in the 22 um gap between the
-                north and south banks
+                FIFO control sits in the channel between them, and the output
+                register at the east edge in the 32 um gap between the north
+                and south banks
 ==============  ================================================================
+
+Between the macro columns the placer lays the units out in bands from south
+to north rather than in columns. The table gives the range of the middle 80%
+of each unit's registers (run r11, ``make unit-spread``).
+
+======================  ===============  ===============
+Unit                    x (um)           y (um)
+======================  ===============  ===============
+block_float             54 to 140        4 to 20
+block_transform         65 to 167        21 to 46
+coder lanes 0 to 5      55 to 182        41 to 88
+packer                  135 to 160       72 to 89
+======================  ===============  ===============
+
+The plan put the lanes in an array of slots, two rows deep, with the buses on
+the centre line. The placer instead spreads the six lanes over the north half
+of the band, so their registers interleave and each lane's block register sits
+close to the block bus bits that feed it. A fence per lane could hold only the
+lane's registers, because flat synthesis names no combinational cell by its
+lane, and a fence also keeps repair buffers out. The loop of every lane meets
+setup with about 500 ps to spare at placement, so the placer's arrangement was
+kept.
 
 The register block sits at the north edge by its pins, and the ``clk`` pin is
 at the centre of the north edge.
-
-Each lane slot is about 16.5 x 44 um. The buses along the centre line carry
-about 410 wires (272 for the block bus and 135 for the result bus). On M4 and
-M6 at half their tracks (48 and 64 nm pitch) they take a band about 22 um tall
-out of the lane array's 89 um.
 
 Pins
 ----
@@ -804,11 +830,9 @@ The macros block M1 to M4, and M5 runs north to south. The west and east pins
 are therefore on M4 where no macro is in the way and on M6 where their wires
 cross a macro.
 
-* The 131 ``in_*`` pins sit along the west edge in front of staging SRAM A and
-  cross it on M6. At a pitch of eight M6 tracks (0.512 um) they take 67 um of
-  its 84 um.
-* The 67 ``out_*`` pins are on M4 in the 21.7 um gap between the east banks. At
-  five M4 tracks (0.24 um) they take 16 um.
+* The 131 ``in_*`` pins are spread along the whole west edge. Those in front
+  of staging SRAM A cross it on M6, and those above it are on M4.
+* The 67 ``out_*`` pins are on M4 in the 32 um gap between the east banks.
 * The 69 ``reg_*`` pins, the four clock and reset pins and the 19 scan pins
   are on the north edge.
 
