@@ -169,9 +169,9 @@ The change from eight lanes to six, with the 16-cycle frame of the
 specification (Frame), was reviewed twice: once against the plan, by working
 the eight-lane rules through a six-lane frame, and once more on the changed
 specification and interface alone. The first review gave F1 to F5, the
-second F6 to F14. S4 above no longer applies in its old form, because at six
-lanes a 512-cycle stall adds only 384 words, and the FIFO's queue is now two
-words.
+second F6 to F14, and F15 came up while the testbench was written. S4 above
+no longer applies in its old form, because at six lanes a 512-cycle stall adds
+only 384 words, and the FIFO's queue is now two words.
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +270,11 @@ words.
        frame at offset 15, 3 or 7. The text did not say where the group waits.
      - minor
      - The beat waits in the input register, and the reader takes the group
-       over at the first edge after the freeze.
-     - +test=freeze
+       over at the first edge after the freeze. At six lanes the case cannot
+       arise, because words reach the FIFO only at offsets 0, 2, 4, 6, 8 and
+       10, so a freeze begins only at one of those.
+     - +test=freeze, which checks that no group's last beat transfers in a
+       freeze
    * - F12
      - Read strictly, the SRAM went back to the writer only after the last
        read's data was captured, which would block the write at the same edge
@@ -291,3 +294,14 @@ words.
      - minor
      - r is the first ``clk_reg`` edge at which the synchronized reset acts.
      - +test=resets
+   * - F15
+     - Found while writing the testbench. The stager has a branch that
+       accepts a group's last beat while the reader is frozen at offset 3, 7
+       or 15. At six lanes no freeze starts there, so the branch is never
+       taken, but if it were, it would break the rule that a last beat is not
+       accepted in a freeze.
+     - minor
+     - Open. The RTL is frozen and the branch cannot be reached at six lanes.
+       LANES 7 and 8 are only linted, not verified, and would need this
+       looked at first.
+     - not reachable at six lanes; +test=freeze checks the rule

@@ -2,8 +2,8 @@
 Molonglo-FPC integration
 =========================
 
-Molonglo-FPC is a flat ASAP7 block with a die of 214.704 x 108.000 um (run
-r06). It takes BF16 tensor rows on its west edge and sends
+Molonglo-FPC is a flat ASAP7 block with a die of 202.176 x 103.680 um (run
+r11). It takes BF16 tensor rows on its west edge and sends
 fixed-rate code words to the fabric on its east edge, and it is set up through
 a small register port on its north edge. This note covers what the chip needs
 to place, clock, reset, power and program the block. The port behaviour is in
@@ -80,7 +80,7 @@ functional mode chain 8 keeps 5 ns against ``clk_reg``.
 ``in_ready`` depends combinationally on ``in_last`` within the cycle. The
 producer must therefore not form ``in_last`` from ``in_ready`` in the same
 cycle, or the two would make a loop. Inside the block this path gets
-1,176 - 470 - 470 - 35 = 201 ps, and in run r06 it met timing at SS. A timing
+1,176 - 470 - 470 - 35 = 201 ps, and in run r11 it met timing at SS. A timing
 model of the block must carry it as a combinational arc.
 
 Register driver sequences
@@ -140,8 +140,8 @@ Scan
 ====
 
 There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on
-``clk`` and hold 1,253 flops each, and chain 8 is on ``clk_reg`` and holds 30
-(run r06). Every scan flop stores SI inverted at QN, so a bit leaves a chain
+``clk`` and hold 1,029 flops each, and chain 8 is on ``clk_reg`` and holds 30
+(run r11). Every scan flop stores SI inverted at QN, so a bit leaves a chain
 inverted once for each flop it passed. The chain order is written with the
 final database (``scan_chains.json``). In functional mode ``scan_en`` must be
 tied or driven to 0. The clock gates open while ``scan_en`` is 1.

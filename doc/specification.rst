@@ -18,11 +18,12 @@ What is seen at the ports and registers is specified in the interface
 document. This document describes how the design produces it. The Python model
 (``model/molonglo_model.py``) is the reference for every bit of the code.
 
-The RTL is frozen at commit 5054200. From there on an RTL change needs a reason
-from a report, a review or a failing test. At the freeze the block synthesizes
-to 59,144 standard cells (10,054 flops) with 7,838 um2 of cell area, beside the
-six SRAM macros (3,933 um2). At 54% starting utilization and 2:1 that gives a
-core of 210.384 x 103.680 um and a die of 214.704 x 108.000 um (run r06).
+The RTL is frozen at commit e64ab0f, the six-lane design. From there on an RTL
+change needs a reason from a report, a review or a failing test. At the freeze
+the block synthesizes to 50,774 standard cells (8,262 flops) with 6,693 um2 of
+cell area, beside the six SRAM macros (3,933 um2). At 54% starting utilization
+and 2:1 that gives a core of 197.856 x 99.360 um and a die of 202.176 x
+103.680 um (run r11).
 
 Data flow
 =========
@@ -555,7 +556,9 @@ A freeze that begins at the edge after a group's last beat finds the frame at
 offset 15, 3 or 7 and the beat in the input register. The beat waits there,
 the reader takes the group over at the first edge after the freeze, and its
 first pair takes the slot that follows, so the group keeps its slot in frame
-time. ``stall`` rises at the edge after which the SRAMs and the overflow
+time. With six lanes this case cannot arise, because words reach the FIFO
+only at offsets 0, 2, 4, 6, 8 and 10, and a freeze begins only at one of
+those. The rule stands for the other legal lane counts. ``stall`` rises at the edge after which the SRAMs and the overflow
 registers have no room left for the words that may arrive next, and it falls
 at the first edge after which they have room again. A freeze therefore needs
 more than 509 words in the FIFO. While ``out_ready`` has been 1 in every cycle
@@ -605,11 +608,15 @@ word.
 A longer stall does freeze the pipeline. The stall register rises once the SRAMs
 and the overflow registers would hold 512 words, about 670 cycles into the
 stall. The frozen pipeline keeps its blocks in flight, and the writer goes on
-filling its own SRAM until a group's last beat must wait. The bench measures
-where ``in_ready`` first falls for longer than the pacing in such a stall that
-starts 150 beats into a steady stream (run ``+test=stall``, figures
-``stall_in_ready_fall_width8`` and ``stall_in_ready_fall_width512``). No data
-is lost for a stall of any length.
+filling its own SRAM until a group's last beat must wait. ``in_ready`` first
+falls for longer than the pacing at the first edge after the freeze begins at
+which the frozen design must hold a beat: a group's last beat that the pacing
+would take, or a group's second beat whose first beat waits for the SRAM that
+the frozen reader holds. In a stall that starts 150 beats into a steady stream
+at RATE 8 this is stall edge 682 at WIDTH 8 and 1131 at WIDTH 512 (run r11,
+``+test=stall``, figures ``stall_in_ready_fall_width8`` and
+``stall_in_ready_fall_width512``), and the testbench derives both edges from
+the rule above. No data is lost for a stall of any length.
 
 Clocks and the configuration crossing
 =====================================
@@ -650,18 +657,36 @@ Clock trees
 
 The ``clk`` tree starts at the pin in the middle of the north edge and the
 ``clk_reg`` tree at its own north pin. The tree builder gets buffers of
-BUFx4f to BUFx12f and the wire figures of M5, on which the trunk runs. It puts
-the 46 clock gates on a tree of their own, which reaches them earlier by the
-depth of the gated branches, so that the flops behind a gate and the free
-flops are clocked together.
+BUFx4f to BUFx12f and the wire figures of M5, on which the trunk runs, and
+balances the branches behind the 34 clock gates by level against the free
+flops. In the final database (run r11, ``make clock-balance``) the 7,213 gated
+flops are clocked on average 7 ps after the 1,019 free ones at SS and 5 ps
+after them at FF.
+
+==========  =======  ==============  ==============
+Flops       Count    SS mean (ps)    FF mean (ps)
+==========  =======  ==============  ==============
+free        1,019    320.3           158.6
+gated       7,213    327.2           163.3
+==========  =======  ==============  ==============
+
+This difference costs no margin. The worst setup paths run from a staging
+SRAM into gated block-floating registers, which are clocked 5 to 11 ps after
+the SRAM, so the skew helps them. Paths between a free and a gated flop have at
+least 91 ps of setup slack. For hold, the worst of them has 5.9 ps with 0.1 ps
+of skew, close to the worst path between two gated flops (4.7 ps), and hold
+repair covers both. The report that ``clock_tree_synthesis``
+prints gives a skew of about 245 ps, because it counts the clock gates' own CLK
+pins, which are reached early by design.
 
 The six SRAM clock pins are taken off the net before the tree is built,
 because the tree builder would give the macros a short tree of their own. Each
 pin then gets its own buffer, fed from the same net as the nearest leaf buffer
 of the register tree, so that the leaf nets keep their flops alone. The SRAMs
-are then clocked about 36 ps after the free flops at SS (run r06). A variant
-fed one level higher (run r07) was stopped at routing, because the read paths
-met timing without it.
+are then clocked about 31 ps after the packer's flops at FF (run r11), which
+helps the FIFO write paths' setup, and hold repair covers them. A variant fed
+one level higher (run r07) was stopped at routing, because the read paths met
+timing without it.
 
 The port budgets count from the mean clock arrival at the registers, so the
 registers of one interface should be clocked close together. The design holds
@@ -912,9 +937,11 @@ Run                  What it covers
 +test=stall          512-cycle fabric stalls at RATE 8, WIDTH 8 and 512, from
                      several starting phases. ``in_ready`` must follow the
                      same pattern as the same input without the stall
-+test=freeze         stalls long enough to freeze the pipeline, with the freeze
-                     starting at each of the 16 frame offsets, and random
-                     ``out_ready``. No word lost or changed
++test=freeze         stalls long enough to freeze the pipeline, started at each
+                     of the 16 frame offsets (the freezes begin at the six
+                     offsets at which words arrive), and random
+                     ``out_ready``. No word lost or changed, and
+                     ``in_ready`` falls at the edge that Output FIFO gives
 +test=special        zeros, negative zero, subnormals, infinities, NaNs, largest
                      and smallest normals, single nonzero values, equal values,
                      alternating signs, exponent spreads of 13, 14 and 15
@@ -930,8 +957,9 @@ Run                  What it covers
                      and the config case (seed 3)
 ===================  ===========================================================
 
-Three mutants of the sign-off draw survived the bench, within the bar of 26
-caught of 30. They are listed here with what was done about each.
+The sign-off draws 30 mutants, and the bench catches 27 of them, within the bar
+of 26 (run r11). The three that survive are listed here with what was done
+about each.
 
 * ``cfg_cross``: the synchronized ENABLE inverted in the capture of the pending
   copy, which then follows CTRL while ENABLE is 0. RATE and WIDTH can change
@@ -940,10 +968,27 @@ caught of 30. They are listed here with what was done about each.
 * ``block_float``: the aligned stage's clock gate enable stuck on. Blocks are
   at least 2 cycles apart, so the extra loads write only a stage whose valid
   flag is 0. By our reading it changes power and nothing else.
-* ``line_stager``: the frozen writer refusing every beat. It makes ``in_ready``
-  fall as soon as the pipeline freezes in a stall longer than 512 cycles. The
-  stall run now checks the exact fall edges given above (515 and 619), which
-  this mutant moves at WIDTH 512.
+* ``block_transform``: the test enable of the block-bus register's clock gate
+  stuck at 1, so the register loads at every edge. Its input holds the same
+  block between loads, because blocks are at least two edges apart, so the
+  extra loads write the value that is already there. By our reading it changes
+  power and nothing else.
+
+The pacing of the frame has mutants of its own, each a patch of the RTL that
+``model/make_cases.py`` writes into ``tests/cases/mutants`` with the run that
+must catch it. CI applies each to a copy of the RTL (``make pacing-mutants``)
+and requires that run to fail, and the unpatched RTL to pass it.
+
+==================  ===========================================  ============
+Mutant              Fault                                        Caught by
+==================  ===========================================  ============
+frame_not_held      frame counter runs on in a freeze            +test=freeze
+frame_restart       frame restarts at every group                +test=pacing
+frame_reset_value   frame counter resets to offset 0             +test=pacing
+slot_dropped        last beat taken whenever the reader is free  +test=pacing
+eight_lane_rule     four slots, the eight-lane acceptance rule   +test=pacing
+fifo_own_block      every word timed from its own block          +test=pacing
+==================  ===========================================  ============
 
 Beside the testbench the project runs its own short checks:
 
@@ -952,21 +997,26 @@ Beside the testbench the project runs its own short checks:
 * a four-state reset simulation (Icarus) in which no control output is unknown
   after reset,
 * a scan shift simulation of the final netlist, which flushes all nine chains
-  in Icarus with cell models built from the kit's Liberty,
+  in Icarus with cell models built from the kit's Liberty, pulsing each
+  chain's clock alone while the other clock is held,
 * the per-lane loop timing report at placement,
 * the final checks on the routed database with its extracted parasitics: the
-  loop slack of every lane at SS, the SLVT share of cells (at most 35%),
-  utilization, and the insertion delay and skew of each interface's port
-  registers at both corners,
+  lane count against the RTL's, the loop slack of every lane at SS, the SLVT
+  share of cells (at most 35%), utilization, the insertion delay and skew of
+  each interface's port registers at both corners, and slew, load and fanout
+  at each corner alone,
 * the floorplan and scan check in CI (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers).
+  orientation, chains, routing layers),
+* the pacing mutants above.
 
 Each of these checks has a bad input on which it must fail, run by make beside
 it: the reset check without a reset, a floorplan with a turned macro and pins
-on the wrong edge, a netlist with one chain's middle flop bypassed and a chain
-list one cell short, and the final checks at tight limits and on a copy of the
-database whose lane loops are too slow. ``make signoff`` runs every check and
-its bad input.
+on the wrong edge, a netlist with one chain's middle flop bypassed, a chain
+list one cell short and a netlist with one ``clk`` flop moved onto the
+``clk_reg`` tree, and the final checks at tight limits (slew, load and fanout
+among them) with one lane too many or too few, and on a copy of the database
+whose lane loops are too slow. ``make signoff`` runs every check and its bad
+input.
 
 The ``signoff`` command reruns the testbench on the synthesized and final
 netlists and judges coverage, mutants, equivalence, clock-domain crossings,
