@@ -1026,27 +1026,28 @@ IR drop, DRC and LVS.
 Measured results
 ================
 
-The figures come from runs r06 and r09: the frozen RTL built from a clean
-checkout, and the whole sign-off of that database, with sign-off's own
-extraction where timing is concerned. The sign-off ends ``SIGNOFF OPEN`` with
-27 checks passed, and the one open item is the slew of a 91-load net at FF
-(0.3201 ns against 0.32 ns). The runs record holds the rest.
+The figures come from run r12, one ``make signoff`` of a clean checkout of the
+frozen six-lane RTL, with sign-off's own figures where timing is concerned.
+The sign-off ends ``SIGNOFF PASS``, and every own check passes. The runs
+record holds the rest.
 
 ===================================  ==========================================
 Figure                               Value
 ===================================  ==========================================
-cells and cell area at synthesis     59,144 cells, 7,838 um2 (10,054 flops)
-core size and utilization            210.384 x 103.680 um, 53.96% at floorplan,
-                                     61.4% with the tree and repair
-worst loop slack in each lane        +545.5, +513.5, +466.5, +487.7, +517.3,
-                                     +520.3, +480.5, +529.9 ps at SS
-setup and hold slack, both modes     setup +16.6 ps at SS, hold +1.7 ps at FF
+cells and cell area at synthesis     50,774 cells, 6,693 um2 (8,262 flops)
+standard cells as placed             49,084 (56,614 with the trees and hold
+                                     buffers)
+core size and utilization            197.856 x 99.360 um, 54.05% at floorplan,
+                                     60.3% with the trees and repair
+worst loop slack in each lane        +470.7, +428.3, +477.3, +480.7, +481.4,
+                                     +471.4 ps at SS
+setup and hold slack, both modes     setup +2.7 ps at SS, hold +4.7 ps at FF
 latency and its spread               39 cycles, spread 0
-cycles per block                     2.000
-power in the workload run            63.3 mW at TT (39.7 mW of it in the SRAMs)
-static IR drop                       1.38% on VDD, 1.25% on VSS
-SLVT share of cells                  8.79%
-scan chain lengths                   8 x 1,253 on ``clk``, 30 on ``clk_reg``
+cycles per block times LANES         16.000 at WIDTH 512 and at WIDTH 8
+power in the workload run            58.2 mW at TT (39.7 mW of it in the SRAMs)
+static IR drop                       2.46% on VDD, 2.80% on VSS
+SLVT share of cells                  8.71%
+scan chain lengths                   8 x 1,029 on ``clk``, 30 on ``clk_reg``
 ===================================  ==========================================
 
 The SRAM macros have a single typical timing view and no layout, so every

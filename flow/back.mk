@@ -42,8 +42,11 @@ $(FLOW_RESULTS)/cts.odb: $(FLOW_STAMPS)/cts.sha256 $(FLOW_RESULTS)/stitch.odb
 $(FLOW_RESULTS)/route.odb: $(FLOW_STAMPS)/route.sha256 $(FLOW_RESULTS)/cts.odb
 	(time $(RUN_OPENROAD) flow/scripts/route.tcl) 2>&1 | tee $(FLOW_LOGS)/route.log > /dev/null
 
+# A database without misses is copied with the routed database's date, so the
+# stage touches it to stay newer than its stamp.
 $(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_RESULTS)/route.odb
 	(time $(RUN_OPENROAD) flow/scripts/eco.tcl) 2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
+	touch $@
 
 $(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_RESULTS)/eco.odb
 	(time $(RUN_OPENROAD) flow/scripts/finish.tcl) 2>&1 | tee $(FLOW_LOGS)/final.log > /dev/null

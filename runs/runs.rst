@@ -6,21 +6,26 @@ Every run of the block that decided something, newest last. Slacks are at
 ps. Area is standard cells and macros. The record of each run is in the file
 named in the first column.
 
-=====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
-Run                    RTL commit   Stage reached   WNS      TNS      Hold    Overflow  DRC    Area (um2)
-=====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
-r01 (r01_sizing.rst)   14b17dc      synthesis       n/a      n/a      n/a     n/a       n/a    11,860
-r02 (r02_place.rst)    737702d      placement       -4.6     -4.6     -15.2   0         n/a    12,404
-r03 (r03_route.rst)    after        GDS             -22.3    -22.3    -0.1    0         0      13,364
-                       14b17dc (1)
-r05 (r05_route.rst)    be2e6a0      detailed        +0.1     0.0      +9.7    0         n/a    13,449
-                                    route (2)
-r06 (r06_final.rst)    5054200      GDS             +16.6    0.0      +1.2    0         0      13,392
-r07 (r06_final.rst)    5054200      global          +7.0     0.0      +10.0   0         n/a    13,317
-                                    route (3)
-r08 (r08_route.rst)    5054200      GDS (4)         +13.4    0.0      +0.9    0         0      13,397
-r09 (r09_signoff.rst)  5054200      GDS (5)         +16.6    0.0      +1.2    0         0      13,392
-=====================  ===========  ==============  =======  =======  ======  ========  =====  ===========
+======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
+Run                     RTL commit   Stage reached   WNS      TNS      Hold    Overflow  DRC    Area (um2)
+======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
+r01 (r01_sizing.rst)    14b17dc      synthesis       n/a      n/a      n/a     n/a       n/a    11,860
+r02 (r02_place.rst)     737702d      placement       -4.6     -4.6     -15.2   0         n/a    12,404
+r03 (r03_route.rst)     after        GDS             -22.3    -22.3    -0.1    0         0      13,364
+                        14b17dc (1)
+r05 (r05_route.rst)     be2e6a0      detailed        +0.1     0.0      +9.7    0         n/a    13,449
+                                     route (2)
+r06 (r06_final.rst)     5054200      GDS             +16.6    0.0      +1.2    0         0      13,392
+r07 (r06_final.rst)     5054200      global          +7.0     0.0      +10.0   0         n/a    13,317
+                                     route (3)
+r08 (r08_route.rst)     5054200      GDS (4)         +13.4    0.0      +0.9    0         0      13,397
+r09 (r09_signoff.rst)   5054200      GDS (5)         +16.6    0.0      +1.2    0         0      13,392
+r10 (r10_place.rst)     before       clock tree (6)  +11.5    0.0      +4.7    n/a       n/a    11,969
+                        e64ab0f
+r11 (r11_signoff.rst)   e64ab0f      GDS (7)         +2.7     0.0      +4.7    0         0      11,929
+r11e (r11_signoff.rst)  e64ab0f      ECO (8)         +3.9     0.0      +4.0    0         0      11,929
+r12 (r12_signoff.rst)   e64ab0f      GDS (9)         +2.7     0.0      +4.7    0         0      11,929
+======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
 hold figure is not a result. (1) r03 was routed from an earlier placement, whose
@@ -38,3 +43,11 @@ for it are in ``r06_signoff.rst``.
 at global route, which left 1,215 pins over the slew limit. Its sign-off
 was stopped after the electrical check. (5) r09 is r06's routed database,
 finished again by the fixed ECO and GDS stages and signed off as a whole.
+(6) r10 ran the six-lane RTL before it was committed, and its routing was cut
+off when its session stopped. (7) r11 is the first six-lane build from a clean
+checkout, signed off with ``--record`` after two script faults were fixed.
+(8) r11e put r11's routed database through the ECO repair branch with
+``ECO_REPAIR=1``. (9) r12 is one ``make signoff`` of a clean checkout, whose
+verdict the README reports. From r10 on the RTL commit is that of the frozen
+RTL, and the flow commit is named in each record.
+
