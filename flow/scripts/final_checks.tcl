@@ -59,7 +59,9 @@ proc relative {path} {
   if {$path eq ""} {
     return "(not set)"
   }
-  set parts [file split [file normalize $path]]
+  # Not normalized, because that would follow build/ when it is a link to
+  # a folder outside the project
+  set parts [file split [file join [pwd] $path]]
   set base [file split $::root]
   set common 0
   while {$common < [llength $base] && [lindex $parts $common] eq [lindex $base $common]} {
