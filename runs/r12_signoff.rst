@@ -91,3 +91,7 @@ Left alone
   again, with the same result. The stage's make rule now touches its
   database. The rule is not part of any stage's content stamp, so no result
   changes.
+* In r12 the final checks printed the database's path through the build
+  link, as ``../../var/cache/...``. The script now keeps the link, and
+  ``r12_final_checks.txt`` is its report on r12's database, with the same
+  figures and verdict as in the run.
