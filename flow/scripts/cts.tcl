@@ -73,9 +73,11 @@ proc drives_flops {inst} {
 }
 
 # SRAM clock pins on buffers of their own
-# Each SRAM clock pin gets a buffer of the leaf master, fed from the input net
-# of the nearest ungated leaf buffer of the register tree, so that it sits at
-# the leaves' level without loading a leaf net that already drives its flops.
+# Each SRAM clock pin gets a buffer of the leaf master, fed from the net one
+# level above the nearest ungated leaf buffer of the register tree, so that
+# the SRAM with its own buffer is clocked with the leaves. Fed from the leaf
+# buffer's own input, the staging SRAMs were clocked 45 ps after the
+# block-floating registers, which cost their read path that much (run r12).
 set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm clock
@@ -92,6 +94,11 @@ foreach entry $macro_clocks {
     }
   }
   set parent_net [[$best findITerm A] getNet]
+  foreach pin [$parent_net getITerms] {
+    if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      set parent_net [[[$pin getInst] findITerm A] getNet]
+    }
+  }
   incr index
   set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_sram_$index"]
   set sram_net [odb::dbNet_create $block "clknet_sram_$index"]
