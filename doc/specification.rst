@@ -659,34 +659,38 @@ The ``clk`` tree starts at the pin in the middle of the north edge and the
 ``clk_reg`` tree at its own north pin. The tree builder gets buffers of
 BUFx4f to BUFx12f and the wire figures of M5, on which the trunk runs, and
 balances the branches behind the 34 clock gates by level against the free
-flops. In the final database (run r11, ``make clock-balance``) the 7,213 gated
-flops are clocked on average 7 ps after the 1,019 free ones at SS and 5 ps
-after them at FF.
+flops. In the final database (run r14, ``make clock-balance``) the 7,213 gated
+flops are clocked on average 15 ps before the 1,019 free ones at SS and 7 ps
+before them at FF.
 
 ==========  =======  ==============  ==============
 Flops       Count    SS mean (ps)    FF mean (ps)
 ==========  =======  ==============  ==============
-free        1,019    320.3           158.6
-gated       7,213    327.2           163.3
+free        1,019    338.0           168.0
+gated       7,213    322.7           161.3
 ==========  =======  ==============  ==============
 
-This difference costs no margin. The worst setup paths run from a staging
-SRAM into gated block-floating registers, which are clocked 5 to 11 ps after
-the SRAM, so the skew helps them. Paths between a free and a gated flop have at
-least 91 ps of setup slack. For hold, the worst of them has 5.9 ps with 0.1 ps
-of skew, close to the worst path between two gated flops (4.7 ps), and hold
-repair covers both. The report that ``clock_tree_synthesis``
-prints gives a skew of about 245 ps, because it counts the clock gates' own CLK
-pins, which are reached early by design.
+This difference costs no setup margin. The worst setup path runs from a free
+stager register (``issued_keep``) into a gated block-floating register that is
+clocked 9.5 ps after it, so the skew helps it, and every path between a free
+and a gated flop keeps at least 32.5 ps. For hold, paths from gated flops into
+free ones lose up to 31 ps to the skew, and hold repair covers them (worst
++3.8 ps at FF, close to the +3.2 ps of the worst hold path, which runs into a
+FIFO bank). The report that ``clock_tree_synthesis`` prints gives a skew of
+about 280 ps, because it counts the clock gates' own CLK pins, which are
+reached early by design.
 
-The six SRAM clock pins are taken off the net before the tree is built,
-because the tree builder would give the macros a short tree of their own. Each
-pin then gets its own buffer, fed from the same net as the nearest leaf buffer
-of the register tree, so that the leaf nets keep their flops alone. The SRAMs
-are then clocked about 31 ps after the packer's flops at FF (run r11), which
-helps the FIFO write paths' setup, and hold repair covers them. A variant fed
-one level higher (run r07) was stopped at routing, because the read paths met
-timing without it.
+The ten SRAM clock pins (one on each staging SRAM, a write and a read clock on
+each FIFO bank) are taken off the net before the tree is built, because the
+tree builder would give the macros a short tree of their own. Each pin then
+gets its own buffer, fed from the net one level above the nearest ungated leaf
+buffer of the register tree, so that the SRAM behind its extra buffer is
+clocked with the leaves and the leaf nets keep their flops alone. Fed from the
+leaf buffer's own input, as up to run r12, the staging SRAMs were clocked 45 ps
+after the block-floating registers, and their read path into block_float had
+only 2.7 ps of setup slack. One level higher (run r13) it is no longer among
+the 200 worst setup endpoints, the worst setup slack rose to +32.5 ps, and
+hold repair needed 965 fewer buffers.
 
 The port budgets count from the mean clock arrival at the registers, so the
 registers of one interface should be clocked close together. The design holds
@@ -1026,7 +1030,7 @@ IR drop, DRC and LVS.
 Measured results
 ================
 
-The figures come from run r12, one ``make signoff`` of a clean checkout of the
+The figures come from run r14, one ``make signoff`` of a clean checkout of the
 frozen six-lane RTL, with sign-off's own figures where timing is concerned.
 The sign-off ends ``SIGNOFF PASS``, and every own check passes. The runs
 record holds the rest.
@@ -1035,18 +1039,18 @@ record holds the rest.
 Figure                               Value
 ===================================  ==========================================
 cells and cell area at synthesis     50,774 cells, 6,693 um2 (8,262 flops)
-standard cells as placed             49,084 (56,614 with the trees and hold
+standard cells as placed             49,084 (55,649 with the trees and hold
                                      buffers)
 core size and utilization            197.856 x 99.360 um, 54.05% at floorplan,
-                                     60.3% with the trees and repair
-worst loop slack in each lane        +470.7, +428.3, +477.3, +480.7, +481.4,
-                                     +471.4 ps at SS
-setup and hold slack, both modes     setup +2.7 ps at SS, hold +4.7 ps at FF
+                                     59.9% with the trees and repair
+worst loop slack in each lane        +467.1, +434.2, +472.7, +484.0, +485.0,
+                                     +475.0 ps at SS
+setup and hold slack, both modes     setup +32.5 ps at SS, hold +3.2 ps at FF
 latency and its spread               39 cycles, spread 0
 cycles per block times LANES         16.000 at WIDTH 512 and at WIDTH 8
-power in the workload run            58.2 mW at TT (39.7 mW of it in the SRAMs)
-static IR drop                       2.46% on VDD, 2.80% on VSS
-SLVT share of cells                  8.71%
+power in the workload run            58.1 mW at TT (39.7 mW of it in the SRAMs)
+static IR drop                       2.45% on VDD, 2.79% on VSS
+SLVT share of cells                  8.87%
 scan chain lengths                   8 x 1,029 on ``clk``, 30 on ``clk_reg``
 ===================================  ==========================================
 

@@ -1,7 +1,9 @@
 r12: one make signoff of a clean checkout, SIGNOFF PASS
 =======================================================
 
-Run r12 is the verdict that the README reports. Commit 827d0e8 was cloned
+Run r12 was the first verdict of the six-lane design from a clean checkout.
+Run r14 later repeated it after the SRAM clock change of run r13, and r14's is
+the verdict that the README reports. Commit 827d0e8 was cloned
 beside the locked limits, ``build/`` was an empty folder, and ``make signoff``
 ran once on 8 threads: synthesis to GDS, every own check with its bad input,
 and the sign-off command. It took 43 minutes, 26 of them to the GDS.
@@ -82,7 +84,9 @@ Left alone
 ----------
 
 * Setup at SS has 2.7 ps of margin on the staging SRAM read path, whose SRAM
-  has only a typical timing view. It passes, and no repair was tried.
+  has only a typical timing view. The path shows the SRAM clocked 45 ps after
+  the capturing block-floating register, because its clock buffer hangs from
+  the same net as a leaf buffer and adds a level. Run r13 moved it.
 * Static IR drop on VSS is 2.80% against 3%, at FIFO bank 1 in the north-east
   corner, where the macros draw most of the current. It passes, and the grid
   was not changed.

@@ -25,6 +25,8 @@ r10 (r10_place.rst)     before       clock tree (6)  +11.5    0.0      +4.7    n
 r11 (r11_signoff.rst)   e64ab0f      GDS (7)         +2.7     0.0      +4.7    0         0      11,929
 r11e (r11_signoff.rst)  e64ab0f      ECO (8)         +3.9     0.0      +4.0    0         0      11,929
 r12 (r12_signoff.rst)   e64ab0f      GDS (9)         +2.7     0.0      +4.7    0         0      11,929
+r13 (r13_clock.rst)     e64ab0f      GDS (10)        +32.5    0.0      +3.2    0         0      11,858
+r14 (r14_signoff.rst)   e64ab0f      GDS (11)        +32.5    0.0      +3.2    0         0      11,858
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -47,7 +49,11 @@ finished again by the fixed ECO and GDS stages and signed off as a whole.
 off when its session stopped. (7) r11 is the first six-lane build from a clean
 checkout, signed off with ``--record`` after two script faults were fixed.
 (8) r11e put r11's routed database through the ECO repair branch with
-``ECO_REPAIR=1``. (9) r12 is one ``make signoff`` of a clean checkout, whose
-verdict the README reports. From r10 on the RTL commit is that of the frozen
-RTL, and the flow commit is named in each record.
+``ECO_REPAIR=1``. (9) r12 is one ``make signoff`` of a clean checkout, which
+signed off with 2.7 ps of setup margin. (10) r13 moved the SRAM clock buffers
+one level up the tree, and its only miss was the record check, against r11's
+figures. (11) r14 is one ``make signoff`` of a clean checkout after r13's
+figures were recorded, and its verdict is the one that the README reports.
+From r10 on the RTL commit is that of the frozen RTL, and the flow commit is
+named in each record.
 
