@@ -89,3 +89,11 @@ max = 8
 [[goal]]
 figure = "bench_lane_cycles_per_block"
 max = 16.0
+
+# The outline: a 2:1 rectangle, long side east-west, at 54% starting
+# utilization of the frozen six-lane RTL (50,774 cells, 6,693 um2 of standard
+# cells and 3,933 um2 of SRAM macros at synthesis): die 202.176 x 103.680 um.
+[[goal]]
+figure = "die_area_um2"
+min = 20950.0
+max = 20970.0
