@@ -115,3 +115,4 @@ lint-bad: $(LINT_MODELS) $(LINT_DIR)/models.vlt
 -include flow/back.mk
 -include flow/shift.mk
 -include flow/checks.mk
+-include flow/reports.mk

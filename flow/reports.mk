@@ -1,0 +1,72 @@
+# Molonglo-FPC reports on the final database for the run records
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+OPENROAD ?= openroad
+
+.PHONY: clock-insertion clock-insertion-bad
+
+# The report reads the final database as built and never reruns a stage, so
+# the database and its SPEF are tested for rather than made.
+INSERTION_DIR := build/clock_insertion
+INSERTION_REPORT := $(FLOW_REPORTS)/clock_insertion.rpt
+INSERTION_ODB ?= $(FLOW_RESULTS)/final.odb
+INSERTION_SPEF ?= $(FLOW_RESULTS)/final.spef
+INSERTION_RUN = ORFS_VARS=$(abspath $(ORFS_VARS)) FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp \
+  INSERTION_ODB=$(abspath $(INSERTION_ODB)) INSERTION_SPEF=$(abspath $(INSERTION_SPEF)) \
+  $(OPENROAD) -exit -no_init -threads 3 flow/scripts/clock_insertion.tcl
+
+# Every row below must appear once per corner with numbers only: clock, key
+# and the count of numbers that follow.
+INSERTION_ROWS := 'clk clk 2' 'clk_reg clk_reg 2' 'clk flop 4' 'clk gated 4' 'clk sram 4' \
+  'clk_reg flop 4' 'clk in 4' 'clk out 4' 'clk_reg reg 4'
+
+define check_insertion
+	for corner in SS FF; do \
+	  test $$(grep -c "^Clock insertion delay at $$corner," $(1)) -eq 1 || { echo "$(1): no $$corner report"; exit 1; }; \
+	  for row in $(INSERTION_ROWS); do \
+	    set -- $$row; \
+	    pattern="^$$corner +$$1 +$$2( +-?[0-9]+(\.[0-9]+)?){$$3}"'$$'; \
+	    found=$$(grep -cE "$$pattern" $(1) || true); \
+	    test "$$found" -eq 1 || { echo "$(1): $$found rows of $$corner $$1 $$2 with $$3 numbers"; exit 1; }; \
+	  done; \
+	done
+endef
+
+clock-insertion:
+	test -f $(INSERTION_ODB)
+	test -f $(INSERTION_SPEF)
+	test -f $(ORFS_VARS)
+	@mkdir -p $(INSERTION_DIR)
+	rm -f $(INSERTION_REPORT) $(INSERTION_DIR)/ss.rpt $(INSERTION_DIR)/ff.rpt
+	for corner in SS FF; do \
+	  part=$(INSERTION_DIR)/$${corner,,}; \
+	  INSERTION_CORNER=$$corner INSERTION_REPORT=$(abspath $(INSERTION_DIR))/$${corner,,}.rpt \
+	    FLOW_SDC=$(abspath $(FUNC_SDC)) $(INSERTION_RUN) > $$part.log 2>&1 \
+	    || { tail -3 $$part.log; exit 1; }; \
+	done
+	cat $(INSERTION_DIR)/ss.rpt $(INSERTION_DIR)/ff.rpt > $(INSERTION_REPORT)
+	$(call check_insertion,$(INSERTION_REPORT))
+	cat $(INSERTION_REPORT)
+
+# bad inputs
+# With clk_reg moved onto rst_reg_n, where it reaches no clock pin, the script
+# must stop. The check must refuse a report without the SRAM row at FF, and
+# one whose mean at SS for the gated flops does not parse.
+clock-insertion-bad: clock-insertion
+	sed 's/-name clk_reg -period 10000 \[get_ports clk_reg\]/-name clk_reg -period 10000 [get_ports rst_reg_n]/' \
+	  $(FUNC_SDC) > $(INSERTION_DIR)/no_sinks.sdc
+	! cmp -s $(FUNC_SDC) $(INSERTION_DIR)/no_sinks.sdc
+	rm -f $(INSERTION_DIR)/no_sinks.rpt
+	if INSERTION_CORNER=SS INSERTION_REPORT=$(abspath $(INSERTION_DIR))/no_sinks.rpt \
+	  FLOW_SDC=$(abspath $(INSERTION_DIR))/no_sinks.sdc $(INSERTION_RUN) > $(INSERTION_DIR)/no_sinks.log 2>&1; then \
+	  echo "clock insertion passed a clock without sinks"; exit 1; fi
+	grep -q 'clk_reg reaches no flop or SRAM clock pin' $(INSERTION_DIR)/no_sinks.log
+	test ! -e $(INSERTION_DIR)/no_sinks.rpt
+	grep -vE '^FF +clk +sram ' $(INSERTION_REPORT) > $(INSERTION_DIR)/no_sram.rpt
+	if ( $(call check_insertion,$(INSERTION_DIR)/no_sram.rpt) ); then \
+	  echo "the check passed a report without an SRAM row"; exit 1; fi
+	sed -E 's/^(SS +clk +gated +[0-9]+ +[0-9.]+) +[0-9.]+/\1     nan/' $(INSERTION_REPORT) > $(INSERTION_DIR)/unparsed.rpt
+	! cmp -s $(INSERTION_REPORT) $(INSERTION_DIR)/unparsed.rpt
+	if ( $(call check_insertion,$(INSERTION_DIR)/unparsed.rpt) ); then \
+	  echo "the check passed a report with an unparsed mean"; exit 1; fi
+	@echo "clock insertion rejected every bad input"
