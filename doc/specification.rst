@@ -962,37 +962,87 @@ Run                  What it covers
 ===================  ===========================================================
 
 The sign-off draws 30 mutants, and the bench catches 27 of them, within the bar
-of 26 (run r11). The three that survive are listed here with what was done
-about each.
+of 26 (run r11). By our reading the three that survive change nothing at the
+ports, and the sign-off's proof does not settle them.
 
 * ``cfg_cross``: the synchronized ENABLE inverted in the capture of the pending
   copy, which then follows CTRL while ENABLE is 0. RATE and WIDTH can change
   only while ENABLE is 0, so the copy holds the same fields when ENABLE rises.
-  By our reading no sequence at the ports tells the two apart.
 * ``block_float``: the aligned stage's clock gate enable stuck on. Blocks are
   at least 2 cycles apart, so the extra loads write only a stage whose valid
-  flag is 0. By our reading it changes power and nothing else.
+  flag is 0.
 * ``block_transform``: the test enable of the block-bus register's clock gate
   stuck at 1, so the register loads at every edge. Its input holds the same
   block between loads, because blocks are at least two edges apart, so the
-  extra loads write the value that is already there. By our reading it changes
-  power and nothing else.
+  extra loads write the value that is already there.
 
-The pacing of the frame has mutants of its own, each a patch of the RTL that
+Each of them still breaks a rule of this document, so the testbench has
+internal checks of those rules. They name signals inside the design and are
+compiled only with ``INTERNAL_CHECKS`` defined, as the bench mutants below do.
+The sign-off runs the testbench on flat netlists and allows it the ports alone,
+so it builds the testbench without them, and its draw keeps the three as
+survivors. With the checks in place, ``signoff run signoff/molonglo.toml
+--only lock,design,bench,mutants`` again catches 27 of 30 and names the same
+three.
+
+* The pending copy of RATE and WIDTH changes only at an edge at which the
+  synchronized reset acts or the synchronized ENABLE rises (``enable_sync &
+  ~enable_seen`` before the edge). ``+test=registers`` writes new fields while
+  ENABLE is 0, which a copy that follows CTRL takes at once.
+* Each of the 34 clock gates is open at an edge only if the synchronized reset
+  acts at that edge or its registers take the load that the table gives. A gate
+  counts as open when its enable or test enable is 1 before the edge, which is
+  what the ICG latches. The testbench holds ``scan_en`` at 0, so a test enable
+  at 1 always fails.
+
+==========================  ===================================================
+Registers behind the gate   Load
+==========================  ===================================================
+second-block register       a column pair from the stager
+block-floating stage 1      a column pair, or the second block when it is due
+aligned stage               a valid block in stage 1
+transform stage k           a valid block in the stage before (the aligned
+                            stage for stage 0). Stage 4 is the block bus
+                            register.
+assembly buffer row r       the captured read of row r
+packer lane select          a valid result bus
+packer stage                a valid lane select
+FIFO queue entry e          a fetched word that cannot go straight to the output
+                            register, with entry e at the tail
+FIFO output register        a queued or fetched word, with the register empty
+                            or its word leaving
+lane block register         the lane loaded, or coding a plane
+lane code buffer            the header, or a plane emitted that is not the last
+lane result register        the last plane emitted, or the result valid (it is
+                            cleared after its one valid cycle)
+==========================  ===================================================
+
+No load except the FIFO's happens while the pipeline is frozen. The unpatched
+RTL passes every run of the plan with the checks compiled in.
+
+The bench also has mutants of its own, each a patch of the RTL that
 ``model/make_cases.py`` writes into ``tests/cases/mutants`` with the run that
-must catch it. CI applies each to a copy of the RTL (``make pacing-mutants``)
-and requires that run to fail, and the unpatched RTL to pass it.
+must catch it. The first six break the pacing of the frame, and the last three
+are the sign-off survivors above. CI applies each to a copy of the RTL and
+builds the testbench with its internal checks (``make pacing-mutants``). It
+requires the named run to fail, and the unpatched RTL to pass that run and
+every run of the plan.
 
-==================  ===========================================  ============
-Mutant              Fault                                        Caught by
-==================  ===========================================  ============
-frame_not_held      frame counter runs on in a freeze            +test=freeze
-frame_restart       frame restarts at every group                +test=pacing
-frame_reset_value   frame counter resets to offset 0             +test=pacing
-slot_dropped        last beat taken whenever the reader is free  +test=pacing
-eight_lane_rule     four slots, the eight-lane acceptance rule   +test=pacing
-fifo_own_block      every word timed from its own block          +test=pacing
-==================  ===========================================  ============
+==========================  ==============================================  ===============
+Mutant                      Fault                                           Caught by
+==========================  ==============================================  ===============
+frame_not_held              frame counter runs on in a freeze               +test=freeze
+frame_restart               frame restarts at every group                   +test=pacing
+frame_reset_value           frame counter resets to offset 0                +test=pacing
+slot_dropped                last beat taken whenever the reader is free     +test=pacing
+eight_lane_rule             four slots, the eight-lane acceptance rule      +test=pacing
+fifo_own_block              every word timed from its own block             +test=pacing
+crossing_load_every_edge    pending copy loads at every edge while ENABLE   +test=registers
+                            is 0
+transform_gate_test_enable  test enable of the block bus register's gate    +test=pacing
+                            tied to 1
+align_gate_stuck_open       enable of the aligned stage's gate stuck at 1   +test=pacing
+==========================  ==============================================  ===============
 
 Beside the testbench the project runs its own short checks:
 
@@ -1011,7 +1061,7 @@ Beside the testbench the project runs its own short checks:
   at each corner alone,
 * the floorplan and scan check in CI (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers),
-* the pacing mutants above.
+* the bench mutants above.
 
 Each of these checks has a bad input on which it must fail, run by make beside
 it: the reset check without a reset, a floorplan with a turned macro and pins

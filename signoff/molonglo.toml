@@ -104,3 +104,46 @@ reason = "scan chains are stitched by location after placement"
 
 [power]
 workload = "test=workload"
+
+# Bench mutants of the project (specification, Verification plan)
+# The frame pacing faults show at the ports. The clock-gate enables and the
+# crossing's load rule are seen only by the bench's internal checks, which the
+# sign-off bench leaves out, so those three run the bench with them.
+[[fault]]
+patch = "tests/cases/mutants/frame_not_held.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/frame_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/frame_reset_value.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/slot_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/eight_lane_rule.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/fifo_own_block.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutants/crossing_load_every_edge.patch"
+command = "make internal-bench RUN=+test=registers"
+says = "BENCH FAIL pending RATE and WIDTH changed"
+
+[[fault]]
+patch = "tests/cases/mutants/transform_gate_test_enable.patch"
+command = "make internal-bench RUN=+test=pacing"
+says = "BENCH FAIL clock gate u_block_transform.g_stage[4].u_gate open"
+
+[[fault]]
+patch = "tests/cases/mutants/align_gate_stuck_open.patch"
+command = "make internal-bench RUN=+test=pacing"
+says = "BENCH FAIL clock gate u_block_float.u_align_gate open"

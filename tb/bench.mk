@@ -1,9 +1,11 @@
-# Pacing mutants: each patch must make the bench run it names fail
+# Bench mutants: each patch must make the bench run it names fail
 #
-# The unpatched RTL must pass every run that a patch names, so a broken bench
-# cannot make every mutant fail. The C++ is compiled without optimisation,
-# which builds the bench in about 35 s of one core, against about 2 minutes at
-# -O1, and the runs still take seconds.
+# The bench is built with its internal checks (INTERNAL_CHECKS), which only
+# this build has. The unpatched RTL must pass every run that a patch names and
+# every run of design.json, so a broken bench cannot make every mutant fail and
+# the internal checks are seen to hold in all runs. The C++ is compiled
+# without optimisation, which builds the bench in about 35 s of one core,
+# against about 2 minutes at -O1, and the runs still take seconds.
 
 PACING_MK := $(lastword $(MAKEFILE_LIST))
 PACING_DIR := build/pacing_mutants
@@ -16,7 +18,7 @@ PACING_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('de
 PACING_KIT_RAM := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
 PACING_MODELS := tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v
 PACING_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module molonglo_tb -o bench \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module molonglo_tb -o bench +define+INTERNAL_CHECKS \
   --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j 1 \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 -MAKEFLAGS OBJCACHE=
 
@@ -80,14 +82,38 @@ $(PACING_DIR)/%.verdict: $(PACING_DIR)/%/obj/bench
 	  echo "caught $* by $$run: $${first:-no verdict, see $(PACING_DIR)/$*/run.log}" > $@; \
 	fi
 
-$(PACING_DIR)/unpatched.verdict: $(PACING_DIR)/unpatched/obj/bench $(PACING_PATCHES)
+# one run a line, some with more than one plusarg
+$(PACING_DIR)/unpatched/runs.txt: $(PACING_PATCHES) design.json
+	mkdir -p $(@D)
+	sed -n 's/^run: //p' $(PACING_PATCHES) > $@.tmp
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" >> $@.tmp
+	sort -u -o $@ $@.tmp
+	rm $@.tmp
+
+$(PACING_DIR)/unpatched.verdict: $(PACING_DIR)/unpatched/obj/bench $(PACING_DIR)/unpatched/runs.txt
 	@: > $@; \
-	for run in $$(sed -n 's/^run: //p' $(PACING_PATCHES) | sort -u); do \
-	  log=$(PACING_DIR)/unpatched/run.$${run#+test=}.log; \
-	  timeout $(PACING_SECONDS) $< $$run +period_ns=$(PACING_PERIOD) > $$log 2>&1; \
+	while read -r run; do \
+	  log=$(PACING_DIR)/unpatched/run.$$(echo "$$run" | tr -d '+' | tr ' =' '._').log; \
+	  timeout $(PACING_SECONDS) $< $$run +period_ns=$(PACING_PERIOD) < /dev/null > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "passed unpatched RTL, $$run" >> $@; \
 	  else \
 	    echo "failed unpatched RTL, $$run: $$(grep -m 1 'BENCH FAIL' $$log)" >> $@; \
 	  fi; \
-	done
+	done < $(PACING_DIR)/unpatched/runs.txt
+
+# The bench with its internal checks on the RTL as it stands, one run (RUN).
+# Sign-off plants the internal-check faults in a copy and runs this there.
+INTERNAL_DIR := build/internal_bench
+RUN ?= +test=pacing
+
+.PHONY: internal-bench
+internal-bench: $(PACING_DIR)/models.v
+	rm -rf $(INTERNAL_DIR)
+	mkdir -p $(INTERNAL_DIR)
+	MAKEFLAGS= MAKELEVEL= $(PACING_VERILATOR) --Mdir $(INTERNAL_DIR)/obj $(PACING_DIR)/models.v \
+	  $(PACING_RTL) tb/molonglo_tb.sv > $(INTERNAL_DIR)/build.log 2>&1 || { tail -20 $(INTERNAL_DIR)/build.log; exit 1; }
+	timeout $(PACING_SECONDS) $(INTERNAL_DIR)/obj/bench $(RUN) +period_ns=$(PACING_PERIOD) \
+	  < /dev/null > $(INTERNAL_DIR)/run.log 2>&1 || true
+	if grep -m 1 'BENCH FAIL' $(INTERNAL_DIR)/run.log; then exit 1; fi
+	grep '^BENCH PASS' $(INTERNAL_DIR)/run.log

@@ -966,6 +966,149 @@ module molonglo_tb;
     end
   endfunction
 
+`ifdef INTERNAL_CHECKS
+  // ---------------------------------------------------------------------------
+  // Internal checks
+  //
+  // These name signals inside the design, so only the bench mutants build them
+  // (+define+INTERNAL_CHECKS in tb/bench.mk). Sign-off runs this bench on flat
+  // netlists and allows it the ports alone, so its own build leaves them out.
+
+  localparam int GATES = 16 + 3 * LANES;
+
+  wire frozen = dut.stall;
+  wire clk_reset = dut.reset;
+  wire [GATES-1:0] gate_open;
+  wire [GATES-1:0] gate_due;
+  string gate_name [GATES];
+  bit gate_reported [GATES];
+  longint gate_edges = 0;
+  longint gate_openings = 0;
+
+  `define GATE_OPEN(gate) (gate.enable | gate.test_enable)
+
+  // A gate is open at an edge when its enable or test enable is 1 before the
+  // edge, which is what the ICG latches in the low phase. It may open only
+  // where its register takes a value: a reset, or the load that the unit's
+  // valid flags call for.
+  assign gate_open[0] = `GATE_OPEN(dut.u_block_float.u_second_gate);
+  assign gate_due[0] = dut.u_block_float.pair_valid;
+  assign gate_open[1] = `GATE_OPEN(dut.u_block_float.u_raw_gate);
+  assign gate_due[1] = dut.u_block_float.pair_valid | (dut.u_block_float.second_due & ~frozen);
+  assign gate_open[2] = `GATE_OPEN(dut.u_block_float.u_align_gate);
+  assign gate_due[2] = dut.u_block_float.raw_valid & ~frozen;
+
+  // transform stages, the last one the block bus
+  for (genvar stage = 0; stage < 5; stage++) begin : g_stage_gate
+    assign gate_open[3 + stage] = `GATE_OPEN(dut.u_block_transform.g_stage[stage].u_gate);
+    if (stage == 0) begin : g_first
+      assign gate_due[3] = dut.u_block_transform.aligned_valid & ~frozen;
+    end else begin : g_next
+      assign gate_due[3 + stage] = dut.u_block_transform.stage_valid[stage - 1] & ~frozen;
+    end
+  end
+
+  // assembly buffer, rows 0 to 2
+  for (genvar row = 0; row < 3; row++) begin : g_row_gate
+    assign gate_open[8 + row] = `GATE_OPEN(dut.u_line_stager.g_row[row].u_row_gate);
+    assign gate_due[8 + row] = (|dut.u_line_stager.issued) & ~frozen & (dut.u_line_stager.issued_row == 2'(row));
+  end
+
+  // packer
+  assign gate_open[11] = `GATE_OPEN(dut.u_packer.u_select_gate);
+  assign gate_due[11] = dut.result_valid & ~frozen;
+  assign gate_open[12] = `GATE_OPEN(dut.u_packer.u_pack_gate);
+  assign gate_due[12] = dut.u_packer.select_valid & ~frozen;
+
+  // FIFO queue entries take a fetched word that cannot go straight to the
+  // output register, and the output register takes a word when it is free
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry_gate
+    assign gate_open[13 + entry] = `GATE_OPEN(dut.u_out_fifo.g_entry[entry].u_entry_gate);
+    assign gate_due[13 + entry] = dut.u_out_fifo.fetch_valid &
+                                  ((dut.u_out_fifo.out_valid & ~dut.u_out_fifo.out_ready) | (dut.u_out_fifo.queue_count != 0)) &
+                                  (dut.u_out_fifo.queue_tail == 1'(entry));
+  end
+  assign gate_open[15] = `GATE_OPEN(dut.u_out_fifo.u_output_gate);
+  assign gate_due[15] = (~dut.u_out_fifo.out_valid | dut.u_out_fifo.out_ready) &
+                        ((dut.u_out_fifo.queue_count != 0) | dut.u_out_fifo.fetch_valid);
+
+  // lanes: block register while loaded or coding, code buffer from the
+  // header to the last plane, result register for its valid cycle and the
+  // clear after it
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate
+    assign gate_open[16 + 3 * lane] = `GATE_OPEN(dut.g_lane[lane].u_coder_lane.u_block_gate);
+    assign gate_due[16 + 3 * lane] = (dut.lane_load[lane] | dut.g_lane[lane].u_coder_lane.active) & ~frozen;
+    assign gate_open[17 + 3 * lane] = `GATE_OPEN(dut.g_lane[lane].u_coder_lane.u_code_gate);
+    assign gate_due[17 + 3 * lane] = (dut.g_lane[lane].u_coder_lane.header_pending |
+                                      (dut.g_lane[lane].u_coder_lane.emit_valid & ~dut.g_lane[lane].u_coder_lane.emit_last)) & ~frozen;
+    assign gate_open[18 + 3 * lane] = `GATE_OPEN(dut.g_lane[lane].u_coder_lane.u_result_gate);
+    assign gate_due[18 + 3 * lane] = ((dut.g_lane[lane].u_coder_lane.emit_valid & dut.g_lane[lane].u_coder_lane.emit_last) |
+                                      dut.g_lane[lane].u_coder_lane.result_valid) & ~frozen;
+  end
+
+  `undef GATE_OPEN
+
+  initial begin
+    gate_name[0] = "u_block_float.u_second_gate";
+    gate_name[1] = "u_block_float.u_raw_gate";
+    gate_name[2] = "u_block_float.u_align_gate";
+    for (int stage = 0; stage < 5; stage++)
+      gate_name[3 + stage] = $sformatf("u_block_transform.g_stage[%0d].u_gate", stage);
+    for (int row = 0; row < 3; row++)
+      gate_name[8 + row] = $sformatf("u_line_stager.g_row[%0d].u_row_gate", row);
+    gate_name[11] = "u_packer.u_select_gate";
+    gate_name[12] = "u_packer.u_pack_gate";
+    gate_name[13] = "u_out_fifo.g_entry[0].u_entry_gate";
+    gate_name[14] = "u_out_fifo.g_entry[1].u_entry_gate";
+    gate_name[15] = "u_out_fifo.u_output_gate";
+    for (int lane = 0; lane < LANES; lane++) begin
+      gate_name[16 + 3 * lane] = $sformatf("g_lane[%0d].u_coder_lane.u_block_gate", lane);
+      gate_name[17 + 3 * lane] = $sformatf("g_lane[%0d].u_coder_lane.u_code_gate", lane);
+      gate_name[18 + 3 * lane] = $sformatf("g_lane[%0d].u_coder_lane.u_result_gate", lane);
+    end
+  end
+
+  // each gate is reported once, at the first edge it opens out of turn
+  function automatic void watch_gates();
+    if (!started_up)
+      return;
+    gate_edges++;
+    for (int i = 0; i < GATES; i++) begin
+      if (gate_open[i] !== 1'b1)
+        continue;
+      gate_openings++;
+      if (clk_reset !== 1'b1 && gate_due[i] !== 1'b1 && !gate_reported[i]) begin
+        gate_reported[i] = 1'b1;
+        fail($sformatf("clock gate %s open at edge d+%0d, at which its register takes no value", gate_name[i], cycle - clk_d));
+      end
+    end
+  endfunction
+
+  // Pending copy of RATE and WIDTH: it may change only at an edge at which
+  // the synchronized reset acts or the synchronized ENABLE rises.
+  logic [3:0] pending_rate_before = '0;
+  logic [5:0] pending_column_before = '0;
+  bit pending_load_before = 1'b1;
+  int pending_changes = 0;
+
+  function automatic void watch_pending();
+    logic [3:0] rate;
+    logic [5:0] column;
+    rate = dut.u_cfg_cross.pending_rate;
+    column = dut.u_cfg_cross.pending_last_column;
+    if (started_up && {rate, column} !== {pending_rate_before, pending_column_before}) begin
+      if (pending_load_before)
+        pending_changes++;
+      else
+        fail($sformatf("pending RATE and WIDTH changed from %0d and %0d to %0d and %0d at edge d+%0d, with no reset and no rising synchronized ENABLE",
+                       pending_rate_before, 8 * (pending_column_before + 1), rate, 8 * (column + 1), cycle - 1 - clk_d));
+    end
+    pending_rate_before = rate;
+    pending_column_before = column;
+    pending_load_before = dut.u_cfg_cross.reset | (dut.u_cfg_cross.enable_sync & ~dut.u_cfg_cross.enable_seen);
+  endfunction
+`endif
+
   always @(posedge clk) begin
     cycle = cycle + 1;
     sampled_rst_n = rst_n;
@@ -993,6 +1136,10 @@ module molonglo_tb;
     watch_output();
     count_written();
     watch_busy();
+`ifdef INTERNAL_CHECKS
+    watch_gates();
+    watch_pending();
+`endif
     -> sampled;
   end
 
@@ -2581,6 +2728,10 @@ module molonglo_tb;
       fail($sformatf("%0d groups never gave their first word", group_edge.num()));
     $display("run %s: %0d beats in, %0d words out, %0d groups timed, %0d behind a stall, %0d clk resets",
              test_name, beats_moved, words_moved, latency_checked, latency_skipped, clk_resets);
+`ifdef INTERNAL_CHECKS
+    $display("internal checks: %0d clock gates at %0d edges, open %0d times; pending RATE and WIDTH changed %0d times",
+             GATES, gate_edges, gate_openings, pending_changes);
+`endif
   endtask
 
   initial begin
