@@ -113,6 +113,7 @@ lint-bad: $(LINT_MODELS) $(LINT_DIR)/models.vlt
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/back.mk
+-include flow/views.mk
 -include flow/shift.mk
 -include flow/checks.mk
 -include flow/reports.mk

@@ -1,7 +1,7 @@
 # Molonglo-FPC back end: scan stitching, clock tree, routing, finishing and GDS
 KLAYOUT ?= klayout
 
-.PHONY: stitch cts route eco final gds picture views
+.PHONY: stitch cts route eco final gds picture
 
 stitch: $(FLOW_RESULTS)/stitch.odb
 cts: $(FLOW_RESULTS)/cts.odb
@@ -68,23 +68,6 @@ $(FLOW_REPORTS)/route.png: $(FLOW_RESULTS)/route.odb flow/scripts/save_image.tcl
 $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/final.odb flow/scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final IMAGE=$(abspath $@) $(RUN_OPENROAD) flow/scripts/save_image.tcl \
 	  2>&1 | tee $(FLOW_LOGS)/final_image.log > /dev/null
-
-# hand-off views from the final database, each corner's model in its own session
-VIEW_DIR := $(FLOW_BUILD)/views
-VIEW_RUN = ORFS_VARS=$(abspath $(ORFS_VARS)) FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
-  FLOW_SDC=$(abspath $(FUNC_SDC)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
-  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/views.tcl
-
-views: $(FLOW_RESULTS)/final.gds flow/scripts/views.tcl
-	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow $(VIEW_RUN) 2>&1 | tee $(FLOW_LOGS)/views_slow.log > /dev/null
-	VIEW_CORNER=fast $(VIEW_RUN) 2>&1 | tee $(FLOW_LOGS)/views_fast.log > /dev/null
-	test -s $(VIEW_DIR)/molonglo.lef
-	test -s $(VIEW_DIR)/molonglo_slow.lib
-	test -s $(VIEW_DIR)/molonglo_fast.lib
-	cp $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.v $(FLOW_RESULTS)/final.spef \
-	  $(FLOW_RESULTS)/scan_chains.json flow/constraints/molonglo_func.sdc \
-	  flow/constraints/molonglo_shift.sdc $(VIEW_DIR)/
 
 # reports for the run records: cells by class at each stage, the clock
 # arrival of gated and free registers with the worst paths of the final run,
