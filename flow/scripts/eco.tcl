@@ -30,15 +30,18 @@ proc electrical_violations {name} {
   return $count
 }
 
+# worst setup and hold slack over both corners, in ps
 proc slack_summary {label} {
-  set worst 1e9
+  set worst_setup 1e9
+  set worst_hold 1e9
   foreach scene {slow fast} {
     set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]]
     puts [format "%s, corner %s: setup WNS %.1f ps, hold WNS %.1f ps" $label $scene $setup $hold]
-    set worst [expr {min($worst, $setup, $hold)}]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
   }
-  return $worst
+  return [list $worst_setup $worst_hold]
 }
 
 # extracted parasitics of the routed design
@@ -47,12 +50,16 @@ proc slack_summary {label} {
 # gave thousands of corner-spacing and via-enclosure errors at sign-off.
 define_process_corner -ext_model_index 0 X
 extract eco_before
-set worst [slack_summary "Before ECO"]
+lassign [slack_summary "Before ECO"] worst_setup worst_hold
 set electrical [electrical_violations eco_electrical_before]
 puts "Before ECO: $electrical slew, load and fanout violations at either corner"
+
+# Hold below 6 ps counts as a miss, because a chip that times sixteen copies
+# flat reads hold inside the block a few ps worse than the block alone.
+set hold_target 6.0
 # ECO_REPAIR=1 runs the repair branch on a database without misses as well
 set forced [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
-if {$worst >= 0 && $electrical == 0 && !$forced} {
+if {$worst_setup >= 0 && $worst_hold >= $hold_target && $electrical == 0 && !$forced} {
   puts "ECO: no setup, hold or electrical miss, database unchanged"
   file copy -force $results/route.odb $results/eco.odb
   exit
@@ -70,7 +77,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose

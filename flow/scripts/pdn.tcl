@@ -34,10 +34,23 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # own M5 straps, placed from its edge so that none lands on the signal pins at
 # its east or west side, and joined to the M6 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+  -cells {fakeram_256x128} -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# FIFO banks
+# The east banks stand beyond the last M7 pair of the core grid, and the west
+# ones between two pairs 20 um apart, so their current ran up to 10 um along M6
+# to reach M7. Two M7 pairs over each bank take it straight up to M8 and M9.
+define_pdn_grid -name fifo -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid fifo -layer M7 -width 0.544 -spacing 0.48 -pitch 4.096 -offset 0.6
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
+add_pdn_connect -grid fifo -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fifo -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 

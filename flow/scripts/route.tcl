@@ -24,6 +24,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair with global-route parasitics
+# Short paths lose about 7 ps of hold at FF from these estimates to the
+# extracted routing (run r14: +10.0 ps here, +3.2 ps at sign-off). A margin of
+# 17 ps left over 4,000 endpoints to repair, which had not finished in 16
+# minutes, so the ECO stage repairs the rest on extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
