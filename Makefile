@@ -48,15 +48,18 @@ coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
 
 
-# the whole sign-off: rebuilds to GDS, then the own checks and the command
+# the whole sign-off: rebuilds to GDS, writes the views and the reports of the
+# run, then the own checks and the command
 # Every check runs, whatever an earlier one gave, and the target fails if any did.
-OWN_CHECKS := xcheck xcheck-bad check-floorplan shift-sim shift-sim-bad final-checks final-checks-bad
+OWN_CHECKS := xcheck xcheck-bad check-floorplan shift-sim shift-sim-bad final-checks final-checks-bad \
+  views-check views-check-bad clock-insertion clock-insertion-bad
+RUN_REPORTS := views picture cell-counts clock-balance
 
 .PHONY: signoff
 signoff: gds
 	failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for step in $(RUN_REPORTS) $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

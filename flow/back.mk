@@ -78,12 +78,12 @@ REPORT_RUN = ORFS_VARS=$(abspath $(ORFS_VARS)) FLOW_RESULTS=$(abspath $(FLOW_RES
   $(OPENROAD) -exit -no_init -threads 4
 
 cell-counts: $(FLOW_RESULTS)/final.odb
-	for stage in place cts route final; do \
+	for stage in place stitch cts route final; do \
 	  echo "== $$stage"; \
 	  COUNT_ODB=$(abspath $(FLOW_RESULTS)/$$stage.odb) $(OPENROAD) -exit -no_init flow/scripts/count_cells.tcl \
 	    | sed -n '/^Class/,$$p'; \
 	done | tee $(FLOW_REPORTS)/cell_counts.rpt
-	test $$(grep -c '^standard cells' $(FLOW_REPORTS)/cell_counts.rpt) -eq 4
+	test $$(grep -c '^standard cells' $(FLOW_REPORTS)/cell_counts.rpt) -eq 5
 
 clock-balance: $(FLOW_RESULTS)/final.odb
 	BALANCE_ODB=$(abspath $(FLOW_RESULTS)/final.odb) BALANCE_SPEF=$(abspath $(FLOW_RESULTS)/final.spef) \

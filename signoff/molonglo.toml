@@ -147,3 +147,16 @@ says = "BENCH FAIL clock gate u_block_transform.g_stage[4].u_gate open"
 patch = "tests/cases/mutants/align_gate_stuck_open.patch"
 command = "make internal-bench RUN=+test=pacing"
 says = "BENCH FAIL clock gate u_block_float.u_align_gate open"
+
+# hand-off views that a chip team reads, committed from the release run
+[[rebuilt]]
+committed = "views/molonglo.lef"
+built = "build/flow/views/molonglo.lef"
+
+[[rebuilt]]
+committed = "views/molonglo_*.lib"
+built = "build/flow/views/molonglo_*.lib"
+
+[[rebuilt]]
+committed = "views/molonglo_scan.txt"
+built = "build/flow/views/molonglo_scan.txt"
