@@ -27,6 +27,7 @@ r11e (r11_signoff.rst)  e64ab0f      ECO (8)         +3.9     0.0      +4.0    0
 r12 (r12_signoff.rst)   e64ab0f      GDS (9)         +2.7     0.0      +4.7    0         0      11,929
 r13 (r13_clock.rst)     e64ab0f      GDS (10)        +32.5    0.0      +3.2    0         0      11,858
 r14 (r14_signoff.rst)   e64ab0f      GDS (11)        +32.5    0.0      +3.2    0         0      11,858
+r15 (r15_margins.rst)   e64ab0f      GDS (12)        +34.9    0.0      +7.3    0         0      11,879
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -53,7 +54,9 @@ checkout, signed off with ``--record`` after two script faults were fixed.
 signed off with 2.7 ps of setup margin. (10) r13 moved the SRAM clock buffers
 one level up the tree, and its only miss was the record check, against r11's
 figures. (11) r14 is one ``make signoff`` of a clean checkout after r13's
-figures were recorded, and its verdict is the one that the README reports.
+figures were recorded. (12) r15 took r14's build from the floorplan with the
+FIFO banks' M7 straps and the ECO stage's hold target, and its sign-off with
+``--record`` (SIGNOFF PASS, 30 passed) wrote the figures that r16 compares.
 From r10 on the RTL commit is that of the frozen RTL, and the flow commit is
 named in each record.
 

@@ -6,16 +6,16 @@ molonglo,bench_latency_cycles,39
 molonglo,bench_latency_spread,0
 molonglo,bench_stall_in_ready_fall_width512,1131
 molonglo,bench_stall_in_ready_fall_width8,682
-molonglo,cell_area_um2,7844.38
+molonglo,cell_area_um2,7865.22
 molonglo,core_area_um2,19659
 molonglo,die_area_um2,20961.6
 molonglo,excepted_endpoints,336
 molonglo,exceptions,32
-molonglo,hold_slack_ns,0.003155
+molonglo,hold_slack_ns,0.007277
 molonglo,max_delays_ns,11.176
 molonglo,period_ns,1.176
-molonglo,power_mw,58.1144
-molonglo,setup_slack_ns,0.032522
+molonglo,power_mw,58.1432
+molonglo,setup_slack_ns,0.034919
 molonglo,synth_cells,50774
 molonglo,timed_endpoints,34490
-molonglo,wire_length_um,287145
+molonglo,wire_length_um,287304
