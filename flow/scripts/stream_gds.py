@@ -98,6 +98,9 @@ for cell in final.each_cell():
         print(f"Error: orphan cell {cell.name}")
         errors += 1
 
-final.write(out_file)  # noqa: F821
+# Without timestamps, two builds of one commit give the same GDS
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+final.write(out_file, options)  # noqa: F821
 print(f"Wrote {out_file} with {final.cells()} cells")  # noqa: F821
 sys.exit(1 if errors else 0)
