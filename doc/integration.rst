@@ -3,7 +3,7 @@ Molonglo-FPC integration
 =========================
 
 Molonglo-FPC is a flat ASAP7 block with a die of 202.176 x 103.680 um (run
-r11). It takes BF16 tensor rows on its west edge and sends
+r16, release 1.0). It takes BF16 tensor rows on its west edge and sends
 fixed-rate code words to the fabric on its east edge, and it is set up through
 a small register port on its north edge. This note covers what the chip needs
 to place, clock, reset, power and program the block. The port behaviour is in
@@ -25,7 +25,15 @@ north         register port, ``clk``, ``clk_reg``, ``rst_n``,      M5, M7
 
 The producer of the input stream abuts the west edge. The fabric router sits
 across a channel from the east edge. The block uses M1 to M7 for signals and
-M8 and M9 for its power grid, so the chip cannot route across it.
+M8 and M9 for its power grid, so the chip cannot route across it. The abstract
+obstructs the whole outline on M1 to M8 and leaves M9 to the supply straps.
+
+A chip with sixteen instances places them in rows with the west edge of each
+against its producer, and keeps a routing channel east of each for the fabric.
+The north edge carries the clocks, resets, register port and scan ports, so a
+row of instances needs a channel to the north as well. Mirrored copies keep
+their pins on the same layers but swap the pin order along the edge, so the
+abstract must be read with the orientation that the chip gives each copy.
 
 Clocks
 ======
@@ -37,6 +45,24 @@ Clock          Functional mode   Shift mode    Notes
                                                north edge
 ``clk_reg``    10 ns             10 ns         asynchronous to ``clk``
 =============  ================  ============  ============================
+
+The insertion delay from each clock pin to the block's registers and SRAMs
+is measured on the final database with its extracted parasitics by ``make
+clock-insertion``, one corner per session. The figures are the rising-edge
+arrival midway between early and late, in ps (run r16). The chip balances
+its own tree to the mean of each clock, and the spread inside the block is
+already in the block's own timing.
+
+===========  ======================  =====================  =====================
+Clock        Sinks                   SS min / mean / max    FF min / mean / max
+===========  ======================  =====================  =====================
+``clk``      1,019 free flops        291.3 / 314.1 / 352.0  165.0 / 180.6 / 210.9
+``clk``      7,213 gated flops       261.5 / 297.5 / 319.6  150.7 / 175.1 / 190.8
+``clk``      10 SRAM clock pins      258.9 / 289.5 / 306.0  150.9 / 174.5 / 188.9
+``clk``      164 ``in_*`` registers  291.3 / 294.5 / 334.7  165.0 / 169.0 / 198.0
+``clk``      70 ``out_*`` registers  292.9 / 297.8 / 345.7  170.6 / 174.3 / 206.1
+``clk_reg``  30 flops                52.4 / 52.8 / 53.3     30.7 / 31.2 / 31.6
+===========  ======================  =====================  =====================
 
 The two clocks need no phase relation. The configuration crossing relies on
 ``clk_reg`` being slower than three ``clk`` periods, so ``clk_reg`` must never
@@ -80,7 +106,7 @@ functional mode chain 8 keeps 5 ns against ``clk_reg``.
 ``in_ready`` depends combinationally on ``in_last`` within the cycle. The
 producer must therefore not form ``in_last`` from ``in_ready`` in the same
 cycle, or the two would make a loop. Inside the block this path gets
-1,176 - 470 - 470 - 35 = 201 ps, and in run r11 it met timing at SS. A timing
+1,176 - 470 - 470 - 35 = 201 ps, and in run r16 it keeps +63.7 ps at SS. A timing
 model of the block must carry it as a combinational arc.
 
 Register driver sequences
@@ -125,47 +151,100 @@ CFG_ERROR is sticky and is cleared by writing 0x0000_0100 to STATUS.
 Power
 =====
 
-The supply pins are VDD and VSS straps on M9, running north to south across the
-full height of the block. The chip's grid connects to them on M9 along their
-length. The block's static IR drop is held to 3% of the supply on each rail,
-measured from its M9 pins. The chip's own drop down to those pins adds to it
-and must be held within the chip's share of the budget.
+The supply pins are VDD and VSS straps on M9, 1.6 um wide and running north
+to south over the core (y = 2.151 to 101.529 um). There are 18 VDD straps at
+x = 5.96 + 10.8k um and 19 VSS straps at x = 3.36 + 10.8k um, each the strap's
+west edge. The chip's grid joins them on M9, along their length or with its
+own M9 over them, and must not use M8 over the block, where the block has its
+own east-west straps. Inside the block M9 reaches M8, M7 and the M5 and M6
+straps that feed the rows and the SRAM pins.
+
+The block's static IR drop is held to 3% of the supply on each rail. The
+analysis takes every M9 strap as an ideal source along its whole length, so
+the figure is the block's own drop from its pins. In run r16 it is 1.51% on
+VDD and 1.27% on VSS, with 58.1 mW in the workload run at TT. The chip's drop
+down to those straps adds to it, and with bumps far from the straps it can be
+the larger part, because M9 is thin. The chip must hold its own share so that
+the sum stays within its budget.
 
 The drop analysis counts 4 mW for each of the two staging SRAMs and 2 mW for
 each of the four FIFO banks, with the logic's power from the workload run. The
 kit's SRAM models are abstract and typical-only, so these powers are
 estimates.
 
+==============================  ==================  =====================
+Power at TT, workload run       One instance        Sixteen instances
+==============================  ==================  =====================
+total                           58.1 mW             930 mW
+SRAM macros (estimate)          39.7 mW             635 mW
+clock network                   5.2 mW              83 mW
+leakage                         0.9 mW              14 mW
+==============================  ==================  =====================
+
+The workload is the bench's full-rate run, so an instance that idles draws
+far less, mostly leakage and the free clock branches. Leakage at SS is
+several times that at TT.
+
 Scan
 ====
 
 There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on
 ``clk`` and hold 1,029 flops each, and chain 8 is on ``clk_reg`` and holds 30
-(run r11). Every scan flop stores SI inverted at QN, so a bit leaves a chain
-inverted once for each flop it passed. The chain order is written with the
-final database (``scan_chains.json``). In functional mode ``scan_en`` must be
-tied or driven to 0. The clock gates open while ``scan_en`` is 1.
+(run r16). Shift with ``scan_en`` at 1 and both clocks at 10 ns, each chain on
+its own clock, and connect the chip's chains to the ports in any order. Every
+scan flop stores SI inverted at QN, and there is no inverter between flops, so
+a bit leaves a chain inverted once for each flop it passed. Chains 0 to 7 thus
+give their input inverted at ``scan_out``, and chain 8 gives it true. The scan
+table of the views lists every flop of every chain in shift order with the
+polarity of the data at its SI, which a pattern generator needs to map the
+chains. In functional mode ``scan_en`` must be tied or driven to 0. The clock
+gates open while ``scan_en`` is 1.
 
 Views handed over
 =================
 
-``make views`` gathers these views from the final database in
-``build/flow/views``.
+``make views`` writes every view from the final database that sign-off judged,
+and ``make signoff`` runs it. The abstract, the three timing models and the
+scan table of release 1.0 are also committed in ``views``, and sign-off
+checks that the build gives them again. The netlist, SPEF and GDS are built
+only. The release notes give their sizes and checksums.
 
-======================  ====================================================
-View                    Contents
-======================  ====================================================
-GDS                     the block's layout. The kit's SRAM macros have no
-                        layout, so their cells are empty
-LEF                     outline, pins, supply straps on M9, obstructions
-Liberty                 timing model of the block at the slow and fast
-                        corners, each written alone, with the ``in_last`` to
-                        ``in_ready`` arc. The inputs are taken as ideal, so
-                        the chip times its own drivers
-netlist                 final Verilog netlist with the scan chains
-SPEF                    parasitics extracted from the routed block
-SDC                     constraints of the functional and shift modes
-======================  ====================================================
+======================  ============  ==============================================
+View                    Corner        Contents and limits
+======================  ============  ==============================================
+LEF abstract            none          outline, signal pins on their edges and layers,
+                                      VDD and VSS on M9, the whole outline
+                                      obstructed on M1 to M8
+Liberty models          SS, TT, FF    boundary arcs of each port, with the ``in_last``
+                                      to ``in_ready`` arc, each corner written alone
+                                      with its own libraries. The inputs are ideal,
+                                      so the chip times its own drivers
+scan table              none          each chain's ports, clock, length, flop order
+                                      and data polarity
+netlist                 none          final Verilog netlist with the scan chains,
+                                      without fill and tap cells
+SPEF                    every corner  parasitics of the routed block. The kit has
+                                      one set of extraction rules, so one SPEF
+                                      serves each corner
+SDC                     every corner  constraints of the functional and shift modes
+GDS                     none          the block's layout. The kit's SRAM macros have
+                                      no layout, so their cells are empty
+======================  ============  ==============================================
+
+The views check of the project holds the abstract to the die and to every pin
+of the layout, and each model's boundary arcs to flat timing of the final
+database, within 2 ps. The models carry no on-chip variation, because the
+model writer sets the derates aside, and they give one clock-to-output value,
+the late one, which a top also reads for hold. Flat timing of the block with
+its own derates is up to 28 ps over the models' setup arcs and 23 ps over
+their hold arcs at SS, and up to 16 and 14 ps at FF (run r15's database, the
+same as r16's). A chip that times sixteen copies with the models must add its
+own derates at their ports, or time the copies flat with the netlist and SPEF.
+Flat timing of several copies reads hold inside a copy a few ps worse than the
+block alone. The block keeps +7.3 ps of hold at FF for that (run r16).
 
 Every timing figure that rests on the SRAM macros is an estimate, because the
-kit gives them one typical timing view, which the flow derates by 10%.
+kit gives them one typical timing view, which the flow derates by 10%. The
+SDC copies set the port budgets from the mean clock arrival at the block's
+registers through the sign-off command's helper (``at_mean_arrival``), which a
+chip without that command replaces with the insertion delays above.

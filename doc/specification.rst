@@ -659,24 +659,31 @@ The ``clk`` tree starts at the pin in the middle of the north edge and the
 ``clk_reg`` tree at its own north pin. The tree builder gets buffers of
 BUFx4f to BUFx12f and the wire figures of M5, on which the trunk runs, and
 balances the branches behind the 34 clock gates by level against the free
-flops. In the final database (run r14, ``make clock-balance``) the 7,213 gated
-flops are clocked on average 15 ps before the 1,019 free ones at SS and 7 ps
+flops. In the final database (run r16, ``make clock-balance``) the 7,213 gated
+flops are clocked on average 15 ps before the 1,019 free ones at SS and 6 ps
 before them at FF.
 
 ==========  =======  ==============  ==============
 Flops       Count    SS mean (ps)    FF mean (ps)
 ==========  =======  ==============  ==============
-free        1,019    338.0           168.0
-gated       7,213    322.7           161.3
+free        1,019    337.8           167.8
+gated       7,213    322.9           161.4
 ==========  =======  ==============  ==============
 
 This difference costs no setup margin. The worst setup path runs from a free
 stager register (``issued_keep``) into a gated block-floating register that is
-clocked 9.5 ps after it, so the skew helps it, and every path between a free
-and a gated flop keeps at least 32.5 ps. For hold, paths from gated flops into
+clocked 9.7 ps after it, so the skew helps it, and every path between a free
+and a gated flop keeps at least 34.9 ps. For hold, paths from gated flops into
 free ones lose up to 31 ps to the skew, and hold repair covers them (worst
-+3.8 ps at FF, close to the +3.2 ps of the worst hold path, which runs into a
-FIFO bank). The report that ``clock_tree_synthesis`` prints gives a skew of
++9.4 ps at FF, against +7.0 ps for the worst hold path of the flow's own
+timing, an input port into the stager).
+
+Hold is repaired to a 10 ps margin at both corners after the clock tree and
+again at global route. Detailed routing then takes about 7 ps from the
+shortest paths at FF, so the ECO stage repairs every path below 6 ps on
+extracted parasitics, again to 10 ps, before its full detailed route. A chip
+that times sixteen copies flat reads hold inside a copy a few ps worse than
+the block alone, and the 6 ps are kept for that (run r15). The report that ``clock_tree_synthesis`` prints gives a skew of
 about 280 ps, because it counts the clock gates' own CLK pins, which are
 reached early by design.
 
@@ -892,12 +899,17 @@ M9     north-south  mesh, and the block's VDD and VSS pins
 
 M6 and M8 both run east to west, so without M7 straps the M8 and M9 mesh would
 have no connection to the grid below. The M7 straps come in VDD and VSS pairs,
-each strap 0.16 um wide, one pair every 12.8 um, with via arrays at the kit's
-cut pitches. Each strap with its spacing blocks four M7 tracks, so a pair takes
-8 of every 200 tracks, which is 4% of M7 and is counted in the routing budget.
-Static IR drop is held to 3% of the supply on each rail, counting 4 mW for each
-staging SRAM and 2 mW for each FIFO bank and the logic's power from the
-workload run. The standard cells are LVT, with SLVT only where timing needs it
+each strap 0.544 um wide and 0.48 um from its partner, one pair every 20.48 um,
+with via arrays at cut pitches that keep the deck's via spacing. A pair takes
+about 8% of the M7 tracks, which is counted in the routing budget.
+
+The FIFO banks have a grid of their own with two M7 pairs over each bank at a
+4.096 um pitch. Without it the east banks stood beyond the last core pair and
+the west ones 3 to 8 um from one, so each bank's current ran along the M6
+straps to reach M7, and the banks read 2.79% of drop on VSS (run r14). With it
+the worst rail reads 1.51% (run r15). Static IR
+drop is held to 3% of the supply on each rail, counting 4 mW for each staging
+SRAM and 2 mW for each FIFO bank and the logic's power from the workload run. The standard cells are LVT, with SLVT only where timing needs it
 and never more than 35% of the cells.
 
 Verification plan
@@ -1080,8 +1092,8 @@ IR drop, DRC and LVS.
 Measured results
 ================
 
-The figures come from run r14, one ``make signoff`` of a clean checkout of the
-frozen six-lane RTL, with sign-off's own figures where timing is concerned.
+The figures come from run r16, one ``make signoff`` of a clean checkout of
+release 1.0 with the frozen six-lane RTL, with sign-off's own figures where timing is concerned.
 The sign-off ends ``SIGNOFF PASS``, and every own check passes. The runs
 record holds the rest.
 
@@ -1089,18 +1101,18 @@ record holds the rest.
 Figure                               Value
 ===================================  ==========================================
 cells and cell area at synthesis     50,774 cells, 6,693 um2 (8,262 flops)
-standard cells as placed             49,084 (55,649 with the trees and hold
+standard cells as placed             49,084 (55,935 with the trees and hold
                                      buffers)
 core size and utilization            197.856 x 99.360 um, 54.05% at floorplan,
-                                     59.9% with the trees and repair
-worst loop slack in each lane        +467.1, +434.2, +472.7, +484.0, +485.0,
-                                     +475.0 ps at SS
-setup and hold slack, both modes     setup +32.5 ps at SS, hold +3.2 ps at FF
+                                     60.0% with the trees and repair
+worst loop slack in each lane        +467.9, +436.4, +470.9, +485.5, +481.6,
+                                     +474.1 ps at SS
+setup and hold slack, both modes     setup +34.9 ps at SS, hold +7.3 ps at FF
 latency and its spread               39 cycles, spread 0
 cycles per block times LANES         16.000 at WIDTH 512 and at WIDTH 8
 power in the workload run            58.1 mW at TT (39.7 mW of it in the SRAMs)
-static IR drop                       2.45% on VDD, 2.79% on VSS
-SLVT share of cells                  8.87%
+static IR drop                       1.51% on VDD, 1.27% on VSS
+SLVT share of cells                  8.82%
 scan chain lengths                   8 x 1,029 on ``clk``, 30 on ``clk_reg``
 ===================================  ==========================================
 

@@ -28,6 +28,8 @@ r12 (r12_signoff.rst)   e64ab0f      GDS (9)         +2.7     0.0      +4.7    0
 r13 (r13_clock.rst)     e64ab0f      GDS (10)        +32.5    0.0      +3.2    0         0      11,858
 r14 (r14_signoff.rst)   e64ab0f      GDS (11)        +32.5    0.0      +3.2    0         0      11,858
 r15 (r15_margins.rst)   e64ab0f      GDS (12)        +34.9    0.0      +7.3    0         0      11,879
+r16 (r16_release.rst)   e64ab0f      GDS (13)        +34.9    0.0      +7.3    0         0      11,879
+r16b (r16_release.rst)  e64ab0f      GDS (14)        n/a      n/a      n/a     0         n/a    11,879
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -56,7 +58,11 @@ one level up the tree, and its only miss was the record check, against r11's
 figures. (11) r14 is one ``make signoff`` of a clean checkout after r13's
 figures were recorded. (12) r15 took r14's build from the floorplan with the
 FIFO banks' M7 straps and the ECO stage's hold target, and its sign-off with
-``--record`` (SIGNOFF PASS, 30 passed) wrote the figures that r16 compares.
+``--record`` (SIGNOFF PASS, 30 passed) wrote the figures that r16 compares. (13) r16 is
+one ``make signoff`` of a clean checkout of release 1.0 (commit dbc5b74),
+followed by ``signoff run --release`` on the same build, and its verdicts are
+the ones that the README and the release notes report. (14) r16b is a second
+clean build of the same commit to GDS, whose GDS equals r16's.
 From r10 on the RTL commit is that of the frozen RTL, and the flow commit is
 named in each record.
 
