@@ -11,8 +11,8 @@ RTL is that of commit e64ab0f. The release content is commit dbc5b74, and
 every figure below comes from run r16, one ``make signoff`` of a clean
 checkout of that commit, unless a row names another run. Run r16 ended
 ``SIGNOFF PASS`` in the ordinary run and again with ``--release``, with every
-own check and its bad input passing. The excerpts of both verdicts and the
-record of the run are in ``runs``.
+own check and its bad input passing. Commit d8e9cbe records the run, with
+the excerpts of both verdicts in ``runs``.
 
 Changes since run r14
 ---------------------
