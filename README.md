@@ -8,7 +8,7 @@ The picture is the final layout of run r16: staging SRAMs at the west edge, FIFO
 
 ## Targets and results
 
-The targets are those of the requirements. Every figure comes from run r16, one `make signoff` of a clean checkout of commit dbc5b74 (release 1.0), recorded by commit d8e9cbe, followed by `signoff run --release` on the same build (records in `runs/`, excerpts in `runs/r16_signoff_excerpt.txt` and `runs/r16_release_excerpt.txt`).
+The targets are those of the requirements. Every figure comes from run r16, one `make signoff` of a clean checkout of commit dbc5b74 (release 1.0) followed by `signoff run --release` on the same build. Commit d8e9cbe records the run (records in `runs/`, excerpts in `runs/r16_signoff_excerpt.txt` and `runs/r16_release_excerpt.txt`).
 
 | Target | Required | Measured (run r16) |
 |---|---|---|
