@@ -148,6 +148,16 @@ patch = "tests/cases/mutants/align_gate_stuck_open.patch"
 command = "make internal-bench RUN=+test=pacing"
 says = "BENCH FAIL clock gate u_block_float.u_align_gate open"
 
+# Release 1.1 spends no more standard-cell area and workload power than
+# release 1.0 (run r16: 7,865.22 um2 and 58.14 mW at TT).
+[[goal]]
+figure = "cell_area_um2"
+max = 7865.0
+
+[[goal]]
+figure = "power_mw"
+max = 58.14
+
 # hand-off views that a chip team reads, committed from the release run
 [[rebuilt]]
 committed = "views/molonglo.lef"
