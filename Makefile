@@ -52,7 +52,7 @@ coverage:
 # run, then the own checks and the command
 # Every check runs, whatever an earlier one gave, and the target fails if any did.
 OWN_CHECKS := xcheck xcheck-bad check-floorplan shift-sim shift-sim-bad final-checks final-checks-bad \
-  views-check views-check-bad clock-insertion clock-insertion-bad
+  views-check views-check-bad clock-insertion clock-insertion-bad hold-buffers hold-buffers-bad
 RUN_REPORTS := views picture cell-counts clock-balance
 
 .PHONY: signoff

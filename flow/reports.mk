@@ -70,3 +70,67 @@ clock-insertion-bad: clock-insertion
 	if ( $(call check_insertion,$(INSERTION_DIR)/unparsed.rpt) ); then \
 	  echo "the check passed a report with an unparsed mean"; exit 1; fi
 	@echo "clock insertion rejected every bad input"
+
+# hold cells by the class of the sink they delay, at the clock-tree and final stages
+.PHONY: hold-buffers hold-buffers-bad
+
+HOLD_DIR := build/hold_buffers
+HOLD_RESULTS ?= $(FLOW_RESULTS)
+HOLD_REPORT := $(FLOW_REPORTS)/hold_buffers.rpt
+HOLD_STAGES := cts final
+HOLD_RUN = $(OPENROAD) -exit -no_init flow/scripts/hold_buffers.tcl
+
+# Release 1.1 keeps at most half of the hold cells of release 1.0 (run r16 at
+# final) and at most half of their area. HOLD_BOUNDS=0 reports without them.
+HOLD_R16_CELLS := 5688
+HOLD_R16_AREA := 414.655
+HOLD_BOUNDS ?= 1
+
+define hold_report
+	for stage in $(HOLD_STAGES); do \
+	  test -f $(1)/$$stage.odb || { echo "hold-buffers: no $$stage database in $(1)" >&2; exit 1; }; \
+	  HOLD_ODB=$(abspath $(1))/$$stage.odb $(HOLD_RUN) > $(3)/$$stage.log 2>&1 \
+	    || { tail -3 $(3)/$$stage.log >&2; echo "hold-buffers: the $$stage database failed" >&2; exit 1; }; \
+	  grep -q '^Hold total: [0-9]* cells, [0-9.]* um2$$' $(3)/$$stage.log \
+	    || { echo "hold-buffers: no total for $$stage" >&2; exit 1; }; \
+	  echo "== $$stage"; sed -n '/^Hold cells of/,$$p' $(3)/$$stage.log; \
+	done > $(2)
+endef
+
+hold-buffers:
+	@mkdir -p $(HOLD_DIR) $(FLOW_REPORTS)
+	rm -f $(HOLD_REPORT)
+	$(call hold_report,$(HOLD_RESULTS),$(HOLD_DIR)/report.txt,$(HOLD_DIR))
+	cp $(HOLD_DIR)/report.txt $(HOLD_REPORT)
+	cat $(HOLD_REPORT)
+	@if [ "$(HOLD_BOUNDS)" = 1 ]; then \
+	  sed -n '/^== final/,$$p' $(HOLD_REPORT) | grep '^Hold total:' | \
+	    awk -v cells=$(HOLD_R16_CELLS) -v area=$(HOLD_R16_AREA) '{ \
+	      printf "final: %d hold cells against at most %d, %.1f um2 against at most %.1f\n", $$3, cells / 2, $$5, area / 2; \
+	      exit !($$3 <= cells / 2 && $$5 <= area / 2) }' \
+	    || { echo "hold-buffers: more than half of release 1.0's hold cells or area at final"; exit 1; }; \
+	fi
+
+# bad inputs
+# The report must stop on a results folder without the clock-tree database,
+# on a database cut short, and on a hold cell that drives a clock pin.
+HOLD_BAD := $(HOLD_DIR)/bad
+hold-buffers-bad:
+	rm -rf $(HOLD_BAD)
+	mkdir -p $(HOLD_BAD)/missing $(HOLD_BAD)/cut $(HOLD_BAD)/clock_pin
+	ln -s $(abspath $(HOLD_RESULTS))/final.odb $(HOLD_BAD)/missing/final.odb
+	if ( $(call hold_report,$(HOLD_BAD)/missing,$(HOLD_BAD)/missing.txt,$(HOLD_BAD)/missing) ) > $(HOLD_BAD)/missing.log 2>&1; then \
+	  echo "hold-buffers passed a folder without the clock-tree database"; exit 1; fi
+	grep -q 'no cts database' $(HOLD_BAD)/missing.log
+	head -c 4000000 $(HOLD_RESULTS)/cts.odb > $(HOLD_BAD)/cut/cts.odb
+	ln -s $(abspath $(HOLD_RESULTS))/final.odb $(HOLD_BAD)/cut/final.odb
+	if ( $(call hold_report,$(HOLD_BAD)/cut,$(HOLD_BAD)/cut.txt,$(HOLD_BAD)/cut) ) > $(HOLD_BAD)/cut.log 2>&1; then \
+	  echo "hold-buffers passed a database cut short"; exit 1; fi
+	grep -q 'the cts database failed' $(HOLD_BAD)/cut.log
+	HOLD_ODB=$(abspath $(HOLD_RESULTS))/final.odb HOLD_SPOILED=$(abspath $(HOLD_BAD))/clock_pin/final.odb \
+	  $(OPENROAD) -exit -no_init flow/scripts/spoil_hold.tcl > $(HOLD_BAD)/spoil.log 2>&1
+	ln -s $(abspath $(HOLD_RESULTS))/cts.odb $(HOLD_BAD)/clock_pin/cts.odb
+	if ( $(call hold_report,$(HOLD_BAD)/clock_pin,$(HOLD_BAD)/clock_pin.txt,$(HOLD_BAD)/clock_pin) ) > $(HOLD_BAD)/clock_pin.log 2>&1; then \
+	  echo "hold-buffers passed a hold cell on a clock pin"; exit 1; fi
+	grep -q 'which has no class' $(HOLD_BAD)/clock_pin/final.log
+	@echo "hold-buffers rejected every bad input"
