@@ -761,7 +761,11 @@ clocks at 10 ns). Scan is full scan with the kit's scan flops and synchronous
 reset. There are nine chains. Chains 0 to 7 hold the ``clk`` flops, balanced
 to within one flop of each other, and chain 8 holds the ``clk_reg`` flops. Chain
 i runs from ``scan_in[i]`` to ``scan_out[i]``. The chains are stitched by
-location after placement, so the RTL ties ``scan_out`` low.
+location after placement, so the RTL ties ``scan_out`` low. Once the clock
+tree is built, they are stitched again in the order of the tree: the flops on
+one clock leaf follow each other, and the leaf groups are taken in strips from
+west to east and in bands along each strip. A link between two flops on one
+leaf sees the skew of that leaf alone, so it rarely needs a hold cell.
 
 Clock gates (``clock_gate`` around the kit's ICGx1, test enable ``scan_en``)
 gate these registers:

@@ -16,7 +16,7 @@ $(FLOW_STAMPS)/stitch.sha256: $(FLOW_STAMPS)/place.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/scan_stitch.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
 
 $(FLOW_STAMPS)/cts.sha256: $(FLOW_STAMPS)/stitch.sha256 FORCE
-	$(call content_stamp,$< flow/scripts/cts.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
+	$(call content_stamp,$< flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
 
 $(FLOW_STAMPS)/route.sha256: $(FLOW_STAMPS)/cts.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/route.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
@@ -34,7 +34,8 @@ $(FLOW_STAMPS)/gds.sha256: $(FLOW_STAMPS)/final.sha256 FORCE
 $(FLOW_RESULTS)/stitch.odb: $(FLOW_STAMPS)/stitch.sha256 $(FLOW_RESULTS)/place.odb
 	(time $(RUN_OPENROAD) flow/scripts/scan_stitch.tcl) 2>&1 | tee $(FLOW_LOGS)/stitch.log > /dev/null
 
-$(FLOW_RESULTS)/scan_chains.json: $(FLOW_RESULTS)/stitch.odb
+# The clock-tree stage restitches the chains and writes their list again
+$(FLOW_RESULTS)/scan_chains.json: $(FLOW_RESULTS)/cts.odb
 
 $(FLOW_RESULTS)/cts.odb: $(FLOW_STAMPS)/cts.sha256 $(FLOW_RESULTS)/stitch.odb
 	(time $(RUN_OPENROAD) flow/scripts/cts.tcl) 2>&1 | tee $(FLOW_LOGS)/cts.log > /dev/null

@@ -113,6 +113,10 @@ foreach entry $macro_clocks {
 global_connect
 detailed_placement
 
+# scan chains in the order of the clock tree, before any hold repair
+source [file join [file dirname [info script]] scan_order.tcl]
+restitch_scan_chains $block $results/scan_chains.json
+
 # propagated clocks, and the port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -126,7 +130,14 @@ report_clock_skew
 # repair at both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
+
+# The kit's hold cells are barred by the stock don't-use list (*xp*), which
+# left the repair only BUFx2 and chains of up to six on a scan link. They are
+# freed for hold repair alone and barred again before anything else sizes.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

@@ -77,7 +77,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+set_dont_use $hold_cells
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose

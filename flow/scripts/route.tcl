@@ -30,7 +30,10 @@ report_worst_slack -min
 # minutes, so the ECO stage repairs the rest on extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
+set_dont_use $hold_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
