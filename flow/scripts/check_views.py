@@ -2,20 +2,15 @@
 """Holds the hand-off views against the final database.
 
 Usage: check_views.py --views DIR --layout LAYOUT.txt --flat CORNER=FLAT.txt ...
-                      [--lef FILE] [--liberty CORNER=FILE ...] [--report FILE]
-The LEF and the Liberty models default to those in DIR. The layout and flat
-figures are written by check_views.tcl.
+                      [--lef FILE] [--liberty CORNER=FILE | CORNER_early=FILE ...] [--report FILE]
+The LEF and the late and early Liberty models default to those in DIR. The
+layout and flat figures are written by check_views.tcl.
 """
 import argparse
 import fnmatch
 import re
 import sys
 
-# A setup or hold arc is the same search as flat timing and agrees to a few
-# thousandths of a ps. A clock-to-output arc is a table over the load, read
-# here at the SDC's load. It adds that load at the driver, ahead of the wire
-# to the pin, which leaves it up to 0.93 ps under flat timing at 10 fF.
-TOLERANCE_PS = 2.0
 SUPPLY_LAYER = "M9"
 OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 GENERATOR = "flow/scripts/views.tcl"
@@ -246,29 +241,92 @@ def floats(text, path):
         raise ViewError(f"{path}: '{text}' is not a list of numbers")
 
 
-def interpolate(axis, values, x):
-    """Linear in the load, and beyond the end points along the last segment, as OpenSTA reads a table."""
+def segment(axis, x):
+    """The index and weight of x on the axis, beyond the end points along the
+    last segment, as OpenSTA reads a table."""
     if len(axis) == 1:
-        return values[0]
+        return 0, 0.0
     index = 0
     while index < len(axis) - 2 and x > axis[index + 1]:
         index += 1
-    x0, x1 = axis[index], axis[index + 1]
-    return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
+    return index, (x - axis[index]) / (axis[index + 1] - axis[index])
 
 
-def model_arcs(path, corner):
-    """{(kind, port, related, edge): value or table}, the port capacitances and the header."""
+def lookup(table, point):
+    """Linear in each axis of the table, at the point {variable: value}."""
+    variables, axes, values = table
+    if not axes:
+        return values[0][0]
+    if len(axes) == 1:
+        index, weight = segment(axes[0], point[variables[0]])
+        row = values[0]
+        return row[index] + (row[min(index + 1, len(row) - 1)] - row[index]) * weight
+    row, row_weight = segment(axes[0], point[variables[0]])
+    column, column_weight = segment(axes[1], point[variables[1]])
+    next_row = min(row + 1, len(axes[0]) - 1)
+    next_column = min(column + 1, len(axes[1]) - 1)
+    low = values[row][column] + (values[row][next_column] - values[row][column]) * column_weight
+    high = values[next_row][column] + (values[next_row][next_column] - values[next_row][column]) * column_weight
+    return low + (high - low) * row_weight
+
+
+def read_table(group, templates, path, what):
+    if group.name == "scalar":
+        values = floats(group.attribute("values", path), path)
+        if len(values) != 1:
+            raise ViewError(f"{path}: scalar {what} with {len(values)} values")
+        return [], [], [values]
+    if group.name not in templates:
+        raise ViewError(f"{path}: {what} has no template {group.name}")
+    variables, template_axes = templates[group.name]
+    axes = []
+    for number, variable in enumerate(variables, 1):
+        name = f"index_{number}"
+        if name in group.attributes:
+            axes.append(floats(group.attributes[name], path))
+        elif name in template_axes:
+            axes.append(template_axes[name])
+        else:
+            raise ViewError(f"{path}: {what} without {name}")
+        if axes[-1] != sorted(axes[-1]) or len(set(axes[-1])) != len(axes[-1]):
+            raise ViewError(f"{path}: {what} has an unsorted {name}")
+    rows = re.split(r'"\s*,\s*"', group.attribute("values", path).strip('"'))
+    values = [floats(row, path) for row in rows]
+    shape = [len(axes[0]), len(axes[1])] if len(axes) == 2 else [1, len(axes[0])]
+    if len(values) != shape[0] or any(len(row) != shape[1] for row in values):
+        raise ViewError(f"{path}: {what} has a broken table")
+    return variables, axes, values
+
+
+# The tables that every arc of a kind must carry
+TABLES = {"setup": ["rise_constraint", "fall_constraint"], "hold": ["rise_constraint", "fall_constraint"],
+          "clock_to_output": ["cell_rise", "cell_fall", "rise_transition", "fall_transition"],
+          "combinational": ["cell_rise", "cell_fall", "rise_transition", "fall_transition"]}
+KNOWN_VARIABLES = {"related_pin_transition", "constrained_pin_transition", "input_net_transition",
+                   "total_output_net_capacitance"}
+
+
+def model_arcs(path, library_name):
+    """{(kind, port, related, edge): table}, the port capacitances and the library."""
     library = read_liberty(path)
-    if library.name != f"molonglo_{corner}":
-        raise ViewError(f"{path}: library {library.name}, molonglo_{corner} expected")
+    if library.name != library_name:
+        raise ViewError(f"{path}: library {library.name}, {library_name} expected")
     if library.attribute("time_unit", path) != "1ps":
         raise ViewError(f"{path}: time unit {library.attribute('time_unit', path)}, 1ps expected")
     if library.attribute("capacitive_load_unit", path).replace(" ", "") != "1,fF":
         raise ViewError(f"{path}: capacitance unit {library.attribute('capacitive_load_unit', path)}")
     templates = {}
     for template in library.find("lu_table_template"):
-        templates[template.name] = template.attribute("variable_1", path)
+        variables = []
+        for number in (1, 2, 3):
+            name = f"variable_{number}"
+            if name in template.attributes:
+                variables.append(template.attributes[name])
+        if not variables or len(variables) > 2 or not set(variables) <= KNOWN_VARIABLES:
+            raise ViewError(f"{path}: template {template.name} over {variables}")
+        axes = {name: floats(template.attributes[name], path)
+                for name in ("index_1", "index_2") if name in template.attributes}
+        templates[template.name] = (variables, axes)
     cells = library.find("cell", "molonglo")
     if len(cells) != 1:
         raise ViewError(f"{path}: {len(cells)} cells named molonglo")
@@ -293,27 +351,19 @@ def model_arcs(path, corner):
                 raise ViewError(f"{path}: pin {pin.name} has a {timing_type} arc")
             related = timing.attribute("related_pin", path)
             kind = kinds[timing_type]
-            for edge in ("rise", "fall"):
-                name = f"{edge}_constraint" if kind in ("setup", "hold") else f"cell_{edge}"
+            for name in TABLES[kind]:
+                what = f"{name} of {pin.name} from {related}"
                 tables = timing.find(name)
                 if len(tables) != 1:
-                    continue
-                table = tables[0]
-                values = floats(table.attribute("values", path), path)
-                key = (kind, pin.name, related, edge)
-                if key in arcs:
-                    raise ViewError(f"{path}: two {kind} arcs of {pin.name} from {related}")
-                if table.name == "scalar":
-                    if len(values) != 1:
-                        raise ViewError(f"{path}: scalar {name} of {pin.name} with {len(values)} values")
-                    arcs[key] = values[0]
+                    raise ViewError(f"{path}: {len(tables)} tables {what}")
+                if not name.endswith("transition"):
+                    edge = "rise" if "rise" in name else "fall"
+                    key = (kind, pin.name, related, edge)
+                    if key in arcs:
+                        raise ViewError(f"{path}: two {kind} arcs of {pin.name} from {related}")
+                    arcs[key] = read_table(tables[0], templates, path, what)
                 else:
-                    if templates.get(table.name) != "total_output_net_capacitance":
-                        raise ViewError(f"{path}: {name} of {pin.name} is not indexed by load")
-                    axis = floats(table.attribute("index_1", path), path)
-                    if len(axis) != len(values) or axis != sorted(axis):
-                        raise ViewError(f"{path}: {name} of {pin.name} has a broken table")
-                    arcs[key] = (axis, values)
+                    read_table(tables[0], templates, path, what)
     return arcs, capacitance
 
 
@@ -345,7 +395,9 @@ def read_layout(path):
 
 
 def read_flat(path, corner):
-    flat = {"arcs": {}, "loads": {}, "untimed": {}}
+    """{(kind, port, related, edge): {"late": value, "early": value}}, the loads and the slew."""
+    flat = {"arcs": {}, "loads": {}, "untimed": set(), "slew": None}
+    combinational = {}
     ended = False
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
@@ -354,19 +406,32 @@ def read_flat(path, corner):
                 if words[1] != corner:
                     raise ViewError(f"{path}: figures of {words[1]}, {corner} expected")
                 flat["corner"] = corner
-            elif words[0] == "load":
+            elif words[0] == "slew" and len(words) == 2:
+                flat["slew"] = float(words[1])
+            elif words[0] == "load" and len(words) == 3:
                 flat["loads"][words[1]] = float(words[2])
-            elif words[0] == "untimed":
-                flat["untimed"][words[1]] = words[2]
-            elif words[0] == "arc" and len(words) == 7:
-                flat["arcs"][tuple(words[1:5])] = (float(words[5]), float(words[6]))
+            elif words[0] == "untimed" and len(words) == 2:
+                flat["untimed"].add(words[1])
+            elif words[:2] in (["arc", "setup"], ["arc", "hold"]) and len(words) == 6:
+                flat["arcs"][tuple(words[1:5])] = {"late": float(words[5])}
+            elif words[:2] == ["arc", "clock_to_output"] and len(words) == 7:
+                flat["arcs"][tuple(words[1:5])] = {"late": float(words[5]), "early": float(words[6])}
+            elif words[:2] == ["arc", "combinational"] and len(words) == 8:
+                # a table of the model holds one output edge, from either input edge
+                key = ("combinational", words[2], words[3], words[5])
+                late, early = float(words[6]), float(words[7])
+                if key in combinational:
+                    late = max(late, combinational[key]["late"])
+                    early = min(early, combinational[key]["early"])
+                combinational[key] = {"late": late, "early": early}
             elif words == ["end"]:
                 ended = True
             else:
                 raise ValueError
         except (IndexError, ValueError):
             raise ViewError(f"{path}:{number}: unparsed line: {line}")
-    if not ended or "corner" not in flat or not flat["arcs"]:
+    flat["arcs"].update(combinational)
+    if not ended or "corner" not in flat or not flat["arcs"] or flat["slew"] is None:
         raise ViewError(f"{path}: incomplete")
     return flat
 
@@ -479,70 +544,131 @@ GROUPS = [
     ("out_ready hold", "hold", "out_ready", "clk"),
     ("reg_* setup", "setup", "reg_*", "clk_reg"),
     ("reg_* hold", "hold", "reg_*", "clk_reg"),
+    ("rst_n setup", "setup", "rst_n", "clk"),
+    ("rst_reg_n setup", "setup", "rst_reg_n", "clk_reg"),
+    ("scan_in setup", "setup", "scan_in[[]*", "clk*"),
+    ("scan_in hold", "hold", "scan_in[[]*", "clk*"),
     ("in_ready clock to output", "clock_to_output", "in_ready", "clk"),
     ("out_* clock to output", "clock_to_output", "out_*", "clk"),
     ("reg_* clock to output", "clock_to_output", "reg_*", "clk_reg"),
+    ("scan_out clock to output", "clock_to_output", "scan_out[[]*", "clk*"),
     ("in_last to in_ready", "combinational", "in_ready", "in_last"),
+    ("rst_n to in_ready and out_valid", "combinational", "in_ready", "rst_n"),
+    ("rst_n to in_ready and out_valid", "combinational", "out_valid", "rst_n"),
+    ("rst_reg_n to reg_*", "combinational", "reg_*", "rst_reg_n"),
 ]
+
+# Every model table is exact at its points and is raised (late and
+# constraint tables) or lowered (early tables) by the 1 ps guard of
+# write_models.py. Between the points, linear lookup errs by up to 0.57 ps
+# either way on release 1.0's database, so an arc lies 0.43 to 1.57 ps on the
+# pessimistic side of flat timing. The band leaves 0.43 ps beyond that, and
+# the in_last to in_ready arc keeps all but 2 ps of its slack.
+BAND_PS = 2.0
 
 
 def group_of(kind, port, related):
-    """The group of an arc, or None for an arc of another port or kind. An arc
-    of a group's port to another clock has a group too, and must fail."""
-    for label, group_kind, pattern, _ in GROUPS:
-        if kind == group_kind and fnmatch.fnmatchcase(port, pattern) and (
-                kind != "combinational" or related == "in_last"):
+    """The group of an arc, or None. An arc of a group's port to another clock
+    has no group, and must fail."""
+    for label, group_kind, pattern, related_pattern in GROUPS:
+        if kind == group_kind and fnmatch.fnmatchcase(port, pattern) and \
+                fnmatch.fnmatchcase(related, related_pattern):
             return label
     return None
 
 
-def check_model(report, corner, path, flat):
-    arcs, capacitance = model_arcs(path, corner)
-    worst = {label: None for label, *_ in GROUPS}
-    gap = {label: None for label, *_ in GROUPS}
-    counts = {label: 0 for label, *_ in GROUPS}
+def check_model(report, corner, side, path, flat):
+    """The late model holds the setup, hold, late clock-to-output and late
+    combinational arcs, the early model the same setup and hold arcs with the
+    early ones."""
+    name = f"molonglo_{corner}" if side == "late" else f"molonglo_{corner}_early"
+    arcs, capacitance = model_arcs(path, name)
+    labels = list(dict.fromkeys(label for label, *_ in GROUPS))
+    found = {label: [] for label in labels}
     faults = []
 
-    for key, (derated, nominal) in sorted(flat["arcs"].items()):
+    for key, values in sorted(flat["arcs"].items()):
         kind, port, related, edge = key
         label = group_of(kind, port, related)
         if label is None:
-            raise ViewError(f"flat figures of {corner}: no group for {kind} of {port}")
+            raise ViewError(f"flat figures of {corner}: no group for {kind} of {port} from {related}")
         if key not in arcs:
-            faults.append(f"{kind} {port} {edge} from {related} missing in the model")
+            faults.append(f"{kind} {port} {edge} from {related} missing")
             continue
-        model = arcs[key]
-        if isinstance(model, tuple):
+        measured = values["late"] if kind in ("setup", "hold") else values[side]
+        point = {"related_pin_transition": flat["slew"], "constrained_pin_transition": flat["slew"],
+                 "input_net_transition": flat["slew"]}
+        if kind in ("clock_to_output", "combinational"):
             if port not in flat["loads"] or port not in capacitance:
                 raise ViewError(f"flat figures of {corner}: no load for {port}")
-            # The chip's net holds the SDC's load and the model pin's own capacitance
-            model = interpolate(*model, flat["loads"][port] + capacitance[port])
-        counts[label] += 1
-        difference = model - nominal
-        if worst[label] is None or abs(difference) > abs(worst[label][0]):
-            worst[label] = (difference, f"{port} {edge}")
-        if gap[label] is None or derated - model > gap[label][0]:
-            gap[label] = (derated - model, f"{port} {edge}")
+            # The chip's net holds the check's load and the model pin's own capacitance
+            point["total_output_net_capacitance"] = flat["loads"][port] + capacitance[port]
+        early = side == "early" and kind not in ("setup", "hold")
+        found[label].append((lookup(arcs[key], point) - measured, f"{port} {edge}", early))
 
-    # every model arc of these ports must have been measured
     for key in arcs:
-        kind, port, related, edge = key
-        if group_of(kind, port, related) and key not in flat["arcs"]:
+        if key not in flat["arcs"]:
+            kind, port, related, edge = key
             faults.append(f"{kind} {port} {edge} from {related} in the model only")
 
-    for label, _, _, _ in GROUPS:
-        if worst[label] is None:
-            report.judge(False, f"timing_{corner}", f"{label}: no arc measured")
+    for label in labels:
+        if not found[label]:
+            report.judge(False, f"timing_{name[9:]}", f"{label}: no arc measured")
             continue
-        difference, where = worst[label]
-        report.judge(abs(difference) <= TOLERANCE_PS, f"timing_{corner}",
-                     f"{label}: {counts[label]} arcs, worst {difference:+.3f} ps at {where} "
-                     f"(within {TOLERANCE_PS} ps)")
-    report.judge(not faults, f"arcs_{corner}", f"{len(faults)} arcs in one of model and layout only {faults[:4]}")
-    for label, _, _, _ in GROUPS:
-        if gap[label] is not None:
-            report.say(f"NOTE derates_{corner}: {label}: flat timing with the SDC's derates is up to "
-                       f"{gap[label][0]:+.3f} ps over the model ({gap[label][1]})")
+        early = found[label][0][2]
+
+        # how far an arc lies outside the band, or inside it as a negative number
+        def outside(difference):
+            return max(difference, -BAND_PS - difference) if early else max(-difference, difference - BAND_PS)
+        differences = [difference for difference, *_ in found[label]]
+        worst, where, _ = max(found[label], key=lambda item: outside(item[0]))
+        band = f"-{BAND_PS} to 0" if early else f"0 to +{BAND_PS}"
+        report.judge(outside(worst) <= 0, f"timing_{name[9:]}",
+                     f"{label}{' early' if early else ''}: {len(differences)} arcs, model - flat from "
+                     f"{min(differences):+.3f} to {max(differences):+.3f} ps, worst {worst:+.3f} ps at {where} "
+                     f"(band {band} ps)")
+    report.judge(not faults, f"arcs_{name[9:]}",
+                 f"{len(faults)} arcs in one of model and flat timing only {faults[:4]}")
+
+
+def check_reading(report, corner, path, late_path, early_path):
+    """OpenSTA must take the early model's arcs for hold and the late model's
+    for setup, when it reads the two with -min and -max."""
+    models = {"late": model_arcs(late_path, f"molonglo_{corner}"),
+              "early": model_arcs(early_path, f"molonglo_{corner}_early")}
+    slew = load = None
+    read = []
+    ended = False
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        words = line.split()
+        try:
+            if words[0] == "slew" and len(words) == 2:
+                slew = float(words[1])
+            elif words[0] == "load" and len(words) == 2:
+                load = float(words[1])
+            elif words[0] == "arc" and len(words) == 7 and words[5] in models:
+                read.append((tuple(words[1:5]), words[5], float(words[6])))
+            elif words == ["end"]:
+                ended = True
+            else:
+                raise ValueError
+        except (IndexError, ValueError):
+            raise ViewError(f"{path}:{number}: unparsed line: {line}")
+    if not ended or slew is None or load is None or len(read) != 12:
+        raise ViewError(f"{path}: incomplete")
+    faults = []
+    for key, side, value in read:
+        arcs, capacitance = models[side]
+        if key not in arcs:
+            raise ViewError(f"{path}: {key} not in the {side} model")
+        point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
+                 "input_net_transition": slew, "total_output_net_capacitance": load + capacitance[key[1]]}
+        expected = lookup(arcs[key], point)
+        if abs(value - expected) > 0.01:
+            faults.append(f"{key[0]} {key[1]} {key[3]} {side} {value:.3f} ps, {expected:.3f} ps in the model")
+    report.judge(not faults, f"reading_{corner}",
+                 f"OpenSTA reads {len(read)} arcs of the two models with -max and -min, "
+                 f"{len(faults)} off their model {faults[:4]}")
 
 
 def check_headers(report, paths, run):
@@ -574,6 +700,7 @@ def main():
     parser.add_argument("--lef")
     parser.add_argument("--liberty", action="append")
     parser.add_argument("--scan")
+    parser.add_argument("--reading", action="append")
     parser.add_argument("--run", required=True)
     parser.add_argument("--report")
     arguments = parser.parse_args()
@@ -581,15 +708,27 @@ def main():
     report = Report(arguments.report)
     try:
         flat_files = pairs(arguments.flat, "--flat")
-        models = {corner: f"{arguments.views}/molonglo_{corner}.lib" for corner in flat_files}
-        models.update(pairs(arguments.liberty, "--liberty"))
+        models = {}
+        for corner in flat_files:
+            models[corner] = f"{arguments.views}/molonglo_{corner}.lib"
+            models[f"{corner}_early"] = f"{arguments.views}/molonglo_{corner}_early.lib"
+        for name, path in pairs(arguments.liberty, "--liberty").items():
+            if name not in models:
+                raise ViewError(f"--liberty {name}: one of {', '.join(models)} expected")
+            models[name] = path
         lef_path = arguments.lef or f"{arguments.views}/molonglo.lef"
         scan_path = arguments.scan or f"{arguments.views}/molonglo_scan.txt"
 
         check_headers(report, [lef_path, scan_path] + list(models.values()), arguments.run)
         check_abstract(report, read_lef(lef_path), read_layout(arguments.layout))
         for corner in flat_files:
-            check_model(report, corner, models[corner], read_flat(flat_files[corner], corner))
+            flat = read_flat(flat_files[corner], corner)
+            check_model(report, corner, "late", models[corner], flat)
+            check_model(report, corner, "early", models[f"{corner}_early"], flat)
+        for corner, path in pairs(arguments.reading, "--reading").items():
+            if corner not in flat_files:
+                raise ViewError(f"--reading {corner}: no flat figures of that corner")
+            check_reading(report, corner, path, models[corner], models[f"{corner}_early"])
     except ViewError as error:
         report.say(f"FAIL views_check: cannot run: {error}")
         report.close("VIEWS CHECK FAIL")

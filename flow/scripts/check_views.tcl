@@ -72,108 +72,175 @@ set channel [open $sdc_copy w]
 puts -nonewline $channel $constraints
 close $channel
 read_sdc $sdc_copy
-read_spef $results/final.spef
 
-# The model leaves out the clock uncertainty, which the chip sets for itself
+# The models leave out the clock uncertainty, which the chip sets for itself
 set_clock_uncertainty 0 [all_clocks]
 
 say corner $step
 set port_clocks [dict create \
-  clk {inputs {in_valid in_last in_data[*] out_ready} outputs {in_ready out_valid out_last out_data[*]}} \
-  clk_reg {inputs {reg_req reg_write reg_addr[*] reg_wdata[*]} outputs {reg_ack reg_rdata[*]}}]
+  clk {
+    inputs {in_valid in_last in_data[*] out_ready rst_n scan_en
+      scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}
+    outputs {in_ready out_valid out_last out_data[*]
+      scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}} \
+  clk_reg {
+    inputs {reg_req reg_write reg_addr[*] reg_wdata[*] rst_reg_n scan_in[8]}
+    outputs {reg_ack reg_rdata[*] scan_out[8]}}]
 set period [dict create]
+set clock_of [dict create]
+set inputs {}
+set outputs {}
 dict for {clock groups} $port_clocks {
   dict set period $clock [get_property [get_clocks $clock] period]
-}
-
-# loads that the model's tables are read at
-dict for {clock groups} $port_clocks {
+  foreach port [get_ports [dict get $groups inputs]] {
+    lappend inputs $port
+    dict set clock_of [get_full_name $port] $clock
+  }
   foreach port [get_ports [dict get $groups outputs]] {
-    say load [get_full_name $port] [sta::format_capacitance [sta::port_ext_pin_cap $port max] 4]
+    lappend outputs $port
+    dict set clock_of [get_full_name $port] $clock
   }
 }
+set clock_ports [get_ports [dict keys $port_clocks]]
 
-# Pin slack reads 0 where no path passes, so each port is first asked for a
-# path, in the first pass only
-set untimed [dict create]
+# Every port of the design must be in exactly one group, or its arcs would go unchecked
+set listed [expr {[llength $inputs] + [llength $outputs]}]
+if {$listed != [dict size $clock_of]
+    || $listed + [llength $clock_ports] != [llength [all_inputs]] + [llength [all_outputs]]} {
+  error "check_views: $listed ports in the groups, [llength [all_inputs]] inputs and [llength [all_outputs]] outputs"
+}
 
-proc timed {direction port clock} {
-  global untimed label
+proc clock_of {port} {
+  return [dict get $::clock_of [get_full_name $port]]
+}
+
+proc finite {value what} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "check_views: $what reads $value"
+  }
+  return [format %.4f $value]
+}
+
+# slew and loads of the check
+# They lie between the points of the models' tables, so that the check sees
+# the lookup error as well.
+set check_slew 14
+set check_loads [dict create in_ready 3 {out_valid out_last out_data[*]} 12 \
+  {reg_ack reg_rdata[*] scan_out[*]} 6]
+set_input_transition $check_slew [concat $clock_ports $inputs]
+dict for {ports load} $check_loads {
+  set_load $load [get_ports $ports]
+}
+say slew $check_slew
+
+# The SPEF is read after the loads. OpenSTA folds the port loads into the
+# nets' reduced parasitics at the first timing update and doesn't redo it
+# for a later set_load.
+read_spef $results/final.spef
+foreach port $outputs {
+  say load [get_full_name $port] [sta::format_capacitance [sta::port_ext_pin_cap $port max] 4]
+}
+
+# combinational arcs
+# Every data input in the fanin of an output, short of a register, has an arc
+# to it. The SDC's hold waivers from the resets are lifted, as the models
+# carry an early delay there too.
+unset_path_exceptions -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
+unset_path_exceptions -hold -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+set combinational 0
+foreach output $outputs {
+  foreach pin [get_fanin -to $output -startpoints_only -flat -trace_arcs enabled] {
+    set input [get_ports -quiet [get_full_name $pin]]
+    if {[llength $input] != 1 || [lsearch -exact $inputs $input] < 0} continue
+    set_input_delay 0 -clock [clock_of $input] $input
+    set_output_delay 0 -clock [clock_of $output] $output
+    foreach from_edge {rise fall} {
+      foreach to_edge {rise fall} {
+        set what "[get_full_name $input] $from_edge to [get_full_name $output] $to_edge"
+        set values {}
+        foreach side {max min} {
+          set paths [find_timing_paths -${from_edge}_from $input -${to_edge}_to $output -path_delay $side]
+          if {[llength $paths] == 1} {
+            lappend values [finite [get_property [lindex [get_property [lindex $paths 0] points] end] arrival] $what]
+          } elseif {[llength $paths] > 1} {
+            error "check_views: [llength $paths] paths from $what"
+          }
+        }
+        if {[llength $values] == 1} {
+          error "check_views: $what has one side only"
+        }
+        if {[llength $values] == 2} {
+          say arc combinational [get_full_name $output] [get_full_name $input] $from_edge $to_edge {*}$values
+          incr combinational
+        }
+      }
+    }
+    unset_input_delay -clock [clock_of $input] $input
+    unset_output_delay -clock [clock_of $output] $output
+  }
+}
+if {$combinational == 0} {
+  error "check_views: no combinational arc"
+}
+
+# setup and hold at the inputs, from an input delay of 0
+# The paths from inputs to outputs are left to the combinational arcs, or
+# their max delays would count into the setup of rst_n.
+set_false_path -from $inputs -to $outputs
+foreach port $inputs {
+  set_input_delay 0 -clock [clock_of $port] $port
+}
+foreach port $outputs {
+  set_output_delay 0 -clock [clock_of $port] $port
+}
+set untimed {}
+foreach port $inputs {
   set name [get_full_name $port]
-  if {$label eq "derated" && [llength [find_timing_paths -$direction $port -path_delay min_max]] == 0} {
-    dict set untimed $name $clock
+  set clock [clock_of $port]
+  set sides 0
+  foreach side {max min} kind {setup hold} {
+    # Pin slack reads 0 where no path passes, so each port is asked for a path first
+    if {[llength [find_timing_paths -from $port -path_delay $side]] == 0} continue
+    incr sides
+    foreach edge {rise fall} {
+      set slack [get_property $port slack_${side}_$edge]
+      set value [expr {$kind eq "setup" ? [dict get $period $clock] - $slack : -$slack}]
+      say arc $kind $name $clock $edge [finite $value "$kind of $name $edge"]
+    }
   }
-  return [expr {![dict exists $untimed $name]}]
+  if {$sides == 0} {
+    lappend untimed $name
+  }
 }
 
-proc measure {} {
-  global port_clocks period figures label
-
-  # setup and hold at the inputs, from an input delay of 0
-  dict for {clock groups} $port_clocks {
-    set_input_delay 0 -clock $clock [get_ports [dict get $groups inputs]]
-  }
-  dict for {clock groups} $port_clocks {
-    foreach port [get_ports [dict get $groups inputs]] {
-      if {![timed from $port $clock]} continue
-      foreach edge {rise fall} {
-        set setup [expr {[dict get $period $clock] - [get_property $port slack_max_$edge]}]
-        set hold [expr {-[get_property $port slack_min_$edge]}]
-        dict set figures [list setup [get_full_name $port] $clock $edge] $label $setup
-        dict set figures [list hold [get_full_name $port] $clock $edge] $label $hold
-      }
-    }
-  }
-  dict for {clock groups} $port_clocks {
-    unset_input_delay -clock $clock [get_ports [dict get $groups inputs]]
-  }
-
-  # clock to output, into an output delay of 0 and the SDC's load
-  dict for {clock groups} $port_clocks {
-    set_output_delay 0 -clock $clock [get_ports [dict get $groups outputs]]
-  }
-  dict for {clock groups} $port_clocks {
-    foreach port [get_ports [dict get $groups outputs]] {
-      if {![timed to $port $clock]} continue
-      foreach edge {rise fall} {
-        set delay [expr {[dict get $period $clock] - [get_property $port slack_max_$edge]}]
-        dict set figures [list clock_to_output [get_full_name $port] $clock $edge] $label $delay
-      }
-    }
-  }
-
-  # in_last to in_ready, the combinational arc
-  set_input_delay 0 -clock clk [get_ports in_last]
+# clock to output, from the paths that the clock launches into an output delay of 0
+foreach port $outputs {
+  set name [get_full_name $port]
+  set clock [clock_of $port]
+  set sides 0
   foreach edge {rise fall} {
-    set paths [find_timing_paths -from [get_ports in_last] -${edge}_to [get_ports in_ready] -path_delay max]
-    if {[llength $paths] != 1} {
-      error "check_views: [llength $paths] paths from in_last to a $edge at in_ready"
+    set values {}
+    foreach side {max min} {
+      set paths [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side]
+      if {[llength $paths] == 1} {
+        lappend values [finite [get_property [lindex [get_property [lindex $paths 0] points] end] arrival] \
+          "$side clock to output of $name $edge"]
+      }
     }
-    set delay [expr {[dict get $period clk] - [get_property [lindex $paths 0] slack]}]
-    dict set figures [list combinational in_ready in_last $edge] $label $delay
+    if {[llength $values] == 2} {
+      say arc clock_to_output $name $clock $edge {*}$values
+      incr sides
+    } elseif {[llength $values] == 1} {
+      error "check_views: clock to output of $name $edge has one side only"
+    }
   }
-  unset_input_delay -clock clk [get_ports in_last]
-  dict for {clock groups} $port_clocks {
-    unset_output_delay -clock $clock [get_ports [dict get $groups outputs]]
+  if {$sides == 0} {
+    lappend untimed $name
   }
 }
 
-# Flat timing with the SDC's derates, then without them as the model is built
-set figures [dict create]
-set label derated
-measure
-unset_timing_derate
-set label nominal
-measure
-
-dict for {name clock} $untimed {
-  say untimed $name $clock
-}
-dict for {key values} $figures {
-  if {[dict keys $values] ne {derated nominal}} {
-    error "check_views: $key measured as $values"
-  }
-  say arc {*}$key [format %.4f [dict get $values derated]] [format %.4f [dict get $values nominal]]
+foreach name $untimed {
+  say untimed $name
 }
 say end
 close $out

@@ -25,9 +25,9 @@ proc read_text {path} {
   return $text
 }
 
-# timing model of one corner
-# Each corner is written in a session of its own with only its libraries, because
-# with several corners loaded the fast model takes the slow clock-to-output.
+# timing models of one corner
+# Each corner is measured in a session of its own with only its libraries,
+# because with several corners loaded the fast model takes the slow values.
 if {$step in {SS TT FF}} {
   switch $step {
     SS { set libraries $::env(SLOW_LIB_FILES) }
@@ -40,23 +40,30 @@ if {$step in {SS TT FF}} {
   read_db $results/final.odb
   set ::clock_tree_built 1
 
-  # The SDC's driving cell would be counted into every arc of the model, so a
-  # run-time copy without it is read. The chip times its own drivers.
+  # The SDC's driving cell would be counted into every arc, so a run-time copy
+  # goes without it, and the chip times its own drivers. The port delays go
+  # too, because the arcs are measured from ideal inputs into bare outputs.
   set constraints [read_text $::env(FLOW_SDC)]
   set removed [regsub -all -line {^set_driving_cell .*$} $constraints "" constraints]
   if {$removed != 1} {
     error "views: $removed set_driving_cell lines in $::env(FLOW_SDC), 1 expected"
   }
+  foreach command {set_input_delay set_output_delay} {
+    if {[regsub -all -line "^$command .*\$" $constraints "" constraints] == 0} {
+      error "views: no $command in $::env(FLOW_SDC)"
+    }
+  }
   write_text $work/molonglo_func_model.sdc $constraints
   read_sdc $work/molonglo_func_model.sdc
   read_spef $results/final.spef
 
-  write_timing_model -library_name molonglo_$step $work/molonglo_$step.lib
-  write_text $views/molonglo_$step.lib [join [list \
-    "/* Molonglo-FPC timing model at $step" \
-    "   $generator" \
-    "   The arcs carry no on-chip variation, which write_timing_model sets aside. */" \
-    [read_text $work/molonglo_$step.lib]] "\n"]
+  # The model writer gives the skeleton: pins, capacitances, area and clock
+  # insertion. It sets the derates aside, so its arcs are replaced by those
+  # that characterize.tcl measures with them.
+  write_timing_model -library_name molonglo_$step $work/writer_$step.lib
+  set spef_file $results/final.spef
+  set arcs_file $work/molonglo_$step.arcs
+  source [file join [file dirname [info script]] characterize.tcl]
   exit
 }
 
