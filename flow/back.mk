@@ -43,10 +43,17 @@ $(FLOW_RESULTS)/cts.odb: $(FLOW_STAMPS)/cts.sha256 $(FLOW_RESULTS)/stitch.odb
 $(FLOW_RESULTS)/route.odb: $(FLOW_STAMPS)/route.sha256 $(FLOW_RESULTS)/cts.odb
 	(time $(RUN_OPENROAD) flow/scripts/route.tcl) 2>&1 | tee $(FLOW_LOGS)/route.log > /dev/null
 
-# A database without misses is copied with the routed database's date, so the
-# stage touches it to stay newer than its stamp.
-$(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_RESULTS)/route.odb
-	(time $(RUN_OPENROAD) flow/scripts/eco.tcl) 2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
+# A database without misses is copied with its input's date, so each round
+# touches its result to stay newer than the stamp. The full detailed route of
+# a round can take back a few ps of the hold that it repaired (run r17: one
+# endpoint from +10.0 to +0.8 ps at FF), so a second round repairs what the
+# first one left below the target.
+$(FLOW_RESULTS)/eco_1.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_RESULTS)/route.odb
+	(time ECO_INPUT=route ECO_OUTPUT=eco_1 $(RUN_OPENROAD) flow/scripts/eco.tcl) 2>&1 | tee $(FLOW_LOGS)/eco_1.log > /dev/null
+	touch $@
+
+$(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco.sha256 $(FLOW_RESULTS)/eco_1.odb
+	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco $(RUN_OPENROAD) flow/scripts/eco.tcl) 2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
 	touch $@
 
 $(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_RESULTS)/eco.odb

@@ -1,6 +1,8 @@
 # Molonglo-FPC timing ECO on the routed database, judged on extracted parasitics
 source [file join [file dirname [info script]] load.tcl]
-read_db $results/route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $results/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(SET_RC_TCL)
@@ -49,9 +51,9 @@ proc slack_summary {label} {
 # database is never written after it. Run r06 wrote one and lost them, which
 # gave thousands of corner-spacing and via-enclosure errors at sign-off.
 define_process_corner -ext_model_index 0 X
-extract eco_before
+extract ${output}_before
 lassign [slack_summary "Before ECO"] worst_setup worst_hold
-set electrical [electrical_violations eco_electrical_before]
+set electrical [electrical_violations ${output}_electrical_before]
 puts "Before ECO: $electrical slew, load and fanout violations at either corner"
 
 # Hold below 6 ps counts as a miss, because a chip that times sixteen copies
@@ -61,7 +63,7 @@ set hold_target 6.0
 set forced [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
 if {$worst_setup >= 0 && $worst_hold >= $hold_target && $electrical == 0 && !$forced} {
   puts "ECO: no setup, hold or electrical miss, database unchanged"
-  file copy -force $results/route.odb $results/eco.odb
+  file copy -force $results/$input.odb $results/$output.odb
   exit
 }
 
@@ -90,7 +92,7 @@ check_placement -verbose
 # wires already there, so keeping the untouched wires gave over 600,000
 # violations on a test of the run r03 database. Every signal wire goes, and
 # the guides of the incremental global route are kept.
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 set changed 0
 foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
@@ -111,13 +113,13 @@ foreach net [$block getNets] {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 detailed_route \
-  -output_drc $reports/eco_drc.rpt \
+  -output_drc $reports/${output}_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
 global_connect
 report_design_area
-write_db $results/eco.odb
+write_db $results/$output.odb
 
-extract eco_after
+extract ${output}_after
 slack_summary "After ECO"
-puts "After ECO: [electrical_violations eco_electrical_after] slew, load and fanout violations at either corner"
+puts "After ECO: [electrical_violations ${output}_electrical_after] slew, load and fanout violations at either corner"
