@@ -46,10 +46,9 @@ views:
 	cp $(FLOW_RESULTS)/final.v $(VIEW_DIR)/molonglo.v
 	cp $(FLOW_RESULTS)/final.spef $(VIEW_DIR)/molonglo.spef
 	cp $(FLOW_RESULTS)/final.gds $(VIEW_DIR)/molonglo.gds
-	cp flow/constraints/molonglo_func.sdc flow/constraints/molonglo_shift.sdc $(VIEW_DIR)/
+	$(MAKE) --no-print-directory view-sdc VIEW_RUN='$(VIEW_RUN)'
 	for view in molonglo.lef molonglo_scan.txt $(VIEW_CORNERS:%=molonglo_%.lib) $(VIEW_CORNERS:%=molonglo_%_early.lib) \
-	  molonglo.v molonglo.spef \
-	  molonglo.gds molonglo_func.sdc molonglo_shift.sdc; do \
+	  $(VIEW_SDC_CASES:%=molonglo_%.sdc) molonglo.v molonglo.spef molonglo.gds; do \
 	  test -s $(VIEW_DIR)/$$view || { echo "views: $$view is missing"; exit 1; }; \
 	done
 	ls -l $(VIEW_DIR)
@@ -99,6 +98,7 @@ views-check:
 	  --report $(VIEWS_CHECK_DIR)/views_check.rpt > /dev/null || true
 	grep -E '^(PASS|FAIL|NOTE|VIEWS)' $(VIEWS_CHECK_DIR)/views_check.rpt
 	grep -q '^VIEWS CHECK PASS' $(VIEWS_CHECK_DIR)/views_check.rpt
+	$(MAKE) --no-print-directory view-sdc-check
 
 # bad inputs
 # The check must fail a copy of the abstract with one pin moved 0.864 um
@@ -146,4 +146,7 @@ views-check-bad: $(VIEWS_FIGURES)
 	test "$$(grep '^FAIL' $(VIEWS_BAD_DIR)/late_only.rpt | cut -d: -f1)" = "FAIL reading_SS"
 	@grep -h '^FAIL' $(VIEWS_BAD_DIR)/moved_pin.rpt $(VIEWS_BAD_DIR)/shifted_arc.rpt $(VIEWS_BAD_DIR)/shifted_hold.rpt \
 	  $(VIEWS_BAD_DIR)/slow_outputs.rpt $(VIEWS_BAD_DIR)/late_only.rpt
+	$(MAKE) --no-print-directory view-sdc-check-bad
 	@echo "views-check rejected every bad input"
+
+-include flow/view_sdc.mk

@@ -170,3 +170,7 @@ built = "build/flow/views/molonglo_*.lib"
 [[rebuilt]]
 committed = "views/molonglo_scan.txt"
 built = "build/flow/views/molonglo_scan.txt"
+
+[[rebuilt]]
+committed = "views/molonglo_*.sdc"
+built = "build/flow/views/molonglo_*.sdc"
