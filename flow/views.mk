@@ -8,7 +8,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # The run's name goes into every view's header. It must not change between
 # two builds of one commit, since sign-off compares committed views with built
 # ones. The committed views are those of the release run.
-VIEW_RUN ?= r16
+VIEW_RUN ?= r18
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS := 4
