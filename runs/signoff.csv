@@ -6,16 +6,16 @@ molonglo,bench_latency_cycles,39
 molonglo,bench_latency_spread,0
 molonglo,bench_stall_in_ready_fall_width512,1131
 molonglo,bench_stall_in_ready_fall_width8,682
-molonglo,cell_area_um2,7865.22
+molonglo,cell_area_um2,7553.55
 molonglo,core_area_um2,19659
 molonglo,die_area_um2,20961.6
 molonglo,excepted_endpoints,336
 molonglo,exceptions,32
-molonglo,hold_slack_ns,0.007277
+molonglo,hold_slack_ns,0.009026
 molonglo,max_delays_ns,11.176
 molonglo,period_ns,1.176
-molonglo,power_mw,58.1432
-molonglo,setup_slack_ns,0.034919
+molonglo,power_mw,57.7666
+molonglo,setup_slack_ns,0.036019
 molonglo,synth_cells,50774
 molonglo,timed_endpoints,34490
-molonglo,wire_length_um,287304
+molonglo,wire_length_um,292839
