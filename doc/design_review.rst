@@ -305,3 +305,74 @@ only 384 words, and the FIFO's queue is now two words.
        LANES 7 and 8 are only linted, not verified, and would need this
        looked at first.
      - not reachable at six lanes; +test=freeze checks the rule
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (scan order from the clock tree, the kit's hold
+cells, standalone hand-off SDCs and timing models that are not optimistic)
+was reviewed before any of it was built. The review found five faults, and
+the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A single release run. Standard-cell area and the timing models move by
+       more than the 2% that the record check allows against the figures of
+       release 1.0, and the committed views name their run, so the record
+       and rebuilt checks would fail.
+     - serious
+     - Two passes. The release content is built once, its views are
+       committed and its figures recorded with ``--record``, and then one
+       ``make signoff`` of a clean checkout of that commit is followed by
+       ``--release`` on the same build.
+     - runs r18 (views and record) and r18 (release run), record
+       ``r18_release.rst``
+   * - H2
+     - A one-sided model check. It passes a model that is uselessly
+       pessimistic (the ``in_last`` to ``in_ready`` arc 70 ps high) and lets
+       every hold arc be 2 ps optimistic.
+     - serious
+     - A two-sided band against flat derated timing, with the table-lookup
+       error on the pessimistic side, and three bad inputs: a hold arc 20 ps
+       optimistic, a setup arc 20 ps pessimistic and an FF model with the SS
+       clock-to-output.
+     - ``make views-check`` and ``make views-check-bad``
+   * - H3
+     - Comparing worst slack, endpoint count and worst path between the view
+       SDC and the flow's SDC cannot see a wrong budget on a port that is on
+       no worst path.
+     - serious
+     - Every port's delay, clock, reference pin and slack, rise and fall, min
+       and max, in both modes at SS and FF, and the exceptions, are compared.
+       A budget 10 ps off on a port off every worst path and a changed
+       ``-min`` must fail.
+     - ``make views-check`` and ``make views-check-bad``
+   * - H4
+     - The reference pin of the port budgets depends on the corners that a
+       session loads, and in shift mode on the flops that are timed. A mean
+       over the free flops alone would be 314.1 ps at SS, against about
+       299.6 ps over all flops (run r16).
+     - serious
+     - One pin, chosen in a functional-mode session with SS, TT and FF
+       loaded, is written into both modes' SDCs. Each corner's offset from
+       the mean arrival is in the header, and ``make views`` fails if any is
+       over 1 ps.
+     - ``make views``, header of the view SDCs
+   * - H5
+     - Sign-off has no hold-cell figure, and a target that is listed as
+       pending makes ``--release`` impossible.
+     - minor
+     - The hold-cell bounds are held by ``make hold-buffers``, which fails
+       when either is missed. The area and power goals were committed before
+       the first attempt. A release with a missed target of its own would end
+       ``SIGNOFF OPEN`` and say so.
+     - ``make hold-buffers``, ``[[goal]]`` entries ``cell_area_um2`` and
+       ``power_mw``

@@ -59,8 +59,11 @@ attempt keeps 10 ps there and lets the ECO stage, which already times the
 routed design on extracted parasitics, treat hold below 6 ps as a miss and
 repair it to a 10 ps margin. It found 288 endpoints and reported 92 hold
 buffers inserted, while the cell count by name (``make cell-counts``) rose by
-285 hold buffers from the routed to the final database, a difference we did
-not trace. The full detailed route that follows ended with 0 violations::
+285 hold buffers from the routed to the final database. Record
+``r17_hold.rst`` traces the difference to the resizer's own count, which is
+set back to zero whenever a buffer is backed out for setup or slew, so the log
+line gives only the buffers inserted after the last back-out. The full
+detailed route that follows ended with 0 violations::
 
   Before ECO, corner fast: setup WNS 125.0 ps, hold WNS 3.2 ps
   ECO: 428 cells new or changed
