@@ -333,8 +333,8 @@ the plan was changed for each.
        committed and its figures recorded with ``--record``, and then one
        ``make signoff`` of a clean checkout of that commit is followed by
        ``--release`` on the same build.
-     - runs r18 (views and record) and r18 (release run), record
-       ``r18_release.rst``
+     - run r17 (views and record) and run r18 (release run), records
+       ``r17_hold.rst`` and ``r18_release.rst``
    * - H2
      - A one-sided model check. It passes a model that is uselessly
        pessimistic (the ``in_last`` to ``in_ready`` arc 70 ps high) and lets
@@ -361,11 +361,13 @@ the plan was changed for each.
        over the free flops alone would be 314.1 ps at SS, against about
        299.6 ps over all flops (run r16).
      - serious
-     - One pin, chosen in a functional-mode session with SS, TT and FF
-       loaded, is written into both modes' SDCs. Each corner's offset from
-       the mean arrival is in the header, and ``make views`` fails if any is
-       over 1 ps.
-     - ``make views``, header of the view SDCs
+     - No single pin serves: in functional mode each corner picks another
+       pin, and in shift no register lies within 1 ps of the mean at TT and
+       FF (2.5 and 2.3 ps in run r18). So each mode and corner gets an SDC
+       of its own with the pin that sign-off's helper picks in that session,
+       its offset from the mean in the header, and the views check proves
+       that the pin, every port delay and every slack equal sign-off's.
+     - ``make views`` and ``make views-check``, headers of the view SDCs
    * - H5
      - Sign-off has no hold-cell figure, and a target that is listed as
        pending makes ``--release`` impossible.

@@ -3,7 +3,7 @@ Molonglo-FPC integration
 =========================
 
 Molonglo-FPC is a flat ASAP7 block with a die of 202.176 x 103.680 um (run
-r16, release 1.0). It takes BF16 tensor rows on its west edge and sends
+r18, release 1.1). It takes BF16 tensor rows on its west edge and sends
 fixed-rate code words to the fabric on its east edge, and it is set up through
 a small register port on its north edge. This note covers what the chip needs
 to place, clock, reset, power and program the block. The port behaviour is in
@@ -49,19 +49,19 @@ Clock          Functional mode   Shift mode    Notes
 The insertion delay from each clock pin to the block's registers and SRAMs
 is measured on the final database with its extracted parasitics by ``make
 clock-insertion``, one corner per session. The figures are the rising-edge
-arrival midway between early and late, in ps (run r16). The chip balances
+arrival midway between early and late, in ps (run r18). The chip balances
 its own tree to the mean of each clock, and the spread inside the block is
 already in the block's own timing.
 
 ===========  ======================  =====================  =====================
 Clock        Sinks                   SS min / mean / max    FF min / mean / max
 ===========  ======================  =====================  =====================
-``clk``      1,019 free flops        291.3 / 314.1 / 352.0  165.0 / 180.6 / 210.9
-``clk``      7,213 gated flops       261.5 / 297.5 / 319.6  150.7 / 175.1 / 190.8
-``clk``      10 SRAM clock pins      258.9 / 289.5 / 306.0  150.9 / 174.5 / 188.9
-``clk``      164 ``in_*`` registers  291.3 / 294.5 / 334.7  165.0 / 169.0 / 198.0
-``clk``      70 ``out_*`` registers  292.9 / 297.8 / 345.7  170.6 / 174.3 / 206.1
-``clk_reg``  30 flops                52.4 / 52.8 / 53.3     30.7 / 31.2 / 31.6
+``clk``      1,019 free flops        293.7 / 317.8 / 355.9  165.7 / 182.5 / 213.6
+``clk``      7,213 gated flops       264.7 / 300.2 / 322.0  151.6 / 176.5 / 190.6
+``clk``      10 SRAM clock pins      260.9 / 293.2 / 309.8  151.3 / 176.3 / 190.7
+``clk``      164 ``in_*`` registers  293.7 / 297.2 / 339.1  165.7 / 170.1 / 200.2
+``clk``      70 ``out_*`` registers  294.9 / 299.9 / 349.6  171.3 / 175.1 / 208.3
+``clk_reg``  30 flops                52.4 / 52.8 / 53.3     30.8 / 31.2 / 31.7
 ===========  ======================  =====================  =====================
 
 The two clocks need no phase relation. The configuration crossing relies on
@@ -106,7 +106,7 @@ functional mode chain 8 keeps 5 ns against ``clk_reg``.
 ``in_ready`` depends combinationally on ``in_last`` within the cycle. The
 producer must therefore not form ``in_last`` from ``in_ready`` in the same
 cycle, or the two would make a loop. Inside the block this path gets
-1,176 - 470 - 470 - 35 = 201 ps, and in run r16 it keeps +63.7 ps at SS. A timing
+1,176 - 470 - 470 - 35 = 201 ps, and in run r18 it keeps +64.0 ps at SS. A timing
 model of the block must carry it as a combinational arc.
 
 Register driver sequences
@@ -161,8 +161,8 @@ straps that feed the rows and the SRAM pins.
 
 The block's static IR drop is held to 3% of the supply on each rail. The
 analysis takes every M9 strap as an ideal source along its whole length, so
-the figure is the block's own drop from its pins. In run r16 it is 1.51% on
-VDD and 1.27% on VSS, with 58.1 mW in the workload run at TT. The chip's drop
+the figure is the block's own drop from its pins. In run r18 it is 1.51% on
+VDD and 1.27% on VSS, with 57.8 mW in the workload run at TT. The chip's drop
 down to those straps adds to it, and with bumps far from the straps it can be
 the larger part, because M9 is thin. The chip must hold its own share so that
 the sum stays within its budget.
@@ -175,7 +175,7 @@ estimates.
 ==============================  ==================  =====================
 Power at TT, workload run       One instance        Sixteen instances
 ==============================  ==================  =====================
-total                           58.1 mW             930 mW
+total                           57.8 mW             924 mW
 SRAM macros (estimate)          39.7 mW             635 mW
 clock network                   5.2 mW              83 mW
 leakage                         0.9 mW              14 mW
@@ -190,7 +190,10 @@ Scan
 
 There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on
 ``clk`` and hold 1,029 flops each, and chain 8 is on ``clk_reg`` and holds 30
-(run r16). Shift with ``scan_en`` at 1 and both clocks at 10 ns, each chain on
+(run r18). From release 1.1 the chains follow the clock tree: the flops on
+one clock leaf are neighbours in a chain, so 7,633 of the 8,253 links between
+flops join two flops on one leaf. The order differs from release 1.0, and
+the scan table of the views gives it. Shift with ``scan_en`` at 1 and both clocks at 10 ns, each chain on
 its own clock, and connect the chip's chains to the ports in any order. Every
 scan flop stores SI inverted at QN, and there is no inverter between flops, so
 a bit leaves a chain inverted once for each flop it passed. Chains 0 to 7 thus
@@ -204,8 +207,8 @@ Views handed over
 =================
 
 ``make views`` writes every view from the final database that sign-off judged,
-and ``make signoff`` runs it. The abstract, the three timing models and the
-scan table of release 1.0 are also committed in ``views``, and sign-off
+and ``make signoff`` runs it. The abstract, the timing models, the SDCs and
+the scan table of the release are also committed in ``views``, and sign-off
 checks that the build gives them again. The netlist, SPEF and GDS are built
 only. The release notes give their sizes and checksums.
 
@@ -215,10 +218,14 @@ View                    Corner        Contents and limits
 LEF abstract            none          outline, signal pins on their edges and layers,
                                       VDD and VSS on M9, the whole outline
                                       obstructed on M1 to M8
-Liberty models          SS, TT, FF    boundary arcs of each port, with the ``in_last``
-                                      to ``in_ready`` arc, each corner written alone
-                                      with its own libraries. The inputs are ideal,
-                                      so the chip times its own drivers
+Liberty models          SS, TT, FF    a late model (``molonglo_SS.lib``) and an early
+                                      model (``molonglo_SS_early.lib``) for each
+                                      corner, boundary arcs of every port with the
+                                      derates of the SDC, without clock uncertainty
+                                      and driving cell
+SDC                     SS, TT, FF    plain SDC of each mode and corner
+                                      (``molonglo_func_SS.sdc`` and so on), with the
+                                      reference pin of the port budgets written out
 scan table              none          each chain's ports, clock, length, flop order
                                       and data polarity
 netlist                 none          final Verilog netlist with the scan chains,
@@ -226,25 +233,75 @@ netlist                 none          final Verilog netlist with the scan chains
 SPEF                    every corner  parasitics of the routed block. The kit has
                                       one set of extraction rules, so one SPEF
                                       serves each corner
-SDC                     every corner  constraints of the functional and shift modes
 GDS                     none          the block's layout. The kit's SRAM macros have
                                       no layout, so their cells are empty
 ======================  ============  ==============================================
 
-The views check of the project holds the abstract to the die and to every pin
-of the layout, and each model's boundary arcs to flat timing of the final
-database, within 2 ps. The models carry no on-chip variation, because the
-model writer sets the derates aside, and they give one clock-to-output value,
-the late one, which a top also reads for hold. Flat timing of the block with
-its own derates is up to 28 ps over the models' setup arcs and 23 ps over
-their hold arcs at SS, and up to 16 and 14 ps at FF (run r15's database, the
-same as r16's). A chip that times sixteen copies with the models must add its
-own derates at their ports, or time the copies flat with the netlist and SPEF.
+Timing models
+-------------
+
+A chip reads the late model of a corner with ``read_liberty -max`` and the
+early one with ``read_liberty -min``. The timer then takes the late
+clock-to-output and combinational delays for setup and the early ones for
+hold. Both files hold the same setup and hold arcs. We write two files because
+OpenSTA keeps only the first of two timing groups between the same pins and
+ignores ``min_delay_flag``. A chip that reads the late model alone gets the
+late clock-to-output for hold as well, which is optimistic.
+
+The model writer of the flow sets the SDC's derates aside, so it gives only
+the skeleton of each model: pins, capacitances, area and the clock insertion.
+Every boundary arc is our own characterisation. OpenSTA times the final
+database with the SDC's derates and propagated clocks, one corner a session,
+at clock slews of 5 to 80 ps, data slews of 5 to 160 ps and loads of 1 to
+32 fF. The arcs leave out the clock uncertainty (35 ps setup, 8 ps hold) and
+the driving cell, which the chip sets for itself. Every table is moved 1 ps
+to its pessimistic side, which covers the 0.57 ps that linear lookup erred
+between the grid points. The early arcs from ``rst_n`` and ``rst_reg_n`` are
+measured although the SDC waives hold there, and the chip must set its own
+waivers. The models carry no internal paths and no power. Their clock
+insertion is the model writer's, without derates, so a chip must time them
+with propagated clocks, because with ideal clocks OpenSTA moves every arc by
+that insertion.
+
+The views check measures flat timing again at a slew of 14 ps and at loads of
+3, 12 and 6 fF (``in_ready``, ``out_*``, ``reg_*``), which lie between the
+grid points, and holds every arc within 2 ps of it on the pessimistic side:
+setup, hold and late delays between flat timing and 2 ps above it, early
+delays between 2 ps below it and flat timing. The ``in_last`` to ``in_ready``
+arc stays within 1 ps of its flat delay, so the 201 ps budget keeps its
+margin.
+
+SDCs
+----
+
+The view SDCs are the flow's constraints as plain SDC, which a chip's timer
+reads without the sign-off command. Every clock, uncertainty, derate, case
+analysis, driving cell, load, exception and port budget is kept. The port
+budgets count from the clock arrival at one register clock pin, the one that
+the sign-off helper picks in that mode and corner: the register nearest the
+mean arrival over the registers that the timer clocks. The pin differs from
+corner to corner, so each mode has one SDC for each corner, and the header of
+each gives its pin, the mean and the pin's offset from it. In functional mode
+the pins lie within 0.02 ps of the mean (run r18). In shift mode the clock
+gates pass no rising edge in the timer, so the mean counts only the 1,019
+ungated flops of ``clk``, which arrive in two groups, and the pin nearest it
+is 2.5 ps off at TT and 2.3 ps at FF. A chip that wants the shift budgets
+against the mean itself must move them by that offset.
+
+The views check reads each mode at SS, TT and FF twice, the flow's SDC as
+sign-off reads it and the view SDC as a chip reads it, each in a session of
+its own. It compares every port's delays, rise and fall, min and max, with
+their clock and reference pin, every exception and the slack at every port.
+
+Limits
+------
+
 Flat timing of several copies reads hold inside a copy a few ps worse than the
-block alone. The block keeps +7.3 ps of hold at FF for that (run r16).
+block alone. The block keeps +9.0 ps of hold at FF for that (run r18). Its
+hold is repaired with the kit's hold cell HB4xp67, which the flow allows for
+hold repair alone, and the final layout holds 1,000 of them (102 um2). A chip
+that repairs hold at its own level may find them on the block's short paths
+in the netlist, under names that start with ``hold``.
 
 Every timing figure that rests on the SRAM macros is an estimate, because the
-kit gives them one typical timing view, which the flow derates by 10%. The
-SDC copies set the port budgets from the mean clock arrival at the block's
-registers through the sign-off command's helper (``at_mean_arrival``), which a
-chip without that command replaces with the insertion delays above.
+kit gives them one typical timing view, which the flow derates by 10%.

@@ -2,6 +2,136 @@
 Molonglo-FPC release notes
 ==============================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with the hold repair brought back to what the
+design needs and hand-off views that a chip team can read as they are. The
+RTL (commit e64ab0f), outline, macro places, pins, port budgets, uncertainty
+and derates are those of release 1.0. The release content is commit
+eeb4c3b, and every figure below comes from run r18, one ``make signoff``
+of a clean checkout of that commit, followed by ``signoff run --release`` on
+the same build. Run r18 ended ``SIGNOFF PASS`` in the ordinary
+run and again with ``--release``, 31 checks passed each time, with every own
+check and its bad input passing. Commit {R_RECORD} records the run, with
+the excerpts of both verdicts in ``runs``.
+
+Changes and their reasons
+-------------------------
+
+* The scan chains are stitched again once the clock tree is built, before any
+  hold repair, with the flops of one clock leaf next to each other. In
+  release 1.0 most links joined flops on different leaves, and every hold
+  buffer on a scan link sat on such a link (record ``r17_hold.rst``).
+* The kit's hold cells (HB1xp67 to HB4xp67), which the stock don't-use list
+  bars, are freed for hold repair alone. One HB4xp67 gives the delay that
+  took a chain of up to six BUFx2.
+* The ECO stage runs a second round on fresh extraction, because the full
+  detailed route of a round took up to 9 ps of hold back from an endpoint
+  whose driver lost load to a hold cell.
+* The timing models are our own characterisation of flat timing with the
+  SDC's derates, a late and an early model for each corner, every arc within
+  2 ps of flat timing on its pessimistic side. Measured by the new check, the
+  release-1.0 models were up to 29 ps optimistic on setup and 24 ps on hold at
+  SS.
+* The view SDCs are plain SDC, one for each mode and corner, with the
+  reference pin of the port budgets written out. The release-1.0 SDCs sourced
+  the sign-off command's helper by a path of the build machine.
+* ``make hold-buffers`` reports the hold cells by the class of the sink they
+  delay and holds the release to half of release 1.0's count and area.
+
+Targets and results
+-------------------
+
+=========================  ===================================  =====================  ==========================
+Target                     Required                             Release 1.0 (r16)      Release 1.1 (r18)
+=========================  ===================================  =====================  ==========================
+hold cells at final        at most half of 1.0 (2,844 cells,    5,688 cells,           1,000 cells, 102.1 um2,
+                           207.3 um2)                           414.7 um2              all HB4xp67
+standard-cell area         below 7,865 um2                      7,865.2 um2            7,553.5 um2
+power, workload at TT      not above 58.14 mW                   58.14 mW               57.77 mW
+setup at SS                +25 ps kept                          +34.9 ps               +36.0 ps
+``in_last`` to             201 ps budget                        +63.7 ps               +64.0 ps
+``in_ready`` at SS
+hold at FF, func/shift     +6 ps kept                           +7.3 / +8.6 ps         +9.0 / +9.0 ps
+hold at SS, func/shift     +6 ps kept                           +15.2 / +15.2 ps       +14.4 / +14.4 ps
+worst lane loop at SS      met, no exception                    +436.4 ps              +432.9 ps
+latency, spread            at most 41 cycles, constant          39, 0                  39, 0
+cycles per block x LANES   16                                   16.000                 16.000
+static IR drop             2.7% a rail kept                     1.51% VDD, 1.27% VSS   1.51% VDD, 1.27% VSS
+SLVT share                 at most 35%                          8.82%                  9.63%
+slew, load, fanout         Liberty and SDC limits               0 over                 0 over at SS, TT and FF
+router violations          0, M2 to M7                          0                      0
+die area                   20,950 to 20,970 um2                 20,962 um2             20,962 um2
+standard cells at final    none                                 55,935                 51,251
+sign-off                   SIGNOFF PASS                         ordinary and           ordinary and
+                                                                ``--release``          ``--release``, 31 passed
+=========================  ===================================  =====================  ==========================
+
+Views
+-----
+
+The committed views are in ``views``, with a header that names their
+generator and run r18. They were made from the build of run r17, whose
+content is that of the release, and run r18 rebuilt them equal. The netlist,
+SPEF and GDS are built by ``make views`` and are not committed.
+
+==========================  ===========  ================================================================
+File                              Bytes  SHA-256
+==========================  ===========  ================================================================
+molonglo.lef                     46,411  830531ca3d47291c2d959dd002d6d9c4e1491ead6ddcc799b52b8c3b97c1bee6
+molonglo_SS.lib                 628,178  07419473899c9aef811f18452a71b4d4f22278ad2e3516cbe9f4f369e124d0a3
+molonglo_SS_early.lib           627,734  75aaecdbb4cab1b8a5674f57dc8fcbb8fe271ce3dff7a1949ea921e0242d6590
+molonglo_TT.lib                 623,429  6044a889860342ae63ed980111063bd1579a1cfb30f45fd632aa11f0acacc44d
+molonglo_TT_early.lib           623,173  3a965356c1682b96d1ed6a26261d60677150ecdf3095f1cb2d340073cc8012dc
+molonglo_FF.lib                 616,789  ddeaed8772d76540331195258083ca0269b558aacc48ff9e0e69c5cf6ee84989
+molonglo_FF_early.lib           616,215  4ddd8014689c98e2ecc8f24609a170655648289779f80d7af80a3d2e8be1587b
+molonglo_func_SS.sdc              8,449  351efac27f064a06ca3929e10c440f66f3fefbcfad208ec71ebf8a2b92e44942
+molonglo_func_TT.sdc              8,488  f88abab7eebda83c1845ae7c1c9437029d3c4d0adee8ef415130979080a96c28
+molonglo_func_FF.sdc              8,455  0ae8e0d702dd9fb9be96a083500f3b97658d228598dcee177c5a6503f52666fd
+molonglo_shift_SS.sdc             6,561  b4cb401ba4fee8c49c302bd2a08bc5cd09371685f7fd48e6d28aa71c37b87df0
+molonglo_shift_TT.sdc             6,661  0e80d14e4d22ef30bf33abde06274f822a8b3f90cf760d9ce055be07c8cb898b
+molonglo_shift_FF.sdc             6,621  cbb345565b5cd8bebfe847a90144a95e93e8ad4978793d2be9cc0eab2206be93
+molonglo_scan.txt               656,476  fbf2ae6421c9b200d76f027407a5531088ead8b1cd631f7579054db33507053b
+molonglo.v                    6,381,678  d4e70e697497206ea07a05ba7efb387f0d8855f45d5e414460a28fc05475726d
+molonglo.spef                79,652,020  53d45ee2a50a217b4bcd89a7a7c05996b8ef8ced983388c86bcf06f8151015b1
+molonglo.gds                 71,336,688  07c62f4d855e3b8b5bd82c4b05d0bfe70ee66ae17105c3b4d60bdb618ecb79b8
+==========================  ===========  ================================================================
+
+The GDS of run r18 equals that of run r17, the build of the same content from
+the stitched database of a fresh release-1.0 build, and the committed views
+equal those that r17's build gave. The SPEF carries the date of its
+extraction, so its checksum is that of run r18 alone.
+
+Open items and known weaknesses
+-------------------------------
+
+* In shift mode the clock gates pass no rising edge in the timer, so the
+  sign-off helper's mean arrival of ``clk`` counts the 1,019 ungated flops
+  only. They arrive in two groups, and the pin nearest the mean lies up to
+  2.5 ps off it. The view SDCs carry the pin that sign-off times against,
+  and their headers give the offset.
+* The view SDCs are one file for each mode and corner, because the helper's
+  pin differs from corner to corner and no single pin lies within 1 ps of
+  every corner's mean in shift.
+* The timing models leave out clock uncertainty, internal paths and power,
+  and their clock insertion is the model writer's without derates. A chip
+  must read the early model with ``read_liberty -min`` and time them with
+  propagated clocks.
+* Most of the remaining hold cells (671 of 1,000) delay logic ahead of flop D
+  pins and SRAM write data, whose hold needs are as in release 1.0.
+* The SPEF carries its date, so its checksum differs between builds.
+* Every open item of release 1.0 below stands, except the models' missing
+  on-chip variation, which release 1.1 closes.
+
+Release 1.0 from its commit
+---------------------------
+
+Release 1.0 stays buildable. A clean checkout of commit dbc5b74 with
+``make signoff`` rebuilds it, and its GDS has the SHA-256 below (runs r16 and
+r16b, and again in the fresh build that run r17 started from):
+8e78116d9dd237f84090fac148f1bbdcf1a4d6b6fd808107dbd1a3c3ec704941.
+
 Release 1.0
 ===========
 

@@ -30,6 +30,10 @@ r14 (r14_signoff.rst)   e64ab0f      GDS (11)        +32.5    0.0      +3.2    0
 r15 (r15_margins.rst)   e64ab0f      GDS (12)        +34.9    0.0      +7.3    0         0      11,879
 r16 (r16_release.rst)   e64ab0f      GDS (13)        +34.9    0.0      +7.3    0         0      11,879
 r16b (r16_release.rst)  e64ab0f      GDS (14)        n/a      n/a      n/a     0         n/a    11,879
+r17 (r17_hold.rst)      e64ab0f      GDS (15)        +36.0    0.0      +9.0    0         0      11,568
+r17a (r17_hold.rst)     e64ab0f      CTS (16)        n/a      n/a      n/a     n/a       n/a    11,557
+r17b (r17_hold.rst)     e64ab0f      CTS (16)        n/a      n/a      n/a     n/a       n/a    11,782
+r18 (r18_release.rst)   e64ab0f      GDS (17)        +36.0    0.0      +9.0    0         0      11,568
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -62,7 +66,16 @@ FIFO banks' M7 straps and the ECO stage's hold target, and its sign-off with
 one ``make signoff`` of a clean checkout of release 1.0 (commit dbc5b74),
 followed by ``signoff run --release`` on the same build, and its verdicts are
 the ones that the README and the release notes report. (14) r16b is a second
-clean build of the same commit to GDS, whose GDS equals r16's.
+clean build of the same commit to GDS, whose GDS equals r16's. (15) r17 took
+a fresh build of the release-1.0 content (its GDS equal to r16's) from the
+stitched database through GDS with the scan order of the clock tree, the
+kit's hold cells and the ECO stage in two rounds, and was judged by sign-off
+without the record, the committed views, the faults and the mutants. Its
+build, with the views made under the release run's name, was then signed off
+with ``--record`` to write the figures that r18 compares. (16) r17a and r17b
+each ran the clock-tree stage of r17 with one of its two changes taken out,
+to show what each gives. (17) r18 is one ``make signoff`` of a clean checkout
+of release 1.1, followed by ``signoff run --release`` on the same build.
 From r10 on the RTL commit is that of the frozen RTL, and the flow commit is
 named in each record.
 
