@@ -13,7 +13,7 @@ eeb4c3b, and every figure below comes from run r18, one ``make signoff``
 of a clean checkout of that commit, followed by ``signoff run --release`` on
 the same build. Run r18 ended ``SIGNOFF PASS`` in the ordinary
 run and again with ``--release``, 31 checks passed each time, with every own
-check and its bad input passing. Commit {R_RECORD} records the run, with
+check and its bad input passing. Commit 07d66ec records the run, with
 the excerpts of both verdicts in ``runs``.
 
 Changes and their reasons
