@@ -8,7 +8,7 @@ The picture is the final layout of run r18 (release 1.1): staging SRAMs at the w
 
 ## Targets and results
 
-The targets are those of the requirements. Release 1.1 keeps the RTL, outline, macro places, pins, port budgets, uncertainty and derates of release 1.0 and spends less on hold. Its figures come from run r18, one `make signoff` of a clean checkout of commit eeb4c3b followed by `signoff run --release` on the same build. Commit 07d66ec records the run (record `runs/r18_release.rst`, excerpts `runs/r18_signoff_excerpt.txt` and `runs/r18_release_excerpt.txt`). Release 1.0's figures come from run r16, the same for commit dbc5b74.
+The targets are those of the requirements. Release 1.1 keeps the RTL, outline, macro places, pins, port budgets, uncertainty and derates of release 1.0 and spends less on hold. Its figures come from run r18, one `make signoff` of a clean checkout of commit eeb4c3b followed by `signoff run --release` on the same build. Commit 07d66ec records the run (record `runs/r18_release.rst`, excerpts `runs/r18_signoff_excerpt.txt` and `runs/r18_release_excerpt.txt`). Release 1.0's figures come from run r16, one `make signoff` of a clean checkout of commit dbc5b74 with `--release` after it.
 
 | Target | Required | Release 1.0 (run r16) | Release 1.1 (run r18) |
 |---|---|---|---|
