@@ -3,23 +3,42 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/molonglo.toml
+include flow/grade.mk
 JOBS ?= 8
 
-.PHONY: test quick-checks flow-checks model-test cases cases-check bench mutants coverage ci-signoff xcheck xcheck-bad
+.PHONY: test quick-checks flow-checks model-test cases cases-check bench mutants coverage ci-signoff \
+  ci-signoff-1ghz design-files xcheck xcheck-bad
 
 # what CI runs
 # The sign-off groups, the pacing mutants and the flow up to placement run side
-# by side, because one after another they take longer than CI allows.
+# by side, because one after another they take longer than CI allows. Both
+# speed grades are held: the 850 MHz grade's lock, design, bench, mutants and
+# coverage, the 1 GHz grade's lock, design and bench, and each grade's flow
+# through global placement with its early sign-off and floorplan check.
 test: quick-checks
-	$(MAKE) --no-print-directory -j3 --output-sync=target ci-signoff pacing-mutants flow-checks
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-signoff ci-signoff-1ghz pacing-mutants flow-checks
 
-quick-checks: model-test cases-check lint lint-bad xcheck xcheck-bad
+quick-checks: model-test cases-check design-files lint lint-bad xcheck xcheck-bad
 
 flow-checks:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory GRADE=850 ci-flow
+	$(MAKE) --no-print-directory GRADE=850 early
+	$(MAKE) --no-print-directory GRADE=850 check-floorplan
+	$(MAKE) --no-print-directory GRADE=1ghz ci-flow
+	$(MAKE) --no-print-directory GRADE=1ghz early
+	$(MAKE) --no-print-directory GRADE=1ghz check-floorplan
+
+ci-signoff-1ghz:
+	$(MAKE) --no-print-directory GRADE=1ghz ci-signoff-grade
+
+# The 1 GHz grade's design file is the 850 MHz grade's with the clk period and
+# the flow's SDC of that grade: the same RTL, bench, runs and macros
+design-files:
+	$(PYTHON) -c "import json, sys; a = json.load(open('design.json')); b = json.load(open('design_1ghz.json')); \
+	  a['clocks'][0]['period_ns'] = a['clocks'][0]['target_ns'] = 1.0; \
+	  a['flow']['sdc'] = ['flow/constraints/molonglo_1ghz_func.sdc']; \
+	  sys.exit(0 if a == b else 'design_1ghz.json differs from design.json beyond the clk period and SDC')"
+	@echo "design files: design_1ghz.json is design.json at 1.0 ns"
 
 # reference model and its vectors
 model-test:
@@ -35,17 +54,22 @@ cases-check:
 
 # sign-off groups while working
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(GRADE_BUILD)/signoff/bench
 
 mutants:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only mutants --out $(GRADE_BUILD)/signoff/mutants
 
 # lock, design, bench, mutants and coverage in one run, so the bench is built once
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(GRADE_BUILD)/signoff/ci
+
+# a grade's lock, design and bench (for the 1 GHz grade in CI)
+.PHONY: ci-signoff-grade
+ci-signoff-grade:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out $(GRADE_BUILD)/signoff/ci
 
 coverage:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out build/signoff/coverage
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only coverage --out $(GRADE_BUILD)/signoff/coverage
 
 
 # the whole sign-off: rebuilds to GDS, writes the views and the reports of the
@@ -55,7 +79,12 @@ OWN_CHECKS := xcheck xcheck-bad check-floorplan shift-sim shift-sim-bad final-ch
   views-check views-check-bad clock-insertion clock-insertion-bad hold-buffers hold-buffers-bad
 RUN_REPORTS := views picture cell-counts clock-balance
 
-.PHONY: signoff
+# make signoff builds and signs off the 850 MHz grade, make signoff-1ghz the
+# 1 GHz grade, each in its own build folder
+.PHONY: signoff signoff-1ghz
+signoff-1ghz:
+	$(MAKE) --no-print-directory GRADE=1ghz signoff
+
 signoff: gds
 	failed=""; \
 	for step in $(RUN_REPORTS) $(OWN_CHECKS); do \

@@ -103,3 +103,18 @@ unit-spread: $(FLOW_RESULTS)/place.odb
 	SPREAD_ODB=$(abspath $<) $(OPENROAD) -exit -no_init flow/scripts/unit_spread.tcl \
 	  | sed -n '/^Unit/,$$p' | tee $(FLOW_REPORTS)/unit_spread.rpt
 	test $$(wc -l < $(FLOW_REPORTS)/unit_spread.rpt) -gt 10
+
+# setup endpoints of one stage at the slow corner by unit and pipeline stage,
+# below PROFILE_BOUND ps, with the worst path of each group; the final stage
+# is read with its extracted parasitics
+.PHONY: endpoint-profile
+PROFILE_STAGE ?= place
+PROFILE_BOUND ?= 0
+endpoint-profile:
+	test -f $(FLOW_RESULTS)/$(PROFILE_STAGE).odb
+	FLOW_STAGE=$(PROFILE_STAGE) PROFILE_BOUND=$(PROFILE_BOUND) \
+	  PROFILE_SPEF=$(if $(filter final,$(PROFILE_STAGE)),$(abspath $(FLOW_RESULTS)/final.spef)) \
+	  $(REPORT_RUN) flow/scripts/endpoint_profile.tcl > $(FLOW_LOGS)/$(PROFILE_STAGE)_profile.log 2>&1
+	sed -n '/^Endpoint profile/,$$p' $(FLOW_LOGS)/$(PROFILE_STAGE)_profile.log > $(FLOW_REPORTS)/$(PROFILE_STAGE)_profile.rpt
+	grep -q '^End of endpoint profile' $(FLOW_REPORTS)/$(PROFILE_STAGE)_profile.rpt
+	sed -n '/^Endpoint profile/,/^End of endpoint profile/p' $(FLOW_REPORTS)/$(PROFILE_STAGE)_profile.rpt

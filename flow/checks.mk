@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 OPENROAD ?= openroad
 FINAL_CHECKS_THREADS ?= 4
-FINAL_CHECKS_DIR ?= build/final_checks
+FINAL_CHECKS_DIR ?= $(GRADE_BUILD)/final_checks
 
 # The lane count is the RTL's default, which a run of another width can override
 CHECK_LANES ?= $(shell sed -n 's/^ *parameter int LANES *= *\([0-9][0-9]*\).*/\1/p' rtl/molonglo.sv)
@@ -29,7 +29,7 @@ final-checks: $(CHECK_ODB)
 	rm -f $(FINAL_CHECKS_DIR)/final_checks.rpt
 	status=0; \
 	CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_REPORT=$(abspath $(FINAL_CHECKS_DIR)/final_checks.rpt) \
-	  $(FINAL_CHECKS_RUN) flow/scripts/final_checks.tcl > $(FINAL_CHECKS_DIR)/final_checks.log 2>&1 || status=$$?; \
+	  CHECK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT) $(FINAL_CHECKS_RUN) flow/scripts/final_checks.tcl > $(FINAL_CHECKS_DIR)/final_checks.log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|NOTE|FINAL)' $(FINAL_CHECKS_DIR)/final_checks.rpt; \
 	test $$status -eq 0
 

@@ -3,18 +3,18 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES := 8
 OPENROAD ?= openroad
 
-FLOW_BUILD := build/flow
 FLOW_RESULTS := $(FLOW_BUILD)/results
 FLOW_REPORTS := $(FLOW_BUILD)/reports
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
-ORFS_WORK := $(FLOW_BUILD)/orfs
+SYNTH_RESULTS := $(SYNTH_BUILD)/results
+SYNTH_STAMPS := $(SYNTH_BUILD)/stamps
+ORFS_WORK := $(SYNTH_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/molonglo/base
 ORFS_VARS := $(ORFS_WORK)/objects/asap7/molonglo/base/vars.tcl
 
-FUNC_SDC := flow/constraints/molonglo_func.sdc
 FLOW_RTL := $(sort $(wildcard rtl/*.sv))
-STAGE_SCRIPTS := flow/scripts/load.tcl
+STAGE_SCRIPTS := flow/scripts/load.tcl $(GRADE_SETTINGS)
 
 # The platform overwrites DONT_USE_CELLS from the design's config, so it is
 # given on make's command line. DFFHQx4 is kept out because it has no scan twin.
@@ -29,7 +29,8 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 STAGE_ENV = ORFS_VARS=$(abspath $(ORFS_VARS)) \
   FLOW_RESULTS=$(abspath $(FLOW_RESULTS)) \
   FLOW_REPORTS=$(abspath $(FLOW_REPORTS)) \
-  FLOW_SDC=$(abspath $(FUNC_SDC))
+  FLOW_SDC=$(abspath $(FUNC_SDC)) \
+  GRADE_SETTINGS=$(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS)))
 RUN_OPENROAD = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: synth floorplan pdn scan place timing layout ci-flow check-floorplan \
@@ -48,18 +49,18 @@ layout: $(FLOW_REPORTS)/place.png
 # It is rewritten only when that hash changes, so a stage reruns when the
 # content of an input changes and never for a file that was only touched.
 define content_stamp
-	@mkdir -p $(FLOW_STAMPS)
+	@mkdir -p $(@D)
 	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_STAMPS)/settings.sha256: FORCE
+$(SYNTH_STAMPS)/settings.sha256: FORCE
 	$(call content_stamp,flow/config.mk,$(DONT_USE_CELLS) $(VERILOG_FILES))
 
-$(FLOW_STAMPS)/synth.sha256: $(FLOW_STAMPS)/settings.sha256 FORCE
-	$(call content_stamp,$< $(FLOW_RTL) $(FUNC_SDC))
+$(SYNTH_STAMPS)/synth.sha256: $(SYNTH_STAMPS)/settings.sha256 FORCE
+	$(call content_stamp,$< $(FLOW_RTL) $(SYNTH_SDC))
 
-$(FLOW_STAMPS)/floorplan.sha256: $(FLOW_STAMPS)/synth.sha256 FORCE
+$(FLOW_STAMPS)/floorplan.sha256: $(SYNTH_STAMPS)/synth.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/floorplan.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
 
 $(FLOW_STAMPS)/pdn.sha256: $(FLOW_STAMPS)/floorplan.sha256 FORCE
@@ -72,19 +73,27 @@ $(FLOW_STAMPS)/place.sha256: $(FLOW_STAMPS)/scan.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/place.tcl $(STAGE_SCRIPTS) $(FUNC_SDC))
 
 # The stages read the kit's lists from the variables that ORFS resolved
-$(ORFS_VARS): $(FLOW_STAMPS)/settings.sha256
+$(ORFS_VARS): $(SYNTH_STAMPS)/settings.sha256
 	$(ORFS_MAKE) vars > /dev/null
 
 # synthesis, by ORFS with the project's settings
-$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha256 $(ORFS_VARS)
-	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+$(SYNTH_RESULTS)/1_synth.v: $(SYNTH_STAMPS)/synth.sha256 $(ORFS_VARS)
+	mkdir -p $(SYNTH_RESULTS) $(SYNTH_BUILD)/reports $(SYNTH_BUILD)/logs
 	$(ORFS_MAKE) clean_synth > /dev/null
-	$(ORFS_MAKE) synth 2>&1 | tee $(FLOW_LOGS)/synth.log > /dev/null
-	cp $(ORFS_WORK)/reports/asap7/molonglo/base/synth_stat.txt $(FLOW_REPORTS)/synth_stat.txt
+	$(ORFS_MAKE) synth 2>&1 | tee $(SYNTH_BUILD)/logs/synth.log > /dev/null
+	cp $(ORFS_WORK)/reports/asap7/molonglo/base/synth_stat.txt $(SYNTH_BUILD)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Another grade starts from a copy of that netlist in its own folder
+ifneq ($(FLOW_RESULTS),$(SYNTH_RESULTS))
+$(FLOW_RESULTS)/1_synth.v: $(SYNTH_RESULTS)/1_synth.v
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
+	cp $< $@
+endif
 
 # own stages, each from the previous database
 $(FLOW_RESULTS)/floorplan.odb: $(FLOW_STAMPS)/floorplan.sha256 $(FLOW_RESULTS)/1_synth.v
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS)
 	$(RUN_OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/floorplan.log > /dev/null
 
 $(FLOW_RESULTS)/pdn.odb: $(FLOW_STAMPS)/pdn.sha256 $(FLOW_RESULTS)/floorplan.odb
@@ -131,6 +140,7 @@ early: $(FLOW_RESULTS)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/place.odb
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_BUILD)/stamps $(ORFS_WORK)
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs $(FLOW_BUILD)/stamps
+	$(if $(filter $(FLOW_BUILD),$(SYNTH_BUILD)),rm -rf $(ORFS_WORK))
 
 FORCE:

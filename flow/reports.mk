@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 
 # The report reads the final database as built and never reruns a stage, so
 # the database and its SPEF are tested for rather than made.
-INSERTION_DIR := build/clock_insertion
+INSERTION_DIR := $(GRADE_BUILD)/clock_insertion
 INSERTION_REPORT := $(FLOW_REPORTS)/clock_insertion.rpt
 INSERTION_ODB ?= $(FLOW_RESULTS)/final.odb
 INSERTION_SPEF ?= $(FLOW_RESULTS)/final.spef
@@ -18,10 +18,12 @@ INSERTION_RUN = ORFS_VARS=$(abspath $(ORFS_VARS)) FLOW_HOME=$(FLOW_HOME) TMPDIR=
 # Every row below must appear once per corner with numbers only: clock, key
 # and the count of numbers that follow.
 INSERTION_ROWS := 'clk clk 2' 'clk_reg clk_reg 2' 'clk flop 4' 'clk gated 4' 'clk sram 4' \
-  'clk_reg flop 4' 'clk in 4' 'clk out 4' 'clk_reg reg 4'
+  'clk_reg flop 4' 'clk in 4' 'clk out 4' 'clk_reg reg 4' 'clk scan 4' 'clk_reg scan 4' \
+  'clk ports 3' 'clk_reg ports 3'
+INSERTION_CORNERS := SS TT FF
 
 define check_insertion
-	for corner in SS FF; do \
+	for corner in $(INSERTION_CORNERS); do \
 	  test $$(grep -c "^Clock insertion delay at $$corner," $(1)) -eq 1 || { echo "$(1): no $$corner report"; exit 1; }; \
 	  for row in $(INSERTION_ROWS); do \
 	    set -- $$row; \
@@ -37,14 +39,14 @@ clock-insertion:
 	test -f $(INSERTION_SPEF)
 	test -f $(ORFS_VARS)
 	@mkdir -p $(INSERTION_DIR)
-	rm -f $(INSERTION_REPORT) $(INSERTION_DIR)/ss.rpt $(INSERTION_DIR)/ff.rpt
-	for corner in SS FF; do \
+	rm -f $(INSERTION_REPORT) $(INSERTION_DIR)/ss.rpt $(INSERTION_DIR)/tt.rpt $(INSERTION_DIR)/ff.rpt
+	for corner in $(INSERTION_CORNERS); do \
 	  part=$(INSERTION_DIR)/$${corner,,}; \
 	  INSERTION_CORNER=$$corner INSERTION_REPORT=$(abspath $(INSERTION_DIR))/$${corner,,}.rpt \
 	    FLOW_SDC=$(abspath $(FUNC_SDC)) $(INSERTION_RUN) > $$part.log 2>&1 \
 	    || { tail -3 $$part.log; exit 1; }; \
 	done
-	cat $(INSERTION_DIR)/ss.rpt $(INSERTION_DIR)/ff.rpt > $(INSERTION_REPORT)
+	cat $(INSERTION_DIR)/ss.rpt $(INSERTION_DIR)/tt.rpt $(INSERTION_DIR)/ff.rpt > $(INSERTION_REPORT)
 	$(call check_insertion,$(INSERTION_REPORT))
 	cat $(INSERTION_REPORT)
 
@@ -74,7 +76,7 @@ clock-insertion-bad: clock-insertion
 # hold cells by the class of the sink they delay, at the clock-tree and final stages
 .PHONY: hold-buffers hold-buffers-bad
 
-HOLD_DIR := build/hold_buffers
+HOLD_DIR := $(GRADE_BUILD)/hold_buffers
 HOLD_RESULTS ?= $(FLOW_RESULTS)
 HOLD_REPORT := $(FLOW_REPORTS)/hold_buffers.rpt
 HOLD_STAGES := cts final

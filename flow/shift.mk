@@ -4,10 +4,10 @@ SHELL := /bin/bash
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
-SHIFT_NETLIST ?= build/flow/results/final.v
-SHIFT_CHAINS ?= build/flow/results/scan_chains.json
+SHIFT_NETLIST ?= $(FLOW_RESULTS)/final.v
+SHIFT_CHAINS ?= $(FLOW_RESULTS)/scan_chains.json
 SHIFT_TIMEOUT ?= 900
-SHIFT_DIR ?= build/shiftsim
+SHIFT_DIR ?= $(GRADE_BUILD)/shiftsim
 SHIFT_BROKEN_CHAIN := 3
 SHIFT_SHORT_CHAIN := 8
 SHIFT_RECLOCKED_CHAIN := 5

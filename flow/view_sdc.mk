@@ -9,9 +9,12 @@ VIEW_SDC_MODES := func shift
 VIEW_SDC_CASES := $(foreach mode,$(VIEW_SDC_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 VIEW_SDC_FILES := $(VIEW_SDC_CASES:%=$(VIEW_DIR)/molonglo_%.sdc)
 
+# the flow's SDC of each mode, as the grade gives it
+MODE_SDC_func := $(FUNC_SDC)
+MODE_SDC_shift := $(SHIFT_SDC)
 VIEW_SDC_ENV = $(VIEW_ENV) VIEW_RUN='$(VIEW_RUN)' VIEW_DIR=$(abspath $(VIEW_DIR)) \
   VIEW_SDC_WORK=$(abspath $(VIEW_SDC_WORK)) VIEW_SDC_HELPER=$(VIEW_SDC_HELPER) \
-  VIEW_SDC_SOURCE_DIR=$(abspath flow/constraints)
+  VIEW_SDC_ROOT=$(abspath .) VIEW_SDC_SOURCE_func=$(MODE_SDC_func) VIEW_SDC_SOURCE_shift=$(MODE_SDC_shift)
 
 .PHONY: view-sdc view-sdc-check view-sdc-check-bad
 
@@ -25,7 +28,7 @@ view-sdc:
 	for session in $(VIEW_SDC_SESSIONS); do \
 	  mode=$${session%_*}; corners=$${session#*_}; \
 	  VIEW_SDC_STEP=measure VIEW_SDC_MODE=$$mode VIEW_SDC_CORNERS="$$corners" VIEW_SDC_CANDIDATES= \
-	    VIEW_SDC_SOURCE=$(abspath flow/constraints)/molonglo_$$mode.sdc \
+	    VIEW_SDC_SOURCE=$(abspath .)/$$(if [ $$mode = func ]; then echo $(MODE_SDC_func); else echo $(MODE_SDC_shift); fi) \
 	    VIEW_SDC_OUT=$(abspath $(VIEW_SDC_WORK))/measure_$$session.txt \
 	    $(VIEW_SDC_ENV) $(VIEW_TOOL) flow/scripts/view_sdc.tcl > $(VIEW_SDC_WORK)/$$session.log 2>&1 \
 	    || { tail -3 $(VIEW_SDC_WORK)/$$session.log; echo "view-sdc: session $$session failed"; exit 1; }; \
@@ -60,7 +63,7 @@ define view_sdc_figures
 endef
 
 $(VIEW_SDC_CHECK_DIR)/flow_%.txt: flow/scripts/check_view_sdc.tcl
-	$(call view_sdc_figures,flow,$*,flow/constraints/molonglo_$(call case_mode,$*).sdc)
+	$(call view_sdc_figures,flow,$*,$(MODE_SDC_$(call case_mode,$*)))
 
 $(VIEW_SDC_CHECK_DIR)/view_%.txt: flow/scripts/check_view_sdc.tcl
 	$(call view_sdc_figures,view,$*,$(VIEW_DIR)/molonglo_$*.sdc)

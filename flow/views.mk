@@ -8,7 +8,6 @@ FLOW_HOME ?= /opt/orfs/flow
 # The run's name goes into every view's header. It must not change between
 # two builds of one commit, since sign-off compares committed views with built
 # ones. The committed views are those of the release run.
-VIEW_RUN ?= r18
 VIEW_DIR := $(FLOW_BUILD)/views
 VIEW_CORNERS := SS TT FF
 VIEW_THREADS := 4
@@ -34,7 +33,7 @@ views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)/work
 	for step in abstract $(VIEW_CORNERS); do \
-	  VIEW_STEP=$$step VIEW_RUN='$(VIEW_RUN)' VIEW_DIR=$(abspath $(VIEW_DIR)) $(VIEW_ENV) \
+	  VIEW_STEP=$$step VIEW_RUN='$(VIEW_RUN)' ABSTRACT_RUN='$(ABSTRACT_RUN)' VIEW_DIR=$(abspath $(VIEW_DIR)) $(VIEW_ENV) \
 	    $(VIEW_TOOL) flow/scripts/views.tcl > $(VIEW_DIR)/work/$$step.log 2>&1 \
 	    || { tail -3 $(VIEW_DIR)/work/$$step.log; echo "views: step $$step failed"; exit 1; }; \
 	done
@@ -56,8 +55,8 @@ views:
 # views check
 # The figures of the final database: its pins and macros, and flat timing at
 # each corner with the SDC's derates, at a slew and loads of the check's own.
-VIEWS_CHECK_DIR ?= build/views_check
-VIEWS_CHECK = $(PYTHON) flow/scripts/check_views.py --views $(VIEW_DIR) --run '$(VIEW_RUN)' \
+VIEWS_CHECK_DIR ?= $(GRADE_BUILD)/views_check
+VIEWS_CHECK = $(PYTHON) flow/scripts/check_views.py --views $(VIEW_DIR) --run '$(VIEW_RUN)' --abstract-run '$(ABSTRACT_RUN)' \
   --layout $(VIEWS_CHECK_DIR)/layout.txt $(foreach corner,$(VIEW_CORNERS),--flat $(corner)=$(VIEWS_CHECK_DIR)/flat_$(corner).txt)
 
 define views_figures

@@ -100,7 +100,7 @@ reason = "bits outside the CTRL and STATUS fields are ignored on writes"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement"
+reason = "scan chains are stitched by location after placement, then restitched in the order of the clock tree in the clock-tree stage, before any hold repair"
 
 [power]
 workload = "test=workload"

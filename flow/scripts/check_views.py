@@ -671,14 +671,18 @@ def check_reading(report, corner, path, late_path, early_path):
                  f"{len(faults)} off their model {faults[:4]}")
 
 
-def check_headers(report, paths, run):
+def check_headers(report, paths, run, abstract_path, abstract_run):
+    """Every view names the run, but the abstract, which both speed grades
+    share, names the run that first wrote it."""
     faults = []
-    for path in paths:
+    for path in [abstract_path] + paths:
+        named = abstract_run if path == abstract_path else run
         head = read_text(path)[:400]
         starts = head.startswith("#") or head.startswith("/*")
-        if not starts or GENERATOR not in head or "make views" not in head or f"run {run}" not in head:
+        if not starts or GENERATOR not in head or "make views" not in head or f"run {named}" not in head:
             faults.append(path)
-    report.judge(not faults, "headers", f"{len(paths)} views name {GENERATOR}, make views and run {run}; "
+    runs = f"run {run}" if abstract_run == run else f"run {run} (the abstract run {abstract_run})"
+    report.judge(not faults, "headers", f"{len(paths) + 1} views name {GENERATOR}, make views and {runs}; "
                  f"without: {faults or 'none'}")
 
 
@@ -702,6 +706,7 @@ def main():
     parser.add_argument("--scan")
     parser.add_argument("--reading", action="append")
     parser.add_argument("--run", required=True)
+    parser.add_argument("--abstract-run")
     parser.add_argument("--report")
     arguments = parser.parse_args()
 
@@ -719,7 +724,8 @@ def main():
         lef_path = arguments.lef or f"{arguments.views}/molonglo.lef"
         scan_path = arguments.scan or f"{arguments.views}/molonglo_scan.txt"
 
-        check_headers(report, [lef_path, scan_path] + list(models.values()), arguments.run)
+        check_headers(report, [scan_path] + list(models.values()), arguments.run,
+                      lef_path, arguments.abstract_run or arguments.run)
         check_abstract(report, read_lef(lef_path), read_layout(arguments.layout))
         for corner in flat_files:
             flat = read_flat(flat_files[corner], corner)

@@ -7,8 +7,9 @@ source $::env(PLATFORM_TCL)
 set corner $::env(INSERTION_CORNER)
 switch -- $corner {
   SS { set libraries $::env(SLOW_LIB_FILES) }
+  TT { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
   FF { set libraries $::env(FAST_LIB_FILES) }
-  default { error "corner '$corner' is neither SS nor FF" }
+  default { error "corner '$corner' is none of SS, TT and FF" }
 }
 foreach file $libraries {
   read_liberty $file
@@ -17,11 +18,24 @@ foreach file $libraries {
 read_db $::env(INSERTION_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-read_spef $::env(INSERTION_SPEF)
 set block [ord::get_db_block]
+
+# A database before routing, such as the clock-tree stage's, is read with the
+# flow's placement estimates (INSERTION_SPEF=placement), clock wires on M5
+# as the tree builder sees them
+if {$::env(INSERTION_SPEF) eq "placement"} {
+  source $::env(SET_RC_TCL)
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+} else {
+  read_spef $::env(INSERTION_SPEF)
+  set parasitics [file tail $::env(INSERTION_SPEF)]
+}
 
 # A SPEF of another database leaves most nets without parasitics and gives
 # short trees. The final run's own leaves about 1% (dummy loads, unused ports).
+if {$parasitics ne "placement estimates"} {
 sta::redirect_string_begin
 report_parasitic_annotation
 set annotation [sta::redirect_string_end]
@@ -30,6 +44,7 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 if {$unannotated > 0.1 * [llength [$block getNets]]} {
   error "$unannotated nets without parasitics, is the SPEF that of this database?"
+}
 }
 
 # clocks and their ports
@@ -200,10 +215,14 @@ dict for {port pins} $unclocked {
 # these paths are counted and left out.
 set interface_rows {}
 set left_out {}
-foreach interface {in out reg} {
+set port_registers {}
+# The scan ends count among them, since sign-off times scan_in and scan_out in
+# the functional mode too; scan_en, held by case analysis there, does not.
+foreach interface {in out reg scan} {
   set endpoints {}
-  set inputs [get_ports -quiet -filter "direction == input" ${interface}_*]
-  set outputs [get_ports -quiet -filter "direction == output" ${interface}_*]
+  set pattern [expr {$interface eq "scan" ? "scan_in* scan_out*" : "${interface}_*"}]
+  set inputs [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
   if {$inputs ne ""} {
     lappend endpoints {*}[get_fanout -from $inputs -endpoints_only -flat]
   }
@@ -225,13 +244,52 @@ foreach interface {in out reg} {
     error "no registers found on the ${interface}_* port paths"
   }
   dict for {clock members} $registers {
+    dict for {name value} $members {
+      dict set port_registers $clock $name $value
+    }
+  }
+  dict for {clock members} $registers {
     lappend interface_rows [format "%-6s  %-8s %-8s %7d %s" $corner $clock $interface \
       [dict size $members] [spread [dict values $members]]]
   }
 }
 
+# port registers against the mean arrival of all registers of their clock,
+# flops and gated flops, which is where the port budgets count from
+set skew_rows {}
+foreach clock $clocks {
+  if {![dict exists $port_registers $clock]} continue
+  set all {}
+  dict for {name entry} $register_pins {
+    lassign $entry register_clock value
+    if {$register_clock eq $clock} {
+      lappend all $value
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / double([llength $all])}]
+  set worst 0.0
+  set worst_name ""
+  dict for {name value} [dict get $port_registers $clock] {
+    if {abs($value - $mean) >= abs($worst)} {
+      set worst [expr {$value - $mean}]
+      set worst_name $name
+    }
+  }
+  lappend skew_rows [format "%-6s  %-8s %-8s %7d %8.1f %8.1f" $corner $clock ports \
+    [dict size [dict get $port_registers $clock]] $mean $worst] "  worst: $worst_name"
+}
+
+set left_out_lines {}
+dict for {interface members} $left_out {
+  set cells {}
+  foreach cell [dict values $members] {
+    dict incr cells $cell
+  }
+  lappend left_out_lines "  ${interface}_* paths also end at [join [lmap {cell count} $cells {format "%d %s" $count $cell}] {, }], left out"
+}
+
 # report
-set lines [list "Clock insertion delay at $corner, [file tail $::env(INSERTION_ODB)] with [file tail $::env(INSERTION_SPEF)]" \
+set lines [list "Clock insertion delay at $corner, [file tail $::env(INSERTION_ODB)] with $parasitics" \
   "Arrival of the rising edge in ps, midway between early and late, from the clock port" \
   "" \
   "Source latency at the clock ports, taken off every arrival below" \
@@ -242,16 +300,14 @@ set lines [list "Clock insertion delay at $corner, [file tail $::env(INSERTION_O
   [format "%-6s  %-8s %-8s %7s %8s %8s %8s" Corner Clock Sinks Count Min Mean Max] \
   {*}$sink_rows \
   "" \
-  "Clock port to the port registers of each interface (in_*, out_*, reg_*)" \
+  "Clock port to the port registers of each interface (in_*, out_*, reg_*, scan ends)" \
   [format "%-6s  %-8s %-8s %7s %8s %8s %8s" Corner Clock Ports Count Min Mean Max] \
-  {*}$interface_rows]
-dict for {interface members} $left_out {
-  set cells {}
-  foreach cell [dict values $members] {
-    dict incr cells $cell
-  }
-  lappend lines "  ${interface}_* paths also end at [join [lmap {cell count} $cells {format "%d %s" $count $cell}] {, }], left out"
-}
+  {*}$interface_rows \
+  {*}$left_out_lines \
+  "" \
+  "Port registers of all interfaces against the mean of all registers of their clock" \
+  [format "%-6s  %-8s %-8s %7s %8s %8s" Corner Clock Sinks Count Mean Worst] \
+  {*}$skew_rows]
 lappend lines ""
 
 set stream [open $::env(INSERTION_REPORT) w]

@@ -116,6 +116,7 @@ detailed_placement
 # scan chains in the order of the clock tree, before any hold repair
 source [file join [file dirname [info script]] scan_order.tcl]
 restitch_scan_chains $block $results/scan_chains.json
+grade_step cts_tree
 
 # propagated clocks, and the port budgets from the built tree
 set ::clock_tree_built 1
@@ -129,7 +130,9 @@ report_clock_skew
 
 # repair at both corners
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin [grade_setting cts_setup_margin 0] -repair_tns 100 \
+  {*}[grade_setting cts_setup_args {}]
+grade_step cts_repair
 
 # The kit's hold cells are barred by the stock don't-use list (*xp*), which
 # left the repair only BUFx2 and chains of up to six on a scan link. They are

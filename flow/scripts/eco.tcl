@@ -59,9 +59,12 @@ puts "Before ECO: $electrical slew, load and fanout violations at either corner"
 # Hold below 6 ps counts as a miss, because a chip that times sixteen copies
 # flat reads hold inside the block a few ps worse than the block alone.
 set hold_target 6.0
+# Setup below the grade's target counts as a miss too (0 ps unless the grade
+# sets one).
+set setup_target [grade_setting eco_setup_target 0.0]
 # ECO_REPAIR=1 runs the repair branch on a database without misses as well
 set forced [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) eq "1"}]
-if {$worst_setup >= 0 && $worst_hold >= $hold_target && $electrical == 0 && !$forced} {
+if {$worst_setup >= $setup_target && $worst_hold >= $hold_target && $electrical == 0 && !$forced} {
   puts "ECO: no setup, hold or electrical miss, database unchanged"
   file copy -force $results/$input.odb $results/$output.odb
   exit
@@ -83,7 +86,9 @@ set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 set_dont_use $hold_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin [grade_setting eco_setup_margin 0] -repair_tns 100 \
+  {*}[grade_setting eco_setup_args {}]
+grade_step eco_repair
 detailed_placement
 check_placement -verbose
 

@@ -26,10 +26,14 @@ proc macros_of {master_name} {
 }
 
 # outline
-# The core holds the standard cells and the macros at 54%, twice as wide as
-# tall. Its height is a multiple of 2.16 um, eight rows and 45 pitches of the
-# macros' M4 pins, so that macros flush with the north and south core edges
-# both have their pins on track.
+# The outline is frozen for both speed grades, so that either one fits the same
+# slot: die 202.176 x 103.680 um, core 197.856 x 99.360 um inside a 2.16 um
+# margin. It was worked out for release 1.0 from the synthesized area at 54%,
+# twice as wide as tall. Its height is a multiple of 2.16 um, eight rows and
+# 45 pitches of the macros' M4 pins, so that macros flush with the north and
+# south core edges both have their pins on track, and its width a multiple of
+# the 0.432 um site and M5 track grid. The floorplan check holds the
+# utilization that this gives within 0.5% of 54%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set instance_area 0.0
@@ -37,9 +41,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization 0.54
-set core_height [on_grid [expr {sqrt($instance_area / $utilization / 2.0)}] 2.16]
-set core_width [on_grid [expr {$instance_area / $utilization / $core_height}] 0.432]
+set core_height 99.360
+set core_width 197.856
 set margin 2.16
 set core_left $margin
 set core_bottom $margin

@@ -34,7 +34,7 @@ if {[llength $synthesis_buffers] > 0} {
 }
 buffer_ports -inputs -outputs
 
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density [grade_setting place_density 0.60]
 
 # Each tie cell drives the loads inside one 10 um square of the placement,
 # so that neither a single tie net nor a tie cell per pin is left. The
@@ -97,7 +97,9 @@ estimate_parasitics -placement
 # extraction read one 91-load net at 0.3201 ns against the 0.32 ns limit at FF
 # where the flow's own saw it inside (run r09).
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -setup -repair_tns 100 -setup_margin [grade_setting place_setup_margin 0] \
+  {*}[grade_setting place_setup_args {}]
+grade_step place_repair
 
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,9 @@ report_worst_slack -min
 # 17 ps left over 4,000 endpoints to repair, which had not finished in 16
 # minutes, so the ECO stage repairs the rest on extracted parasitics.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin [grade_setting route_setup_margin 0] -repair_tns 100 \
+  {*}[grade_setting route_setup_args {}]
+grade_step route_repair
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25
