@@ -378,3 +378,70 @@ the plan was changed for each.
        ``SIGNOFF OPEN`` and say so.
      - ``make hold-buffers``, ``[[goal]]`` entries ``cell_area_um2`` and
        ``power_mw``
+
+Release 1.2
+-----------
+
+The plan of release 1.2, a 1 GHz speed grade of the same block in the same
+slot, was reviewed before any of it was built. The review found four faults,
+and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1's tree clocks the port registers up to 53.5 ps after the
+       mean arrival of all registers at SS, against the 1 GHz grade's bound
+       of 50 ps (5% of the period). The ``out_*`` registers arrive up to
+       349.6 ps against a mean of about 302 ps.
+     - serious
+     - A tree balanced for the port registers: in the clock-tree stage of
+       the 1 GHz grade, buffers come out of the delay chain that the tree
+       builder puts ahead of the ungated flops, for as long as the worst port
+       register comes nearer the mean, and a port register still over
+       35 ps late moves to a nearer leaf of its own clock domain. Measured
+       at the trial and at every closure run.
+     - sign-off's clocks check (port skew at SS, TT and FF),
+       ``make final-checks`` (port-register skew within 50 ps),
+       ``make clock-insertion``
+   * - G2
+     - An outline worked out from the synthesized area moves by one column
+       (0.432 um) for 2 um2 more of cells, which takes the die to 21,006 um2,
+       outside the die-area goal, and moves every east pin, which breaks the
+       drop-in.
+     - serious
+     - The outline is frozen in the floorplan script for both grades, and
+       one synthesis with the 850 MHz constraints serves both, so that the
+       1 GHz grade starts at the same utilization and gains its time after
+       the floorplan.
+     - ``make check-floorplan`` (utilization within 0.5% of 54%), the
+       ``die_area_um2`` goal, the 850 MHz grade's abstract as a rebuilt item
+       of the 1 GHz grade
+   * - G3
+     - The 850 MHz configuration's rebuilt items match ``views/molonglo_*``
+       and would catch the 1 GHz grade's views beside them, and a shared
+       change re-opens that grade's sign-off, which has 0.37 mW of power
+       headroom.
+     - serious
+     - A views folder of the 1 GHz grade's own (``views/1ghz``). Shared
+       changes keep the 850 MHz grade's stages as they were: its settings
+       are the defaults of every grade setting, so its floorplan is
+       byte-identical to release 1.1's, and its sign-off is run again on
+       main with its goals.
+     - both grades' rebuilt checks and sign-off
+   * - G4
+     - An SLVT flop launches 3.4 to 4.6 ps sooner at FF, more than the 3 ps
+       that hold keeps above its target.
+     - minor
+     - Flops stay LVT: the flow's don't-use list bars every ``SDF*`` and
+       ``ICG*`` master from repair, so the repair's Vt swaps reach only the
+       logic, and no path of the trial called for an SLVT flop (all 8,262
+       flops LVT at the trial's clock tree, run r19).
+     - hold in both modes at SS and FF (sign-off), ``make hold-buffers``,
+       ``make final-checks`` (SLVT share)

@@ -9,6 +9,10 @@ a small register port on its north edge. This note covers what the chip needs
 to place, clock, reset, power and program the block. The port behaviour is in
 the interface document and the design in the specification.
 
+The block comes in two speed grades, 850 MHz (release 1.1) and 1 GHz
+(release 1.2), which fit one slot. The sections below give the 850 MHz
+grade; the last section, Speed grades, gives what differs at 1 GHz.
+
 Placement and edges
 ===================
 
@@ -305,3 +309,81 @@ in the netlist, under names that start with ``hold``.
 
 Every timing figure that rests on the SRAM macros is an estimate, because the
 kit gives them one typical timing view, which the flow derates by 10%.
+
+Speed grades
+============
+
+The 1 GHz grade (release 1.2, run r22) is the same block as the 850 MHz
+grade: the same RTL and netlist logic, abstract (``views/molonglo.lef``,
+equal byte for byte in both grades' builds), ports and pin positions, six
+lanes, macros and their places, registers, scan chains and their hook-up
+(nine chains with the same ports, clocks, lengths and polarity at
+``scan_out``, holding the same 8,262 flops between them), and the same behaviour at every port,
+cycle for cycle. A chip can put either
+grade in one slot without a change to its floorplan, fabric or software. The
+layout inside differs: the 1 GHz grade is repaired against its own period and
+its clock tree is balanced for the port registers, so its netlist, SPEF and
+GDS are its own. Its views are in ``views/1ghz``, beside the shared abstract.
+
+===============================  ==================  ==================
+Item                             850 MHz (r18)       1 GHz (r22)
+===============================  ==================  ==================
+``clk`` period, functional       1.176 ns            1.000 ns
+``in_*`` budget (40%)            470 ps              400 ps
+``out_*`` budget (50%)           590 ps              500 ps
+``scan_*`` budget, functional    588 ps              500 ps
+``in_last`` to ``in_ready``      201 ps, +64.0 ps    165 ps, +38.4 ps
+``clk_reg``, ``reg_*`` budget    10 ns, 4.5 ns       the same
+shift mode, uncertainty, OCV     10 ns; 35/8 ps; 5%  the same
+===============================  ==================  ==================
+
+The ``in_last`` to ``in_ready`` row gives the time that the path has inside
+the block (period less both budgets and the setup uncertainty) and its slack
+at SS.
+
+Clock insertion of the 1 GHz grade, rising-edge arrival midway between early
+and late in ps, from ``make GRADE=1ghz clock-insertion`` (run r20's build,
+which is the release content). Its tree brings the ungated flops, which hold
+most port registers, to the gated ones' mean, so the port registers lie
+within 30.4 ps of the mean of all ``clk`` registers at SS, 25.3 at TT and
+23.6 at FF.
+
+===========  ======================  =====================  =====================
+Clock        Sinks                   SS min / mean / max    FF min / mean / max
+===========  ======================  =====================  =====================
+``clk``      1,019 free flops        259.3 / 284.7 / 318.4  145.1 / 163.7 / 191.8
+``clk``      7,213 gated flops       260.4 / 288.4 / 308.1  147.2 / 168.8 / 184.6
+``clk``      10 SRAM clock pins      225.8 / 256.7 / 273.5  130.8 / 154.5 / 169.1
+``clk``      164 ``in_*`` registers  263.1 / 270.0 / 294.3  150.3 / 157.5 / 166.4
+``clk``      70 ``out_*`` registers  299.8 / 301.6 / 316.2  175.0 / 176.7 / 188.8
+===========  ======================  =====================  =====================
+
+Power and drop of the 1 GHz grade, in the workload run at TT at 1.0 ns. The
+static IR drop counts 4.71 mW for each staging SRAM and 2.36 mW for each FIFO
+bank, the 850 MHz figures scaled to 1 GHz, since their energy per access does
+not change; these are estimates, as at 850 MHz.
+
+==============================  ==================  =====================
+Power at TT, workload run       One instance        Sixteen instances
+==============================  ==================  =====================
+total                           68.0 mW             1,087 mW
+SRAM macros (estimate)          46.6 mW             746 mW
+clock network                   6.2 mW              99 mW
+leakage                         0.9 mW              14 mW
+static IR drop                  1.76% VDD,          the chip's drop down
+                                1.48% VSS           to the M9 straps adds
+==============================  ==================  =====================
+
+The timing models of the 1 GHz grade are written and checked as those of
+the 850 MHz grade: a late and an early model at SS, TT and FF, every arc
+within 2 ps of flat derated timing on its pessimistic side, without clock
+uncertainty, internal paths and power, to be timed with propagated clocks.
+Its view SDCs are one for each mode and corner, each with the reference pin
+that sign-off picks in that session. A chip that swaps grades swaps the
+models, SDCs and scan table of ``views`` for those of ``views/1ghz`` and
+keeps the abstract, its scan hook-up and its driver sequences. The scan
+table is the grade's own because each grade's chains follow its own clock
+tree: the flops of each chain are the same set in both grades only as a
+whole, and 8,217 of the 8,262 rows of the flop order differ, so test
+patterns are mapped with the table of the grade that the chip holds. The 1 GHz grade keeps +7.7 ps of hold at FF (run r20) for flat
+timing of sixteen copies, and holds 829 hold cells (84.6 um2).

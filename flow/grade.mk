@@ -41,6 +41,6 @@ endif
 ifeq ($(GRADE),850)
 VIEW_RUN ?= r18
 else
-VIEW_RUN ?= r24
+VIEW_RUN ?= r22
 endif
 ABSTRACT_RUN := r18

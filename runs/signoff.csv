@@ -19,3 +19,24 @@ molonglo,setup_slack_ns,0.036019
 molonglo,synth_cells,50774
 molonglo,timed_endpoints,34490
 molonglo,wire_length_um,292839
+molonglo_1ghz,bench_lane_cycles_per_block,16
+molonglo_1ghz,bench_lane_cycles_per_block_width8,16
+molonglo_1ghz,bench_lanes,6
+molonglo_1ghz,bench_latency_cycles,39
+molonglo_1ghz,bench_latency_spread,0
+molonglo_1ghz,bench_stall_in_ready_fall_width512,1131
+molonglo_1ghz,bench_stall_in_ready_fall_width8,682
+molonglo_1ghz,cell_area_um2,7602.43
+molonglo_1ghz,core_area_um2,19659
+molonglo_1ghz,die_area_um2,20961.6
+molonglo_1ghz,excepted_endpoints,336
+molonglo_1ghz,exceptions,32
+molonglo_1ghz,hold_slack_ns,0.007729
+molonglo_1ghz,max_delays_ns,11
+molonglo_1ghz,period_ns,1
+molonglo_1ghz,power_mw,67.9534
+molonglo_1ghz,setup_slack_ns,0.027401
+molonglo_1ghz,synth_cells,50774
+molonglo_1ghz,throughput_gb_s,12
+molonglo_1ghz,timed_endpoints,34490
+molonglo_1ghz,wire_length_um,293864

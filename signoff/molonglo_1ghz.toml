@@ -150,8 +150,9 @@ patch = "tests/cases/mutants/align_gate_stuck_open.patch"
 command = "make internal-bench RUN=+test=pacing"
 says = "BENCH FAIL clock gate u_block_float.u_align_gate open"
 
-# The grade's own targets that sign-off's figures give (README, Targets):
-# setup at SS at least +20 ps and hold at SS and FF in both modes at least +6 ps
+# The grade's own targets that sign-off's figures give (README, Targets and
+# results): setup at SS at least +20 ps, hold at SS and FF in both modes at
+# least +6 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
@@ -159,6 +160,11 @@ min = 0.020
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
+
+# static IR drop of at most 2.7% per rail, for a chip with sixteen instances
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.7
 
 # hand-off views of the grade, committed from its release run; the abstract
 # is release 1.1's, which both grades share
