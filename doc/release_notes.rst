@@ -2,6 +2,152 @@
 Molonglo-FPC release notes
 ==============================
 
+Release 1.2
+===========
+
+Release 1.2 adds a 1 GHz speed grade of the same block, a drop-in for
+release 1.1 in the same slot: the same ports and pin positions, outline
+(202.176 x 103.680 um), six lanes, macros, registers and scan hook-up, and the
+same behaviour at every port, cycle for cycle. Release 1.1 stays the
+signed-off 850 MHz release, and that grade is built on main by ``make
+signoff``. The RTL (commit e64ab0f) is unchanged. The release content is
+commit 6d00f2b, and every figure below comes from run r22, one ``make
+signoff-1ghz`` of a clean checkout of that commit, followed by ``signoff run
+signoff/molonglo_1ghz.toml --release`` on the same build. Run r22 ended
+``SIGNOFF PASS`` in the ordinary run and again with ``--release``, 31 checks
+passed each time, with every own check and its bad input passing. The commit
+that follows 6d00f2b on main records the run, with the excerpts of both
+verdicts in ``runs`` (record ``r22_release.rst``).
+
+Changes and their reasons
+-------------------------
+
+* A second sign-off configuration, ``signoff/molonglo_1ghz.toml``, with the
+  grade's locked limits: ``clk`` at 1,000 ps, stream budgets of 400 ps west
+  and 500 ps east (40% and 50% of the period, as at 850 MHz), functional scan
+  budgets at half the period, the SRAMs' power for the drop at 4.71 and
+  2.36 mW, power at most 72.0 mW and throughput at least 12.0 GB/s. Its own
+  goals hold setup at +20 ps, hold at +6 ps and the drop at 2.7% per rail.
+  It has its own SDCs, design file (the bench at 1.0 ns), build folder
+  (``build/1ghz``) and views folder (``views/1ghz``), because the 850 MHz
+  configuration's rebuilt items match ``views/molonglo_*`` (design review,
+  G3).
+* The outline is frozen in the floorplan script for both grades (die
+  202.176 x 103.680 um, core 197.856 x 99.360 um), and both grades start from
+  one synthesis with the 850 MHz constraints. Worked out from the synthesized
+  area, 2 um2 more of cells would have added a column and moved every east
+  pin (G2).
+* The 1 GHz grade repairs setup to +20 ps at placement, after the tree, at
+  global route and in the ECO, whose target it is. Release 1.1's layout timed
+  at 1,000 ps missed by 140 ps on 274 endpoints because its repair stopped at
+  1,176 ps; no path needed a change of RTL (record ``r19_trial.rst``).
+* Its clock-tree stage balances the tree for the port registers. The tree
+  builder feeds the ungated flops through a chain of single-load delay
+  buffers that leaves them 36 ps behind the gated ones, and release 1.1's
+  tree had 53.5 ps of port-register skew at SS against the grade's 50 ps.
+  Buffers come out of that chain for as long as the worst port register comes
+  nearer the mean (two in run r22), and a port register still over 35 ps late
+  would move to a nearer leaf of its clock domain (G1).
+* The 850 MHz grade's stages take every grade setting at its default, so its
+  build on main gives release 1.1's GDS byte for byte (run r21).
+* ``make clock-insertion`` reports TT as well and counts the scan ends among
+  the port registers, with their offset from the mean of all registers as
+  sign-off measures it, and ``make endpoint-profile`` lists setup endpoints
+  by unit and pipeline stage.
+
+Targets and results
+-------------------
+
+=========================  ============================  ==========================  ==========================
+Target                     Required at 1 GHz             Release 1.1 (r18, 850 MHz)  Release 1.2 (r22, 1 GHz)
+=========================  ============================  ==========================  ==========================
+``clk`` period, SS         1,000 ps                      1,176 ps                    1,000 ps
+setup at SS                +20 ps kept (goal)            +36.0 ps                    +27.4 ps
+``in_last`` to             165 ps inside the block       +64.0 ps of 201 ps          +38.4 ps of 165 ps
+``in_ready`` at SS
+hold at FF, func/shift     +6 ps kept (goal)             +9.0 / +9.0 ps              +7.7 / +7.7 ps
+hold at SS, func/shift     +6 ps kept (goal)             +14.4 / +14.4 ps            +16.7 / +16.7 ps
+worst lane loop at SS      met, no exception             +432.9 ps                   +256.6 ps (lane 1)
+port-register skew         50 ps at every corner         53.5 / 41.7 / 36.4 ps       30.4 / 25.3 / 23.6 ps
+SS / TT / FF
+latency, spread            at most 41 cycles, constant   39, 0                       39, 0
+throughput                 at least 12.0 GB/s            10.2 GB/s                   12.0 GB/s
+power, workload at TT      at most 72.0 mW               57.77 mW                    67.95 mW
+static IR drop             2.7% a rail kept (goal)       1.51% VDD, 1.27% VSS        1.76% VDD, 1.48% VSS
+hold cells at final        at most 2,844 cells,          1,000 cells, 102.1 um2      829 cells, 84.6 um2
+                           207.3 um2
+standard-cell area         none                          7,553.5 um2                 7,602.4 um2
+standard cells at final    none                          51,251                      51,854
+SLVT share                 at most 35%                   9.63%                       10.14%, every flop LVT
+slew, load, fanout         Liberty and SDC limits        0 over                      0 over at SS, TT and FF
+router violations          0, M2 to M7                   0                           0
+die area                   20,950 to 20,970 um2          20,962 um2                  20,962 um2
+starting utilization       54% within 0.5%               54.05%                      54.05%
+abstract                   equal to release 1.1's        n/a                         equal byte for byte
+sign-off                   SIGNOFF PASS                  ordinary and ``--release``  ordinary and ``--release``,
+                                                                                         31 passed
+=========================  ============================  ==========================  ==========================
+
+Views
+-----
+
+The 1 GHz grade's views are in ``views/1ghz``, with a header that names
+their generator and run r22, beside the abstract ``views/molonglo.lef`` that
+both grades share and whose header names run r18, the run that first wrote
+it. They were made from the build of run r20, whose content is that of the
+release, and run r22 rebuilt them equal. The netlist, SPEF and GDS are built
+by ``make GRADE=1ghz views`` and are not committed.
+
+==========================  ===========  ================================================================
+File                              Bytes  SHA-256
+==========================  ===========  ================================================================
+molonglo.lef                     46,411  830531ca3d47291c2d959dd002d6d9c4e1491ead6ddcc799b52b8c3b97c1bee6
+1ghz/molonglo_SS.lib            625,555  26e5829775f9540110bc11da5508caab7027d59dfc550a62059065df385729b2
+1ghz/molonglo_SS_early.lib      625,045  ab541972bfece84f73390f0459e53bbb7fe004be74065828ad3ed17c0997ff08
+1ghz/molonglo_TT.lib            620,158  d3e5337721ecf8248e02e6b0237ed65d1a10f0132eee5ea915b623a37e747350
+1ghz/molonglo_TT_early.lib      619,910  4d87151fbdc04cca3d322612354eeb63d32f20112b3f907b5e453c25d6de146b
+1ghz/molonglo_FF.lib            614,196  73d236fe04e97b76bfa707db266efb3a7fde30645b7477b50c5ad9349c81dc99
+1ghz/molonglo_FF_early.lib      613,603  30bc655717421ac5b49b7e0c9409c78d29bca04637ecefda915361bf756a2f5d
+1ghz/molonglo_func_SS.sdc         8,440  a59f9704e2facd0dab15350dc316faf818714588e00fe718d15f7b9448f18030
+1ghz/molonglo_func_TT.sdc         8,544  fe6164579a04cc826306e12a271088ad7c7695e022bb44c9d6e195bc8365b7bb
+1ghz/molonglo_func_FF.sdc         8,444  1c52dc4624a4c2c5354470c331e2503b9b523c83decd1c644682bb4285cdb3aa
+1ghz/molonglo_shift_SS.sdc        6,610  2acc31c9d0fae69431a975a9f6c88e4646ee4a8c250ab672cd126b14f5d395ef
+1ghz/molonglo_shift_TT.sdc        6,620  625eb8703e7ecfe873ee16d47010d6d254675100c1e0680b3a5e15e962b90bfa
+1ghz/molonglo_shift_FF.sdc        6,630  1d4190bbc9b394553e82f89f14d1e444693766ee93c89c58928baad447eefc98
+1ghz/molonglo_scan.txt          656,476  b9a5477c224f28e4325d86f11785bfc06db45dce3fce41960e65ddb23ac56c76
+molonglo.v (built)            6,430,302  9e9e4049db80a8e0dd4e70cea154d410b8cc999cfc2093ee3c56a1e540c30b98
+molonglo.spef (built)        80,616,191  b2dc3241a866391975bab0e6d49aa11a105b6d777fb8f654cfb07fde78d44398
+molonglo.gds (built)         72,067,816  4f207c387ef5aeabf40f237e0f07d83d6ac4ef66ab792d9088693ae33141b2b4
+==========================  ===========  ================================================================
+
+The GDS of run r22 equals that of run r20, whose build gave the committed
+views. The SPEF carries the date of its extraction, so its checksum is that
+of run r20 alone. The abstract is release 1.1's file, unchanged.
+
+Open items and known weaknesses
+-------------------------------
+
+* The scan table is the grade's own. The chains have the same ports, clocks,
+  lengths and polarity and hold the same 8,262 flops between them, but each
+  grade's chains follow its own clock tree, so the flop order differs
+  (8,217 of the 8,262 rows), and test patterns are mapped with the table of
+  the grade that a chip holds.
+* The grade's power leaves 4.05 mW to its limit, and 46.6 mW of it is the
+  SRAMs' estimate from the kit's abstract models.
+* The lane loops keep less slack than at 850 MHz (+256.6 ps at worst,
+  against +432.9 ps), still far above their bound.
+* Every open item of release 1.1 stands.
+
+Release 1.1 from main
+---------------------
+
+Release 1.1's 850 MHz grade is built on main by ``make signoff``. Run r21, one
+``make signoff`` of a clean checkout of commit 2a41923, gave release 1.1's GDS
+byte for byte (SHA-256
+07c62f4d855e3b8b5bd82c4b05d0bfe70ee66ae17105c3b4d60bdb618ecb79b8) and its
+committed views again, and ended ``SIGNOFF PASS``, 31 passed (the lock, 14 of 14 rebuilt views, 9 of 9 faults,
+9 of 9 goals and 22 of 22 recorded figures). Its figures are release 1.1's.
+
 Release 1.1
 ===========
 

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run of the block that decided something, newest last. Slacks are at
-1.176 ns with 5% OCV and the full uncertainty, setup at SS and hold at FF, in
-ps. Area is standard cells and macros. The record of each run is in the file
+1.176 ns (the 850 MHz grade) up to r18 and for r21, and at 1.000 ns (the
+1 GHz grade) for r19, r19b, r20 and r22, with 5% OCV and the full
+uncertainty, setup at SS and hold at FF, in ps. Area is standard cells and macros. The record of each run is in the file
 named in the first column.
 
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
@@ -34,6 +35,11 @@ r17 (r17_hold.rst)      e64ab0f      GDS (15)        +36.0    0.0      +9.0    0
 r17a (r17_hold.rst)     e64ab0f      CTS (16)        n/a      n/a      n/a     n/a       n/a    11,557
 r17b (r17_hold.rst)     e64ab0f      CTS (16)        n/a      n/a      n/a     n/a       n/a    11,782
 r18 (r18_release.rst)   e64ab0f      GDS (17)        +36.0    0.0      +9.0    0         0      11,568
+r19 (r19_trial.rst)     e64ab0f      CTS (18)        -0.01    -0.01    +8.2    n/a       n/a    11,588
+r19b (r19_trial.rst)    e64ab0f      CTS (19)        +19.2    0.0      +8.2    n/a       n/a    11,580
+r20 (r20_closure.rst)   e64ab0f      GDS (20)        +27.4    0.0      +7.7    0         0      11,617
+r21 (r21_850.rst)       e64ab0f      GDS (21)        +36.0    0.0      +9.0    0         0      11,568
+r22 (r22_release.rst)   e64ab0f      GDS (22)        +27.4    0.0      +7.7    0         0      11,617
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -76,6 +82,17 @@ with ``--record`` to write the figures that r18 compares. (16) r17a and r17b
 each ran the clock-tree stage of r17 with one of its two changes taken out,
 to show what each gives. (17) r18 is one ``make signoff`` of a clean checkout
 of release 1.1, followed by ``signoff run --release`` on the same build.
+(18) r19 was the 1 GHz grade's trial: release 1.1's stages and synthesis
+with the 1 GHz SDC on the frozen outline, by hand, through the clock tree;
+it also timed release 1.1's final layout against 1,000 ps. (19) r19b ran the
+clock-tree stage again from r19's stitched database with the grade's
+settings and the port-register balancing. (20) r20 is the first closure run
+of the 1 GHz grade, ``make GRADE=1ghz gds`` of commit 2a41923's flow, judged
+by sign-off before its views existed, then made the release content's views
+and record. (21) r21 is one ``make signoff`` of the 850 MHz grade on a clean
+checkout of commit 2a41923, whose GDS equals r18's. (22) r22 is one ``make
+signoff-1ghz`` of a clean checkout of release 1.2, followed by ``signoff run
+signoff/molonglo_1ghz.toml --release`` on the same build.
 From r10 on the RTL commit is that of the frozen RTL, and the flow commit is
 named in each record.
 
