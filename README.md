@@ -104,4 +104,4 @@ make views           # abstract, late and early Liberty and plain SDCs at SS, TT
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
 
-Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; it took 23 minutes on a clean clone of commit 6d00f2b with an empty HOME, while a sign-off run shared the machine. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
+Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; it took 19 minutes on a clean clone of commit cc5e58e with an empty HOME, and 23 minutes on one of 6d00f2b while a sign-off run shared the machine. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
