@@ -14,11 +14,21 @@ JOBS ?= 8
 # by side, because one after another they take longer than CI allows. Both
 # speed grades are held: the 850 MHz grade's lock, design, bench, mutants and
 # coverage, the 1 GHz grade's lock, design and bench, and each grade's flow
-# through global placement with its early sign-off and floorplan check.
+# through global placement with its early sign-off and floorplan check. The
+# release 1.3 ECO's reset check runs on the patched copies. Its sign-off
+# groups (ci-signoff-eco) are left out until its bench fits the design
+# check's limit of 12 runs.
 test: quick-checks
 	$(MAKE) --no-print-directory -j4 --output-sync=target ci-signoff ci-signoff-1ghz pacing-mutants flow-checks
 
-quick-checks: model-test cases-check design-files lint lint-bad xcheck xcheck-bad
+quick-checks: model-test cases-check design-files design-files-bad lint lint-bad xcheck xcheck-bad
+	$(MAKE) --no-print-directory ECO=1 xcheck xcheck-bad
+
+.PHONY: ci-signoff-eco
+ci-signoff-eco:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory GRADE=850 ECO=1 ci-signoff-grade
+	$(MAKE) --no-print-directory GRADE=1ghz ECO=1 ci-signoff-grade
 
 flow-checks:
 	$(MAKE) --no-print-directory GRADE=850 ci-flow
@@ -32,13 +42,26 @@ ci-signoff-1ghz:
 	$(MAKE) --no-print-directory GRADE=1ghz ci-signoff-grade
 
 # The 1 GHz grade's design file is the 850 MHz grade's with the clk period and
-# the flow's SDC of that grade: the same RTL, bench, runs and macros
+# the flow's SDC of that grade, and each ECO's is its release's on the patched
+# copies. The bad inputs change one field of the 1 GHz file and drop a released
+# run from the ECO's bench.
 design-files:
-	$(PYTHON) -c "import json, sys; a = json.load(open('design.json')); b = json.load(open('design_1ghz.json')); \
-	  a['clocks'][0]['period_ns'] = a['clocks'][0]['target_ns'] = 1.0; \
-	  a['flow']['sdc'] = ['flow/constraints/molonglo_1ghz_func.sdc']; \
-	  sys.exit(0 if a == b else 'design_1ghz.json differs from design.json beyond the clk period and SDC')"
-	@echo "design files: design_1ghz.json is design.json at 1.0 ns"
+	$(PYTHON) flow/scripts/check_design_files.py
+
+.PHONY: design-files-bad
+design-files-bad:
+	mkdir -p build/design_files
+	$(PYTHON) -c "import json; d = json.load(open('design_1ghz.json')); d['bench']['seconds'] += 1; \
+	  json.dump(d, open('build/design_files/seconds_1ghz.json', 'w'), indent=2)"
+	if $(PYTHON) flow/scripts/check_design_files.py --release-1ghz build/design_files/seconds_1ghz.json \
+	  > build/design_files/seconds.log; then echo "design-files passed a changed bench time"; exit 1; fi
+	grep -q '^FAIL build/design_files/seconds_1ghz.json differs' build/design_files/seconds.log
+	$(PYTHON) -c "import json; d = json.load(open('design_eco.json')); d['bench']['plusargs'].remove('+test=stall'); \
+	  json.dump(d, open('build/design_files/run_dropped.json', 'w'), indent=2)"
+	if $(PYTHON) flow/scripts/check_design_files.py --eco build/design_files/run_dropped.json \
+	  > build/design_files/run_dropped.log; then echo "design-files passed an ECO bench without a released run"; exit 1; fi
+	grep -q 'does not keep every released run' build/design_files/run_dropped.log
+	@echo "design-files rejected every bad input"
 
 # reference model and its vectors
 model-test:
@@ -79,32 +102,59 @@ OWN_CHECKS := xcheck xcheck-bad check-floorplan shift-sim shift-sim-bad final-ch
   views-check views-check-bad clock-insertion clock-insertion-bad hold-buffers hold-buffers-bad
 RUN_REPORTS := views picture cell-counts clock-balance
 
+# An ECO keeps its release's floorplan and has no placement or clock-tree
+# stage of its own, so the floorplan check and the cell counts by stage are
+# the release's
+ifeq ($(ECO),1)
+OWN_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS))
+RUN_REPORTS := views picture clock-balance eco-report
+endif
+
 # make signoff builds and signs off the 850 MHz grade, make signoff-1ghz the
 # 1 GHz grade, each in its own build folder
 .PHONY: signoff signoff-1ghz
+# Each builds the grade's release, then its release 1.3 ECO on the release's
+# database, and signs off both.
 signoff-1ghz:
 	$(MAKE) --no-print-directory GRADE=1ghz signoff
 
-signoff: gds
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory ECO=0 signoff-grade || failed="$$failed release"; \
+	$(MAKE) --no-print-directory ECO=1 signoff-grade || failed="$$failed eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff of the $(GRADE) grade failed:$$failed"; exit 1; fi
+
+# one configuration: the release (ECO=0) or the ECO (ECO=1) of the grade
+.PHONY: signoff-grade
+signoff-grade: gds
 	failed=""; \
 	for step in $(RUN_REPORTS) $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-grade of $(CONFIG) failed:$$failed"; exit 1; fi
 
 # four-state reset check in Icarus, and the same bench on a bad input that must fail
+# An ECO runs it on its patched copies of the RTL and the bench
+ifeq ($(ECO),1)
+XCHECK_DIR := build/eco/xcheck
+DESIGN_FILE := design_eco.json
+XCHECK_TB := build/eco/src/tb
+else
 XCHECK_DIR := build/xcheck
-RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN_FILE := design.json
+XCHECK_TB := tb
+endif
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))")
 
-$(XCHECK_DIR)/sim: $(RTL_FILES) tb/reset_xcheck.sv tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v
+$(XCHECK_DIR)/sim: $(RTL_FILES) $(XCHECK_TB)/reset_xcheck.sv tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v
 	mkdir -p $(XCHECK_DIR)
 	# run-time copy of the kit's SRAM model: Icarus rejects its specify block,
 	# and a write must replace the word rather than OR into it
 	sed -e '/specify/,/endspecify/d' -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
 	  $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v > $(XCHECK_DIR)/fakeram_256x128.v
 	iverilog -g2012 -s reset_xcheck -o $@ $(RTL_FILES) $(XCHECK_DIR)/fakeram_256x128.v \
-	  tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v tb/reset_xcheck.sv
+	  tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_L.v $(XCHECK_TB)/reset_xcheck.sv
 
 xcheck: $(XCHECK_DIR)/sim
 	vvp -n $< | tee $(XCHECK_DIR)/run.log | tail -3
@@ -145,6 +195,7 @@ lint-bad: $(LINT_MODELS) $(LINT_DIR)/models.vlt
 -include tb/bench.mk
 -include flow/flow.mk
 -include flow/back.mk
+-include flow/eco.mk
 -include flow/views.mk
 -include flow/shift.mk
 -include flow/checks.mk

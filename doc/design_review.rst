@@ -445,3 +445,110 @@ and the plan was changed for each.
        flops LVT at the trial's clock tree, run r19).
      - hold in both modes at SS and FF (sign-off), ``make hold-buffers``,
        ``make final-checks`` (SLVT share)
+
+Release 1.3
+-----------
+
+The plan of release 1.3, the STALLS register added as a functional ECO on
+both grades' signed-off databases, was reviewed before its RTL was written,
+against the requirements, the interface, the RTL of the register block and
+the crossings, the SDCs, the sign-off configurations and the release's ECO
+stage. The plan's own figures held (the wrap at 850 MHz after 5.05 s, the
+``out_ready`` windows of 551 and 465 ps, a 32-bit increment inside 1,000 ps,
+a few tens of uW with the gate shut in the workload, and the released bench's
+address-3 reads coming before any stall). The review found eight faults, and
+the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the count at 1,000 and ``clk`` not reset, ``rst_reg_n`` alone
+       for 3 cycles resets the ``clk_reg`` samples, and a read at the first
+       edge after it returns 0, a count that the ``clk`` side never held. The
+       driver computes 0 - 1,000 modulo 2^32 stall cycles.
+     - serious
+     - The count is cleared by the register-port reset (E2), so 0 after it
+       is a count that was held. The interface gives the read in the first
+       cycle after ``rst_reg_n`` (Stall count).
+     - bench: ``+test=stalls`` with ``rst_reg_n`` alone in mid-stall and a
+       read at d+2
+   * - E2
+     - A ``clk`` reset of 3 cycles moves the Gray copy from G(5) = 111 to
+       000 in one edge, shorter than a ``clk_reg`` cycle, so a sample can
+       read 100 (7), a count never held. Even with a clean crossing, a read
+       of 10,000, a ``clk`` reset and 200 stalls give a difference of
+       4,294,957,496 cycles, and the driver cannot see the reset.
+     - serious
+     - The count is cleared by ``rst_reg_n`` synchronized into ``clk``, not
+       by ``rst_n``. A ``clk`` reset alone leaves the count and its Gray copy
+       as they are.
+     - bench: ``rst_n`` alone in mid-stall with a read in every
+       ``clk_reg`` cycle around it, and both resets together
+   * - E3
+     - The counter's gate opens only on the registered stall condition,
+       which is 0 at every edge while ``rst_n`` holds ``out_valid`` at 0. The
+       clear never reaches the gated flops, so the count keeps 1,000 after a
+       reset and is random after power-up.
+     - serious
+     - The gate's enable is the counted stall or the synchronized clear.
+     - bench and gate-level runs from a random start state, ``make ECO=1
+       xcheck``
+   * - E4
+     - An ICGx1 into 32 scan flops with no tree gives about 60.9 ps of
+       output transition at TT before any wire (32 x 0.4915 fF), against
+       sign-off's 60 ps clock-pin slew limit. The stall flop is a new port
+       register where the 850 MHz grade has 5.3 ps of skew left, and the
+       ``clk_reg`` tree grows from about 30 to 112 sinks.
+     - serious
+     - Four gates of 16 flops each. The ECO's clock step puts the new
+       ``clk`` sinks on the ungated leaf that clocks them nearest the mean
+       arrival, rebuilds the ``clk_reg`` tree for all its sinks, and reports
+       clock-pin slew and port-register skew after each step.
+     - sign-off's clocks and electrical checks, ``make ECO=1 final-checks``
+       (port-register skew), ``make ECO=1 clock-insertion``
+   * - E5
+     - The plan reroutes only the changed nets, but the release's ECO stage
+       destroys every signal wire because keeping them gave over 600,000
+       violations. A full route with repair of the changed nets alone leaves
+       the 1 GHz grade's FF hold paths at about +0.7 ps (released +7.7 ps)
+       against +6 ps.
+     - serious
+     - The held-wire route of the changed nets is tried first and its
+       outcome recorded. If it is not clean, the block is routed again and
+       every net is repaired against the grade's targets on extracted
+       parasitics.
+     - hold at SS and FF in both modes in each ECO configuration's sign-off,
+       the route attempt's record
+   * - E6
+     - The wrap time is given at 850 MHz only (5.05 s). At 1 GHz it is
+       4.29 s, so a driver that polls every 5 s misses a wrap there.
+     - minor
+     - Both figures in the plan and the interface, and a read at least every
+       4 s.
+     - interface, Stall count
+   * - E7
+     - 130 flops is low. The released read register has 14 flops, because
+       synthesis swept 18 constant bits that the configuration allows as
+       constant outputs. STALLS uses all 32 bits, so about 147 flops.
+     - minor
+     - Recounted at the patch's synthesis. The swept gates and tie cells go
+       under the frozen table's exceptions, and the constant-output
+       allowance is dropped in the ECO configurations.
+     - the ECO configurations' structure and frozen checks
+   * - E8
+     - The crossing's SDC bound names cells that the release lacks. Put into
+       the released SDCs, it matches nothing there and fails the release's
+       own constraint check.
+     - minor
+     - An SDC of the crossing's bounds for each grade and mode, read after
+       the released one in the ECO configurations. The released SDCs are
+       unchanged.
+     - CI's constraint check on both releases (``make ci-flow``), the ECO
+       configurations' timing and exceptions checks

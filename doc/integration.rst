@@ -152,6 +152,33 @@ To stop:
 
 CFG_ERROR is sticky and is cleared by writing 0x0000_0100 to STATUS.
 
+Back-pressure count
+-------------------
+
+From release 1.3, STALLS (address 3) counts the ``clk`` edges at which the
+instance offered a word and the fabric did not take it (``out_valid`` = 1,
+``out_ready`` = 0). It is read-only, and releases 1.1 and 1.2 read 0 there.
+The fabric team uses it to see how much back-pressure each of the sixteen
+instances gets:
+
+#. Read STALLS at the start of a measurement, for example 0x0000_1F40.
+#. Read it again at the end, at most 4 s later, for example 0x0001_2C40.
+#. The stall cycles in between are the difference modulo 2^32, here 68,864,
+   which is 81.0 us of stall at 850 MHz. Divided by the elapsed ``clk``
+   cycles, it gives the share of time that the instance was held up.
+
+The count wraps after 5.05 s of continuous stall at 850 MHz and 4.29 s at
+1 GHz, so reads that are 4 s apart or less never miss a wrap. A read gives the
+count as it stood about 21 to 26 ns earlier (interface, Stall count).
+
+Only ``rst_reg_n`` clears the count. After a register-port reset the driver
+reprograms CTRL anyway, and it knows then that STALLS starts again from 0 (the
+first read after the reset returns 0). A ``clk`` reset alone, which the driver
+cannot see, leaves the count as it is, and no stall is counted while it
+holds ``out_valid`` at 0, so differences stay right across it. The count is
+undefined after power-up and after scan test until ``rst_reg_n`` has been
+asserted with ``clk`` running.
+
 Power
 =====
 

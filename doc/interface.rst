@@ -141,10 +141,14 @@ STATUS    1        BUSY        0         RO    0, the ``clk`` side has a tensor 
                                                 progress or any data left
 STATUS    1        CFG_ERROR   8         W1C   0, a CTRL write was not accepted
 INFO      2        LANES       3:0       RO    6, coder lanes
-(none)    3                                    reads 0, writes are ignored
+STALLS    3        CYCLES      31:0      RO    0, ``clk`` edges with
+                                                ``out_valid`` = 1 and
+                                                ``out_ready`` = 0 since the
+                                                last ``rst_reg_n``, modulo 2^32
 ========  =======  ==========  ========  ====  ===================================
 
-CTRL reads 0x0200_0800 after reset.
+CTRL reads 0x0200_0800 after reset. Writes to STALLS are ignored. STALLS is new
+in release 1.3. Releases 1.1 and 1.2 read 0 at address 3.
 
 CTRL write rules
 ----------------
@@ -206,6 +210,61 @@ Let r be the ``clk_reg`` edge at which a CTRL write is taken, and count the
   while the ``clk`` side has a tensor in progress or any data left. Once it reads
   0 there, it stays 0 until ENABLE is set again.
 
+Stall count
+-----------
+
+STALLS counts the stall edges of the output stream, the ``clk`` edges at which
+``out_valid`` is 1 and ``out_ready`` is 0, so that a word is offered and none
+transfers. The count is modulo 2^32 and wraps after 5.05 s of continuous stall
+at 850 MHz and 4.29 s at 1 GHz. The driver takes the difference of two reads
+modulo 2^32, and must read at least once every 4 s to see every wrap.
+
+The count is kept on ``clk`` and crosses to ``clk_reg`` in Gray code, so a read
+returns the count as it stood a few ``clk`` edges earlier. Let r be the
+``clk_reg`` edge at which a STALLS read is taken, let c be the last ``clk``
+edge at or before ``clk_reg`` edge r-2, and let N(e) be the number of stall
+edges up to and including ``clk`` edge e since the count restarted. From the
+fourth ``clk_reg`` edge after ``rst_reg_n`` is sampled high (d+4, see below),
+the read returns N(s) for one ``clk`` edge s with c-4 <= s <= c-1, and never
+any other value. All edges are taken at the ports. The spread covers the two flops that
+register a stall before it is counted, the synchronizer, the crossing's skew
+bound and the difference between the two clocks' insertion delays.
+
+For example, at 850 MHz a read contains every stall edge that came more than
+26 ns before the edge at which the read is taken, and none that came less than
+21.1 ns before it.
+
+The count is undefined after power-up and after scan shifting until
+``rst_reg_n`` has been asserted. Its resets are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - STALLS
+   * - ``rst_reg_n`` alone
+     - The count is cleared, on ``clk``, at the fourth ``clk`` edge after the fall
+       of ``rst_reg_n``. The minimum length of ``rst_reg_n`` (3 ``clk_reg``
+       edges, at least 20 ns) therefore covers the clear, provided ``clk``
+       runs. No read is taken while the reset is low. With d the first
+       ``clk_reg`` edge at which ``rst_reg_n`` is sampled high, a STALLS read
+       taken at d+2, the first that can be taken, or at d+3 returns 0, the
+       count held during the clear. The count
+       restarts at the first or second ``clk`` edge after ``rst_reg_n`` rises.
+       Stall edges from then on are counted, and stall edges before it are
+       not. Reads from d+4 on follow the window above.
+   * - ``rst_n`` alone
+     - The count is kept, and no stall edge is counted while ``rst_n`` is low,
+       because ``out_valid`` is 0. Reads in every ``clk_reg`` cycle before,
+       during and after the reset follow the window above, and never show a
+       jump. Because ``rst_n`` is asynchronous, the first ``clk`` edge after
+       its fall may still be counted when a stall was in progress, whether or
+       not ``out_valid`` was seen as 1 at that edge.
+   * - Both together
+     - As ``rst_reg_n`` alone. While ``rst_n`` is low, no stall edge is
+       counted.
+
 Resets
 ======
 
@@ -225,14 +284,15 @@ reset.
    * - ``rst_n`` alone
      - Every block in flight, every FIFO word and the partial word are
        discarded. A tensor cut by the reset is lost, and the next beat accepted
-       starts a tensor. The registers are untouched, and RATE and WIDTH are
-       taken from CTRL again.
+       starts a tensor. The registers are untouched, STALLS included, and RATE
+       and WIDTH are taken from CTRL again.
      - Let d be the first ``clk`` edge at which ``rst_n`` is sampled high. With
        ENABLE at 1, ``in_ready`` rises after edge d+5 and the first beat can
        transfer at d+6. ``out_valid`` stays 0 until a word of a tensor accepted
        after the reset is due.
    * - ``rst_reg_n`` alone
-     - CTRL and CFG_ERROR return to their reset values. The data path sees
+     - CTRL and CFG_ERROR return to their reset values, and STALLS is cleared
+       as given in Stall count. The data path sees
        ENABLE fall, accepts the rest of a tensor in progress and then refuses
        new tensors. Everything already accepted is coded and leaves.
      - Let d be the first ``clk_reg`` edge at which ``rst_reg_n`` is sampled

@@ -218,9 +218,12 @@ Module                 Work
                        three complete words per cycle
 ``out_fifo``           four ``sram_1r1w_128x64`` banks, five register words,
                        release timing, freeze control, output register
-``reg_block``          CTRL, STATUS and INFO on ``clk_reg``
+``reg_block``          CTRL, STATUS, INFO and STALLS on ``clk_reg``, with
+                       the STALLS synchronizers and Gray decode
 ``cfg_cross``          ENABLE synchronizer, pending and working copies of
                        RATE and WIDTH, BUSY
+``stall_counter``      stall flag, the register-port clear brought into
+                       ``clk``, 32-bit count and its Gray copy (release 1.3)
 =====================  =====================================================
 
 The wrappers ``sram_sp_256x128``, ``sram_1r1w_128x64``, ``clock_gate``,
@@ -644,6 +647,10 @@ its own scheme, and each reset comes in from outside.
   flops. It covers a tensor in progress and any block or word in the pipeline,
   packer, FIFO or output register.
 * Each reset is synchronized in its own domain by ``reset_sync``.
+* From release 1.3, the STALLS count leaves ``stall_counter`` in Gray code and
+  enters ``clk_reg`` through 32 ``sync_2ff`` in ``reg_block``, and
+  ``rst_reg_n`` is also synchronized into ``clk`` for the count's clear (see
+  The STALLS crossing below).
 
 The crossing relies on ``clk_reg`` being slower than three ``clk`` periods. A
 register access takes at least two ``clk_reg`` cycles, so ENABLE stays at a new
@@ -651,6 +658,58 @@ level for at least 20 ns, long enough for the synchronizer to see every change.
 The capture also completes before the next ``clk_reg`` edge, so a register
 reset can never change RATE or WIDTH under a capture. The port timing that
 results is given in the interface, Configuration timing.
+
+The STALLS crossing
+-------------------
+
+``stall_counter`` registers the stall condition (the FIFO's valid and not
+``out_ready``) in ``stall_sample``, a port register, and again in
+``stall_counted``. A stall is counted at the second edge after the one at which
+it is seen. Both flags are reset by the ``clk`` reset, and the count step is
+also blocked while it is asserted. The synchronized ``clk`` reset acts two
+edges after ``rst_n`` is first sampled low, so the stall edges seen in those
+two edges, while ``out_valid`` is already 0 at the port, are dropped again in
+the flags before they reach the count. We take the FIFO's valid rather than
+``out_valid`` because the raw ``rst_n`` must reach no flop but its
+synchronizer.
+
+The count and its Gray copy are held in 64 flops behind four clock gates of
+16 flops each, so that no gate drives more than the kit's ICGx1 can keep under
+the clock-pin slew limit. The gates open for a counted stall or for the clear.
+Unlike every other gate, they are not forced open by the ``clk`` reset, since
+that reset must leave the count. The clear is ``rst_reg_n`` through a
+``reset_sync`` on ``clk`` (``u_clear_sync``). While it is asserted, the count
+and the Gray copy load 0.
+
+The Gray copy is loaded in the same edge as the count, from the next count, so
+it changes in one bit at a step and is taken straight from flops. The
+``clk_reg`` side samples it in two flops per bit, reset by the register-port
+reset, and decodes it to binary for the read mux. The SDC bounds each Gray
+bit's path to one ``clk`` period, so that the bits' skew stays below a period
+and a sample is one of two neighbouring counts.
+
+Only the clear moves the count by more than one step. We worked the crossing
+through each reset as follows.
+
+* ``rst_reg_n``: the clear reaches the count within four ``clk`` edges of the
+  fall, and the ``clk_reg`` samples are reset at the third ``clk_reg`` edge at
+  the latest. A sample taken in between can mix the old count with 0, but it
+  is never returned, since ``reg_rdata`` is gated with ``rst_reg_n`` and the
+  reset then clears the samples and the read register. After the reset, the
+  samples start from 0 and pick up the count, which restarted from 0 at the
+  first or second ``clk`` edge after the rise. The first sample after the
+  reset is taken at d+2, so a read at d+2 or d+3 returns the reset value of
+  the samples, 0, which is also the count that the ``clk`` side held during
+  the clear. A read from d+4 on returns a sample of the restarted count.
+* ``rst_n``: neither the count nor the Gray copy has the ``clk`` reset, so
+  they keep their value, and the flags keep the step at 0 while out_valid is
+  held at 0. The crossing never sees a jump.
+* Both: the clear does not depend on ``rst_n``, so it acts as alone.
+
+The minimum length of ``rst_reg_n`` is 3 ``clk_reg`` edges, at least 20 ns
+low, which is 17 ``clk`` periods at 850 MHz and 20 at 1 GHz. The clear needs
+four, provided ``clk`` runs during the reset as Resets requires. The read
+window at the ports is given in the interface, Stall count.
 
 Clock trees
 -----------
@@ -712,7 +771,9 @@ Resets
 low. Each is sampled by a ``reset_sync`` of two plain flops in its own domain.
 All flops use the synchronized reset synchronously, and every clock gate's
 enable is forced on while its domain's synchronized reset is asserted, so every
-flop sees the reset. The clocks must run during a reset.
+flop sees the reset. The clocks must run during a reset. The STALLS count and
+its Gray copy are the exception from release 1.3: they are cleared only by
+``rst_reg_n`` synchronized into ``clk`` (see The STALLS crossing).
 
 Minimum length
 --------------

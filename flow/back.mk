@@ -1,6 +1,9 @@
 # Molonglo-FPC back end: scan stitching, clock tree, routing, finishing and GDS
 KLAYOUT ?= klayout
 
+# A grade's ECO (ECO=1) has stages of its own after its release's final
+# database (flow/eco.mk)
+ifneq ($(ECO),1)
 .PHONY: stitch cts route eco final gds picture
 
 stitch: $(FLOW_RESULTS)/stitch.odb
@@ -76,6 +79,8 @@ $(FLOW_REPORTS)/route.png: $(FLOW_RESULTS)/route.odb flow/scripts/save_image.tcl
 $(FLOW_REPORTS)/final.png: $(FLOW_RESULTS)/final.odb flow/scripts/save_image.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_STAGE=final IMAGE=$(abspath $@) $(RUN_OPENROAD) flow/scripts/save_image.tcl \
 	  2>&1 | tee $(FLOW_LOGS)/final_image.log > /dev/null
+
+endif
 
 # reports for the run records: cells by class at each stage, the clock
 # arrival of gated and free registers with the worst paths of the final run,

@@ -36,11 +36,44 @@ else
 CHECK_SKEW_LIMIT := 50
 endif
 
-# The run that wrote the committed views goes into their headers; the abstract,
-# the same for both grades, names release 1.1's run
+# Release 1.3 (ECO=1): the STALLS ECO of the grade, made on the grade's
+# routed release database in a build folder of its own, with its own sign-off
+# configuration, SDCs (the released ones and the crossing's bound), repair
+# settings and views. The release build of the grade stays where it is.
+ECO ?= 0
+ECO_SHARED := build/eco
+RELEASE_BUILD := $(GRADE_BUILD)
+RELEASE_RESULTS := $(FLOW_BUILD)/results
+RELEASE_STAMPS := $(FLOW_BUILD)/stamps
+RELEASE_FUNC_SDC := $(FUNC_SDC)
+RELEASE_SHIFT_SDC := $(SHIFT_SDC)
 ifeq ($(GRADE),850)
-VIEW_RUN ?= r18
+ECO_FUNC_BOUND := eco/constraints/stalls_func.sdc
 else
+ECO_FUNC_BOUND := eco/constraints/stalls_1ghz_func.sdc
+endif
+ECO_SHIFT_BOUND := eco/constraints/stalls_shift.sdc
+ifeq ($(ECO),1)
+GRADE_BUILD := $(ECO_SHARED)/$(GRADE)
+FLOW_BUILD := $(GRADE_BUILD)/flow
+CONFIG := $(CONFIG:.toml=_eco.toml)
+FUNC_SDC := $(GRADE_BUILD)/constraints/func.sdc
+SHIFT_SDC := $(GRADE_BUILD)/constraints/shift.sdc
+GRADE_SETTINGS := eco/settings_$(GRADE).tcl
+VIEWS_COMMITTED := $(if $(filter 850,$(GRADE)),views/eco,views/1ghz_eco)
+else ifneq ($(ECO),0)
+$(error ECO is 0 or 1, not '$(ECO)')
+endif
+
+# The run that wrote the committed views goes into their headers; the abstract,
+# the same for both grades and both releases, names release 1.1's run
+ifeq ($(ECO)-$(GRADE),0-850)
+VIEW_RUN ?= r18
+else ifeq ($(ECO)-$(GRADE),0-1ghz)
 VIEW_RUN ?= r22
+else ifeq ($(GRADE),850)
+VIEW_RUN ?= r25
+else
+VIEW_RUN ?= r26
 endif
 ABSTRACT_RUN := r18

@@ -80,6 +80,12 @@ HOLD_DIR := $(GRADE_BUILD)/hold_buffers
 HOLD_RESULTS ?= $(FLOW_RESULTS)
 HOLD_REPORT := $(FLOW_REPORTS)/hold_buffers.rpt
 HOLD_STAGES := cts final
+# An ECO has no clock-tree stage of its own: its first database is the patched
+# release database, which holds the release's hold cells
+ifeq ($(ECO),1)
+HOLD_STAGES := eco_patch final
+endif
+HOLD_FIRST := $(firstword $(HOLD_STAGES))
 HOLD_RUN = $(OPENROAD) -exit -no_init flow/scripts/hold_buffers.tcl
 
 # Release 1.1 keeps at most half of the hold cells of release 1.0 (run r16 at
@@ -122,16 +128,16 @@ hold-buffers-bad:
 	mkdir -p $(HOLD_BAD)/missing $(HOLD_BAD)/cut $(HOLD_BAD)/clock_pin
 	ln -s $(abspath $(HOLD_RESULTS))/final.odb $(HOLD_BAD)/missing/final.odb
 	if ( $(call hold_report,$(HOLD_BAD)/missing,$(HOLD_BAD)/missing.txt,$(HOLD_BAD)/missing) ) > $(HOLD_BAD)/missing.log 2>&1; then \
-	  echo "hold-buffers passed a folder without the clock-tree database"; exit 1; fi
-	grep -q 'no cts database' $(HOLD_BAD)/missing.log
-	head -c 4000000 $(HOLD_RESULTS)/cts.odb > $(HOLD_BAD)/cut/cts.odb
+	  echo "hold-buffers passed a folder without the $(HOLD_FIRST) database"; exit 1; fi
+	grep -q 'no $(HOLD_FIRST) database' $(HOLD_BAD)/missing.log
+	head -c 4000000 $(HOLD_RESULTS)/$(HOLD_FIRST).odb > $(HOLD_BAD)/cut/$(HOLD_FIRST).odb
 	ln -s $(abspath $(HOLD_RESULTS))/final.odb $(HOLD_BAD)/cut/final.odb
 	if ( $(call hold_report,$(HOLD_BAD)/cut,$(HOLD_BAD)/cut.txt,$(HOLD_BAD)/cut) ) > $(HOLD_BAD)/cut.log 2>&1; then \
 	  echo "hold-buffers passed a database cut short"; exit 1; fi
-	grep -q 'the cts database failed' $(HOLD_BAD)/cut.log
+	grep -q 'the $(HOLD_FIRST) database failed' $(HOLD_BAD)/cut.log
 	HOLD_ODB=$(abspath $(HOLD_RESULTS))/final.odb HOLD_SPOILED=$(abspath $(HOLD_BAD))/clock_pin/final.odb \
 	  $(OPENROAD) -exit -no_init flow/scripts/spoil_hold.tcl > $(HOLD_BAD)/spoil.log 2>&1
-	ln -s $(abspath $(HOLD_RESULTS))/cts.odb $(HOLD_BAD)/clock_pin/cts.odb
+	ln -s $(abspath $(HOLD_RESULTS))/$(HOLD_FIRST).odb $(HOLD_BAD)/clock_pin/$(HOLD_FIRST).odb
 	if ( $(call hold_report,$(HOLD_BAD)/clock_pin,$(HOLD_BAD)/clock_pin.txt,$(HOLD_BAD)/clock_pin) ) > $(HOLD_BAD)/clock_pin.log 2>&1; then \
 	  echo "hold-buffers passed a hold cell on a clock pin"; exit 1; fi
 	grep -q 'which has no class' $(HOLD_BAD)/clock_pin/final.log

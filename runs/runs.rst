@@ -40,6 +40,10 @@ r19b (r19_trial.rst)    e64ab0f      CTS (19)        +19.2    0.0      +8.2    n
 r20 (r20_closure.rst)   e64ab0f      GDS (20)        +27.4    0.0      +7.7    0         0      11,617
 r21 (r21_850.rst)       e64ab0f      GDS (21)        +36.0    0.0      +9.0    0         0      11,568
 r22 (r22_release.rst)   e64ab0f      GDS (22)        +27.4    0.0      +7.7    0         0      11,617
+r23 (r23_eco.rst)       e64ab0f +    ECO detailed    -42.6    n/a      -37.3   0         0      n/a
+                        STALLS (23)  route
+r24 (r23_eco.rst)       e64ab0f +    ECO detailed    -219.5   n/a      -42.2   0         0      n/a
+                        STALLS (24)  route
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -94,5 +98,10 @@ checkout of commit 2a41923, whose GDS equals r18's. (22) r22 is one ``make
 signoff-1ghz`` of a clean checkout of release 1.2, followed by ``signoff run
 signoff/molonglo_1ghz.toml --release`` on the same build.
 From r10 on the RTL commit is that of the frozen RTL, and the flow commit is
-named in each record.
+named in each record. (23) r23 is the
+first build of release 1.3's STALLS ECO on the 850 MHz grade's release
+database, with the patched RTL of ``eco/stalls_rtl.patch``; slacks are from
+extracted parasitics after the full reroute and before any repair, and the
+repair stage stopped (record ``r23_eco.rst``). (24) r24 is the same on the
+1 GHz grade, slacks at 1.000 ns.
 

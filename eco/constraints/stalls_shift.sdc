@@ -1,0 +1,19 @@
+# Molonglo-FPC release 1.3, STALLS crossing in the shift mode of both grades (times in ps)
+# Read after the released SDC of the grade and mode.
+
+# rst_reg_n into clk
+# rst_reg_n also clears the STALLS count through a two-flop synchronizer on
+# clk, which it must reach within one shift period.
+set stalls_clear_input [get_pins u_stall_counter.u_clear_sync.stage1*/D]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to $stalls_clear_input
+set_false_path -hold -from [get_ports rst_reg_n] -to $stalls_clear_input
+
+# clk to clk_reg
+# The count crosses in Gray code through a two-flop synchronizer per bit. A
+# bound of one shift period keeps the bits' skew below a period, so that a
+# sample is one of two neighbouring counts. Synthesis shares the top Gray bit
+# with the count's top flop, so the count flops are named as sources too.
+set stalls_flops [get_cells {u_stall_counter.g_gate*.gray_part* u_stall_counter.g_gate*.count_part*}]
+set stalls_sync_inputs [get_pins u_reg_block.g_stalls_sync*.u_stalls_sync.stage1*/D]
+set_max_delay 10000 -ignore_clock_latency -from $stalls_flops -to $stalls_sync_inputs
+set_false_path -hold -from $stalls_flops -to $stalls_sync_inputs

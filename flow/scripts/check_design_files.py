@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Check that the design files of the grades and of the ECOs differ only where they must."""
+import argparse
+import copy
+import json
+import sys
+
+ECO_SOURCES = "build/eco/src/"
+
+
+def at_1ghz(design, sdc):
+    design = copy.deepcopy(design)
+    design["clocks"][0]["period_ns"] = design["clocks"][0]["target_ns"] = 1.0
+    design["flow"]["sdc"] = sdc
+    return design
+
+
+# The ECO's design is the release's on the patched copies, with the new
+# module, the ECO's synthesis settings and SDCs, and its own bench runs after
+# every released one
+def as_eco(design, eco, sdc):
+    expected = copy.deepcopy(design)
+    expected["files"] = [ECO_SOURCES + name for name in design["files"]]
+    expected["files"].insert(expected["files"].index(ECO_SOURCES + "rtl/reg_block.sv"),
+                             ECO_SOURCES + "rtl/stall_counter.sv")
+    expected["bench"]["files"] = [ECO_SOURCES + name for name in design["bench"]["files"]]
+    released = design["bench"]["plusargs"]
+    runs = eco["bench"]["plusargs"]
+    if runs[:len(released)] != released:
+        return None, "its bench does not keep every released run first, in order"
+    if not any(run.startswith("+test=stalls") for run in runs[len(released):]):
+        return None, "its bench has no STALLS run"
+    expected["bench"]["plusargs"] = runs
+    expected["flow"]["config"] = "eco/config.mk"
+    expected["flow"]["sdc"] = sdc
+    return expected, ""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--release", default="design.json")
+    parser.add_argument("--release-1ghz", default="design_1ghz.json")
+    parser.add_argument("--eco", default="design_eco.json")
+    parser.add_argument("--eco-1ghz", default="design_1ghz_eco.json")
+    args = parser.parse_args()
+    files = {name: json.load(open(path)) for name, path in
+             [("release", args.release), ("release_1ghz", args.release_1ghz),
+              ("eco", args.eco), ("eco_1ghz", args.eco_1ghz)]}
+
+    failures = []
+    if files["release_1ghz"] != at_1ghz(files["release"], ["flow/constraints/molonglo_1ghz_func.sdc"]):
+        failures.append(f"{args.release_1ghz} differs from {args.release} beyond the clk period and SDC")
+    expected, why = as_eco(files["release"], files["eco"],
+                           ["flow/constraints/molonglo_func.sdc", "eco/constraints/stalls_func.sdc"])
+    if expected is None:
+        failures.append(f"{args.eco}: {why}")
+    elif files["eco"] != expected:
+        failures.append(f"{args.eco} differs from {args.release} beyond the patched copies, runs and SDCs")
+    expected = at_1ghz(files["eco"], ["flow/constraints/molonglo_1ghz_func.sdc", "eco/constraints/stalls_1ghz_func.sdc"])
+    if files["eco_1ghz"] != expected:
+        failures.append(f"{args.eco_1ghz} differs from {args.eco} beyond the clk period and SDC")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        print("DESIGN FILES FAIL")
+        return 1
+    print("design files: the 1 GHz files are the 850 MHz ones at 1.0 ns, and the ECO files the releases' on the patched copies")
+    print("DESIGN FILES PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

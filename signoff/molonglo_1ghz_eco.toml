@@ -1,0 +1,172 @@
+# Molonglo-FPC release 1.3 sign-off of the 1 GHz grade: the STALLS ECO on
+# release 1.2's routed database (signoff/molonglo_1ghz.toml), flat in ASAP7
+include = "signoff/molonglo_1ghz.limits.toml"
+design = "design_1ghz_eco.json"
+patience = 4
+
+# stage = "stitch" judges the netlist checks on an earlier database
+[vars]
+stage = "final"
+
+[files]
+synth = "build/eco/synth/1_synth.v"
+odb = "build/eco/1ghz/flow/results/$stage.odb"
+gds = "build/eco/1ghz/flow/results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/molonglo_1ghz_func.sdc", "eco/constraints/stalls_1ghz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/molonglo_1ghz_shift.sdc", "eco/constraints/stalls_shift.sdc"]
+
+# Scan port budgets, which the specification leaves to the block: half the
+# period of the chain's clock in each mode (Molonglo-FPC interface, Modes)
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# kit macros; the register file's own model has the pins of its views
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# asynchronous reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside pins, each sampled by reset_sync in its own domain; rst_reg_n also by u_stall_counter.u_clear_sync on clk, which clears the STALLS count"
+
+# configuration crossing (specification, Clocks and the configuration crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.ctrl_enable"]
+modes = ["func"]
+reason = "CTRL.ENABLE enters clk through u_cfg_cross.u_enable_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cross.busy"]
+modes = ["func"]
+reason = "BUSY enters clk_reg through u_reg_block.u_busy_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.ctrl_rate", "u_reg_block.ctrl_last_column"]
+to = ["u_cfg_cross.pending_rate", "u_cfg_cross.pending_last_column"]
+modes = ["func"]
+reason = "RATE and WIDTH cannot change while ENABLE is 1; the pending copy loads on the rising edge of the synchronized ENABLE"
+
+# STALLS count (specification, The STALLS crossing)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stall_counter.g_gate*.gray_part*", "u_stall_counter.g_gate*.count_part*"]
+modes = ["func"]
+reason = "the STALLS count enters clk_reg in Gray code through u_reg_block.g_stalls_sync, one bit a step; synthesis shares the top Gray bit with the count's top flop"
+
+# Every read data bit is live with STALLS, so the constant outputs that
+# release 1.1 allowed are gone.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]",
+         "reg_wdata[7]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[26]",
+         "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "bits outside the CTRL and STATUS fields are ignored on writes"
+
+# scan is compared in functional mode
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement and restitched in the order of the clock tree in the release's clock-tree stage; the ECO's patch stage stitches its new flops into chain 8 and one chain on clk"
+
+[power]
+workload = "test=workload"
+
+# The released faults patch rtl/ and tb/, which this configuration reads only
+# through its patched copies, so they stay with the release configurations.
+
+# The ECO's own targets, set before its first run (README, Release 1.3):
+# setup at SS at least +20 ps, hold at SS and FF in both modes at least
+# +6 ps, workload power at TT at most release 1.2's 67.95 mW plus 0.3 mW, static
+# IR drop at most 2.7%, port-register skew within 5% of the clk period, and at
+# most twice the 577 cells of the patch's synthesis added (150 flops, 4 clock
+# gates, 384 gates and 39 buffers)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "power_mw"
+max = 68.25
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.7
+
+[[goal]]
+figure = "port_skew_ns"
+max = 0.05
+
+[[goal]]
+figure = "cells_added"
+max = 1154
+
+# The start is the grade's routed release database as make rebuilds it. Only
+# the patch's cells, the repair cells and the fill around them may differ.
+[frozen]
+start = "build/1ghz/flow/results/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["tie_split_4", "tie_split_5", "_88607_", "_88609_", "_88611_", "_88613_", "_88616_",
+          "_88617_", "_88618_", "_88619_", "_88620_", "_88622_", "_88625_", "_88627_", "_92548_",
+          "_92577_", "_88604_", "_88608_", "_88610_", "_88601_", "_88612_", "_88615_", "_88621_",
+          "_88624_", "_88626_", "_88614_", "_88606_", "_88603_", "_88598_", "_88600_", "_88623_",
+          "_88605_", "_88599_", "_88602_", "clkbuf_0_clk_reg", "clkbuf_2_0__f_clk_reg",
+          "clkbuf_2_1__f_clk_reg", "clkbuf_2_2__f_clk_reg", "clkbuf_2_3__f_clk_reg"]
+reason = "the read mux gates and tie cells that the patch sweeps (eco_removed.txt of the patch stage), and the clk_reg tree, which the ECO builds again for its 115 sinks; fill, which the check does not count, is removed only where new cells go"
+
+# hand-off views of the ECO, committed from its release run; the abstract
+# is release 1.1's, which both grades and both releases share
+[[rebuilt]]
+committed = "views/molonglo.lef"
+built = "build/eco/1ghz/flow/views/molonglo.lef"
+
+[[rebuilt]]
+committed = "views/1ghz_eco/molonglo_*.lib"
+built = "build/eco/1ghz/flow/views/molonglo_*.lib"
+
+[[rebuilt]]
+committed = "views/1ghz_eco/molonglo_scan.txt"
+built = "build/eco/1ghz/flow/views/molonglo_scan.txt"
+
+[[rebuilt]]
+committed = "views/1ghz_eco/molonglo_*.sdc"
+built = "build/eco/1ghz/flow/views/molonglo_*.sdc"
