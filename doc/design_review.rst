@@ -477,8 +477,9 @@ the plan was changed for each.
      - The count is cleared by the register-port reset (E2), so 0 after it
        is a count that was held. The interface gives the read in the first
        cycle after ``rst_reg_n`` (Stall count).
-     - bench: ``+test=stalls`` with ``rst_reg_n`` alone in mid-stall and a
-       read at d+2
+     - bench: the ``reg_reset`` and ``first_read`` cases (``+stalls=``
+       lists of the ``config`` and ``registers`` runs), ``rst_reg_n`` alone
+       in mid-stall and a read at d+2
    * - E2
      - A ``clk`` reset of 3 cycles moves the Gray copy from G(5) = 111 to
        000 in one edge, shorter than a ``clk_reg`` cycle, so a sample can

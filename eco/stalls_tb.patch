@@ -9,7 +9,12 @@
  
    // send states
    localparam int WAITING = 0;
-@@ -53,6 +53,7 @@
+@@ -49,10 +49,12 @@
+   // run options
+   string test_name = "workload";
+   string case_option = "";
++  string stalls_list = "";
+   int seed = 1;
    real clk_period = 1.176;
    real reg_period = 10.0;
    real reg_phase = 5.0;
@@ -17,7 +22,7 @@
    real watchdog_us = 200.0;
  
    // ports
-@@ -1129,6 +1130,7 @@
+@@ -1129,6 +1131,7 @@
      edge_enable[slot(cycle)] = mirror_enable;
      edge_out_ready[slot(cycle)] = out_ready === 1'b1;
      edge_pace_hold[slot(cycle)] = pace_may_hold();
@@ -25,7 +30,7 @@
      watch_reset();
      pacing_expect(now_known, now_expected, now_group_end);
      now_position = beat_in_group();
-@@ -1161,6 +1163,8 @@
+@@ -1161,6 +1164,8 @@
    bit rst_reg_before = 1'b0;
    longint reg_d = 0;
    int reg_low_edges = 0;
@@ -34,7 +39,7 @@
  
    // register model
    bit mirror_enable = 1'b0;
-@@ -1175,6 +1179,7 @@
+@@ -1175,6 +1180,7 @@
    logic [1:0] take_address = '0;
    logic [31:0] take_expect = '0;
    logic [31:0] take_mask = '0;
@@ -42,7 +47,7 @@
    realtime take_time = 0.0;
    longint take_reg_cycle = -1;
    int take_total = 0;
-@@ -1230,8 +1235,9 @@
+@@ -1230,8 +1236,9 @@
            take_mask[0] = 1'b0;
        end
        INFO: take_expect[3:0] = 4'(LANES);
@@ -53,7 +58,7 @@
    endfunction
  
    function automatic string register_name(logic [1:0] address);
-@@ -1239,13 +1245,14 @@
+@@ -1239,13 +1246,14 @@
        CTRL: return "CTRL";
        STATUS: return "STATUS";
        INFO: return "INFO";
@@ -69,7 +74,7 @@
      sampled_rst_reg_n = rst_reg_n;
      sampled_reg_ack = reg_ack;
      sampled_reg_rdata = reg_rdata;
-@@ -1289,11 +1296,14 @@
+@@ -1289,11 +1297,14 @@
            (sampled_reg_rdata & take_mask) !== (take_expect & take_mask))
          fail($sformatf("read of %s gave %h, expected %h (mask %h)",
                         register_name(take_address), sampled_reg_rdata, take_expect, take_mask));
@@ -84,7 +89,7 @@
        take_write = reg_write;
        take_address = reg_addr;
        if (!reg_write)
-@@ -1314,6 +1324,172 @@
+@@ -1314,6 +1325,172 @@
      -> reg_sampled;
    end
  
@@ -257,7 +262,7 @@
    bit reg_port_busy = 1'b0;
    realtime reg_free_time = -1.0;
  
-@@ -2141,7 +2317,7 @@
+@@ -2141,7 +2318,7 @@
               freeze_seen[12], freeze_seen[13], freeze_seen[14], freeze_seen[15]);
    endtask
  
@@ -266,7 +271,7 @@
    task automatic run_registers();
      int rate;
      int width;
-@@ -2159,9 +2335,9 @@
+@@ -2159,9 +2336,9 @@
      read_check(CTRL);
      read_check(STATUS);
      read_check(INFO);
@@ -279,7 +284,7 @@
      read_check(CTRL);
      write_register(INFO, 32'hffff_fff0);
      read_check(INFO);
-@@ -2256,7 +2432,7 @@
+@@ -2256,7 +2433,7 @@
      read_check(CTRL);
      read_check(STATUS);
      write_register(STATUS, 32'h0000_0100);
@@ -288,12 +293,14 @@
      write_register(CTRL, ctrl_word(rate, width, 1'b0));
      s = queue_send(0, 1'b1);
      source_pause = 1'b0;
-@@ -2697,6 +2873,414 @@
+@@ -2697,6 +2874,453 @@
    endtask
  
    // ---------------------------------------------------------------------------
-+  // STALLS runs
++  // STALLS cases
 +  //
++  // A run lists its cases in +stalls=NAME,NAME, and they follow its released
++  // test. +test=stalls runs the cases of +case (mix without it) on their own.
 +  // Traffic is the stallrun8 tensor (RATE 8, WIDTH 8) kept queued by a feeder,
 +  // and STALLS is read by a poller as fast as the handshake allows, or with a
 +  // random number of idle cycles. check_stalls_read checks every read.
@@ -661,15 +668,14 @@
 +      fail($sformatf("stalls crossing: no STALLS read sampled in %0d of the %0d phases of the clk cycle", empty, PHASE_BINS));
 +  endtask
 +
-+  task automatic run_stalls();
++  // one STALLS case, from the bench at rest back to rest
++  task automatic stalls_case(string name);
 +    logic [31:0] value;
-+    fork
-+      stalls_poller();
-+      stalls_feeder();
-+    join_none
-+    if (case_option == "")
-+      case_option = "mix";
-+    case (case_option)
++    int reads;
++    int reads_in_clk_reset;
++    reads = stalls_reads;
++    reads_in_clk_reset = stalls_reads_in_clk_reset;
++    case (name)
 +      "mix": begin
 +        stalls_backpressure(2);
 +        stalls_clk_resets(2);
@@ -686,24 +692,62 @@
 +      "crossing": stalls_crossing(3000, 1'b1);
 +      "first_read": stalls_late_reads();
 +      default: begin
-+        fail({"unknown STALLS case ", case_option});
++        fail({"unknown STALLS case ", name});
 +        stop_run();
 +      end
 +    endcase
 +    read_stalls_at_rest(value);
++    reads = stalls_reads - reads;
++    reads_in_clk_reset = stalls_reads_in_clk_reset - reads_in_clk_reset;
 +    $display("stalls %s: %0d STALLS reads checked, largest count read %0d, %0d reads while rst_n was low",
-+             case_option, stalls_reads, stalls_largest, stalls_reads_in_clk_reset);
-+    if (stalls_reads < 10)
-+      fail($sformatf("bench: only %0d STALLS reads checked", stalls_reads));
-+    if (case_option == "clk_reset" && stalls_reads_in_clk_reset == 0)
++             name, reads, stalls_largest, reads_in_clk_reset);
++    if (reads < 10)
++      fail($sformatf("bench: stalls %s: only %0d STALLS reads checked", name, reads));
++    if (name == "clk_reset" && reads_in_clk_reset == 0)
 +      fail("bench: stalls clk_reset: no STALLS read while rst_n was low");
++  endtask
++
++  bit stalls_helpers = 1'b0;
++
++  // STALLS cases named in a comma-separated list, one after another
++  task automatic run_stalls_cases(string list);
++    string name;
++    if (!stalls_helpers) begin
++      stalls_helpers = 1'b1;
++      fork
++        stalls_poller();
++        stalls_feeder();
++      join_none
++    end
++
++    // a released test may leave the manager on, input gaps or random out_ready
++    hold_manager();
++    gap_mode = 0;
++    ready_percent = 100;
++    sink_hold = 1'b0;
++    source_pause = 1'b0;
++    wait_idle(100000, "before the STALLS cases");
++
++    name = "";
++    for (int i = 0; i <= list.len(); i++) begin
++      if (i == list.len() || list[i] == ",") begin
++        stalls_case(name);
++        name = "";
++      end else begin
++        name = {name, string'(list[i])};
++      end
++    end
++  endtask
++
++  task automatic run_stalls();
++    run_stalls_cases(case_option == "" ? "mix" : case_option);
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
    // Start
  
    task automatic clock_main();
-@@ -2710,7 +3294,7 @@
+@@ -2710,7 +3334,7 @@
      #(reg_phase);
      clk_reg = 1'b1;
      forever begin
@@ -712,20 +756,47 @@
        clk_reg = ~clk_reg;
      end
    endtask
-@@ -2728,6 +3312,8 @@
+@@ -2721,13 +3345,15 @@
+     stop_run();
+   endtask
+ 
+-  task automatic finish_checks();
++  task automatic finish_checks(string what);
+     wait_idle(100000, "end of run");
+     wait_edges(200);
+     if (group_edge.num() != 0)
        fail($sformatf("%0d groups never gave their first word", group_edge.num()));
      $display("run %s: %0d beats in, %0d words out, %0d groups timed, %0d behind a stall, %0d clk resets",
-              test_name, beats_moved, words_moved, latency_checked, latency_skipped, clk_resets);
+-             test_name, beats_moved, words_moved, latency_checked, latency_skipped, clk_resets);
++             what, beats_moved, words_moved, latency_checked, latency_skipped, clk_resets);
 +    $display("STALLS: %0d reads checked (%0d at d+2 or d+3), largest count read %0d, %0d stall edges at the ports",
 +             stalls_reads, stalls_first_reads, stalls_largest, stall_edges);
  `ifdef INTERNAL_CHECKS
      $display("internal checks: %0d clock gates at %0d edges, open %0d times; pending RATE and WIDTH changed %0d times",
               GATES, gate_edges, gate_openings, pending_changes);
-@@ -2771,6 +3357,7 @@
+@@ -2739,6 +3365,7 @@
+     longint offset_ps;
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("case=%s", case_option));
++    void'($value$plusargs("stalls=%s", stalls_list));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("period_ns=%f", clk_period));
+     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+@@ -2771,9 +3398,16 @@
        "registers": run_registers();
        "resets": run_resets();
        "random": run_random();
 +      "stalls": run_stalls();
        default: fail({"unknown test ", test_name});
      endcase
-     finish_checks();
+-    finish_checks();
++    finish_checks(test_name);
++
++    // STALLS cases after the released test and its checks
++    if (stalls_list != "") begin
++      run_stalls_cases(stalls_list);
++      finish_checks({test_name, " with STALLS ", stalls_list});
++    end
+     stop_run();
+   end
+ 

@@ -114,7 +114,9 @@ workload = "test=workload"
 # +6 ps, workload power at TT at most release 1.2's 67.95 mW plus 0.3 mW, static
 # IR drop at most 2.7%, port-register skew within 5% of the clk period, and at
 # most twice the 577 cells of the patch's synthesis added (150 flops, 4 clock
-# gates, 384 gates and 39 buffers)
+# gates, 384 gates and 39 buffers). The bound stays as set, although the
+# patch's synthesis moved to ABC's area script after runs r23 and r24 and
+# now copies 640 cells.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.020
@@ -151,7 +153,7 @@ except = ["tie_split_4", "tie_split_5", "_88607_", "_88609_", "_88611_", "_88613
           "_88624_", "_88626_", "_88614_", "_88606_", "_88603_", "_88598_", "_88600_", "_88623_",
           "_88605_", "_88599_", "_88602_", "clkbuf_0_clk_reg", "clkbuf_2_0__f_clk_reg",
           "clkbuf_2_1__f_clk_reg", "clkbuf_2_2__f_clk_reg", "clkbuf_2_3__f_clk_reg"]
-reason = "the read mux gates and tie cells that the patch sweeps (eco_removed.txt of the patch stage), and the clk_reg tree, which the ECO builds again for its 115 sinks; fill, which the check does not count, is removed only where new cells go"
+reason = "the read mux gates and tie cells that the patch sweeps (eco_removed.txt of the patch stage), and the clk_reg tree, which the ECO builds again for its 115 sinks; fill, which the check does not count, is removed only where new cells go in the patch and clock stages, and laid again by the repair stage"
 
 # hand-off views of the ECO, committed from its release run; the abstract
 # is release 1.1's, which both grades and both releases share

@@ -3,9 +3,12 @@
 import argparse
 import copy
 import json
+import re
 import sys
 
 ECO_SOURCES = "build/eco/src/"
+STALLS_CASES = re.compile(r"\+stalls=\w+(,\w+)*")
+WORKLOAD = "+test=workload"
 
 
 def at_1ghz(design, sdc):
@@ -16,21 +19,28 @@ def at_1ghz(design, sdc):
 
 
 # The ECO's design is the release's on the patched copies, with the new
-# module, the ECO's synthesis settings and SDCs, and its own bench runs after
-# every released one
+# module, the ECO's synthesis settings and SDCs, and STALLS cases added to
+# some of the released runs
 def as_eco(design, eco, sdc):
     expected = copy.deepcopy(design)
     expected["files"] = [ECO_SOURCES + name for name in design["files"]]
     expected["files"].insert(expected["files"].index(ECO_SOURCES + "rtl/reg_block.sv"),
                              ECO_SOURCES + "rtl/stall_counter.sv")
     expected["bench"]["files"] = [ECO_SOURCES + name for name in design["bench"]["files"]]
-    released = design["bench"]["plusargs"]
-    runs = eco["bench"]["plusargs"]
-    if runs[:len(released)] != released:
-        return None, "its bench does not keep every released run first, in order"
-    if not any(run.startswith("+test=stalls") for run in runs[len(released):]):
-        return None, "its bench has no STALLS run"
-    expected["bench"]["plusargs"] = runs
+    released = [run.split() for run in design["bench"]["plusargs"]]
+    runs = [run.split() for run in eco["bench"]["plusargs"]]
+    if len(runs) != len(released) or any(run[:len(kept)] != kept for run, kept in zip(runs, released)):
+        return None, "its bench does not keep every released run, in order and at the start of each run"
+    added = [run[len(kept):] for run, kept in zip(runs, released)]
+    for run, kept, extra in zip(eco["bench"]["plusargs"], design["bench"]["plusargs"], added):
+        if len(extra) > 1 or any(not STALLS_CASES.fullmatch(plusarg) for plusarg in extra):
+            return None, f"its run '{run}' adds more than a +stalls=NAME,NAME list"
+        # sign-off's power check takes its activity from the run of this name
+        if kept == WORKLOAD and extra:
+            return None, f"its run '{run}' adds to the workload run"
+    if not any(added):
+        return None, "its bench has no STALLS case"
+    expected["bench"]["plusargs"] = eco["bench"]["plusargs"]
     expected["flow"]["config"] = "eco/config.mk"
     expected["flow"]["sdc"] = sdc
     return expected, ""
@@ -65,7 +75,8 @@ def main():
     if failures:
         print("DESIGN FILES FAIL")
         return 1
-    print("design files: the 1 GHz files are the 850 MHz ones at 1.0 ns, and the ECO files the releases' on the patched copies")
+    print("design files: the 1 GHz files are the 850 MHz ones at 1.0 ns, and the ECO files the releases' on the patched copies, "
+          "with STALLS cases added to released runs")
     print("DESIGN FILES PASS")
     return 0
 

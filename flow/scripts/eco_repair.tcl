@@ -1,6 +1,5 @@
-# Molonglo-FPC ECO repair on extracted parasitics, with every cell kept in place
+# Molonglo-FPC ECO repair on extracted parasitics, with every start cell kept in place
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] eco_place.tcl]
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 read_db $results/$input.odb
@@ -73,30 +72,93 @@ if {$worst_setup >= $setup_target && $worst_hold >= $hold_target && $electrical 
 
 # Cells as they stand, to find what the repair touches
 set before [dict create]
+set start_cells 0
 foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} continue
   lassign [$inst getLocation] x y
   dict set before [$inst getName] "[[$inst getMaster] getName] $x $y [$inst getOrient]"
+  incr start_cells
 }
 
 # repair on extracted parasitics
-# Every cell keeps its master and place, so the repair adds buffers only. They
-# go where fill is taken out for them, and the rest of the fill stays.
-set_dont_touch [get_cells *]
+# Every start cell keeps its place: the repair may add buffers, resize cells
+# and swap their threshold voltage, but never removes a cell, and a resized
+# start cell keeps its origin. Fill comes out so that the repair finds room,
+# and is laid again after; the frozen check does not count fill.
+remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_buffer_removal
 set_dont_use $hold_cells
 repair_timing -setup -setup_margin [grade_setting eco_setup_margin 0] -repair_tns 100 \
-  {*}[grade_setting eco_setup_args {}]
-set added {}
+  -skip_buffer_removal {*}[grade_setting eco_setup_args {}]
+
+# A start cell that the repair made wider keeps its new size only where the
+# row beside it is free; otherwise it goes back to its start master.
+set rows [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
+  if {![dict exists $before [$inst getName]]} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set kept 0
+set reverted 0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  set start_master [lindex [dict get $before $name] 0]
+  if {[[$inst getMaster] getName] eq $start_master} continue
+  set box [$inst getBBox]
+  set blocked 0
+  foreach other [dict get $rows [$box yMin]] {
+    lassign $other x0 x1 other_name
+    if {$other_name eq $name} continue
+    if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
+      set blocked 1
+      break
+    }
+  }
+  if {$blocked} {
+    $inst swapMaster [$db findMaster $start_master]
+    incr reverted
+  } else {
+    incr kept
   }
 }
-place_new_cells $added ${output}_FILL_
+puts "ECO: $kept start cells resized in place, $reverted sent back to their start size for want of room"
+
+# new cells are legalized with every start cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+set moved 0
+set kept_cells 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} continue
+  if {![dict exists $before [$inst getName]]} continue
+  incr kept_cells
+  lassign [$inst getLocation] x y
+  lassign [dict get $before [$inst getName]] master x0 y0
+  if {$x != $x0 || $y != $y0} {
+    incr moved
+  }
+}
+if {$moved > 0 || $kept_cells != $start_cells} {
+  error "ECO repair moved $moved start cells and kept $kept_cells of $start_cells"
+}
 
 # Full detailed route on the updated guides
 # The router of this OpenROAD routes every net that has a guide, over the
@@ -106,6 +168,7 @@ place_new_cells $added ${output}_FILL_
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 set changed 0
 foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} continue
   lassign [$inst getLocation] x y
   set now "[[$inst getMaster] getName] $x $y [$inst getOrient]"
   if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {

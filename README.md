@@ -37,7 +37,7 @@ The targets are those of the requirements and, for the 1 GHz grade, of its locke
 
 ## Status
 
-Release 1.3, the STALLS register (address 3) added as a functional ECO on both grades' routed release databases, is in progress and not signed off. Releases 1.1 and 1.2 stay signed off, and their RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's own stage scripts (`flow/scripts/eco_*.tcl`), its SDCs of the crossing's bounds and its configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface and the specification give the register, its read window and its resets as of release 1.3, and the design review gives faults E1 to E8 of its plan. The first ECO builds (runs r23 and r24, `runs/r23_eco.rst`) patched, clocked and routed both grades with 0 router violations but stopped in the repair stage (RSZ-3006), so neither ECO has a final database, views or sign-off yet. Open: the held-wire route of the changed nets did not finish clean in 40 minutes (850 MHz grade; the 1 GHz grade's attempt was not run); the ECO repair stage; the setup and hold misses after the reroute, whose paths have not been read; the ECO bench's 24 runs, which exceed the sign-off design check's limit of 12, so CI does not run the ECO configurations' lock, design and bench yet; gate-level runs, mutants and coverage on the patched copy; the views and both make passes of release 1.3. The wrap of the count at 2^32 is untested, because 2^32 stall cycles cannot be simulated in reasonable time.
+Release 1.3, the STALLS register (address 3) added as a functional ECO on both grades' routed release databases, is in progress and not signed off. Releases 1.1 and 1.2 stay signed off, and their RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's own stage scripts (`flow/scripts/eco_*.tcl`), its SDCs of the crossing's bounds and its configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface and the specification give the register, its read window and its resets as of release 1.3, and the design review gives faults E1 to E8 of its plan. The first ECO builds (runs r23 and r24, `runs/r23_eco.rst`) patched, clocked and routed both grades with 0 router violations but stopped in the repair stage (RSZ-3006), so neither ECO has a final database, views or sign-off yet. Open: the held-wire route of the changed nets did not finish clean in 40 minutes (850 MHz grade; the 1 GHz grade's attempt was not run); the ECO repair stage; the setup and hold misses after the reroute, whose paths have not been read; gate-level runs, mutants and coverage on the patched copy; the views and both make passes of release 1.3. The wrap of the count at 2^32 is untested, because 2^32 stall cycles cannot be simulated in reasonable time.
 
 
 Release 1.2 adds the 1 GHz grade and is described with release 1.1 in `doc/release_notes.rst`. Release 1.1 stays the signed-off 850 MHz release and is built on main by `make signoff`; release 1.0 stays buildable from its commit, dbc5b74. The RTL is frozen at commit e64ab0f, the six-lane design, with 50,774 cells and 6,693 um2 of standard-cell area at synthesis (8,262 flops) and six SRAM macros (3,933 um2); both grades start from that one synthesized netlist.
