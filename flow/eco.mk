@@ -43,7 +43,9 @@ eco-sources: $(ECO_SRC)/.ready
 $(ECO_STAMPS)/synth.sha256: $(SYNTH_STAMPS)/settings.sha256 FORCE
 	$(call content_stamp,$< $(ECO_RTL_PATCH) $(FLOW_RTL) eco/config.mk $(SYNTH_SDC),)
 
-$(ECO_SYNTH): $(ECO_STAMPS)/synth.sha256 $(ECO_SRC)/.ready $(ORFS_VARS)
+# The copies are order-only: the synthesis stamp holds the RTL patch, so a
+# change of the bench patch alone does not synthesize again.
+$(ECO_SYNTH): $(ECO_STAMPS)/synth.sha256 $(ORFS_VARS) | $(ECO_SRC)/.ready
 	mkdir -p $(ECO_SYNTH_BUILD)
 	$(ECO_ORFS_MAKE) clean_synth > /dev/null
 	$(ECO_ORFS_MAKE) synth 2>&1 | tee $(ECO_SYNTH_BUILD)/synth.log > /dev/null
@@ -135,12 +137,12 @@ eco-route-held: $(FLOW_RESULTS)/eco_clock.odb
 # Repair of every net against the grade's targets on extracted parasitics,
 # in two rounds as in the release's own ECO stage
 $(FLOW_RESULTS)/eco_1.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_route.odb
-	(time ECO_INPUT=eco_route ECO_OUTPUT=eco_1 $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
+	(time ECO_INPUT=eco_route ECO_OUTPUT=eco_1 ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
 	  2>&1 | tee $(FLOW_LOGS)/eco_1.log > /dev/null
 	touch $@
 
 $(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_1.odb
-	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
+	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
 	  2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
 	touch $@
 

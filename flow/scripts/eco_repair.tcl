@@ -72,13 +72,29 @@ if {$worst_setup >= $setup_target && $worst_hold >= $hold_target && $electrical 
 
 # Cells as they stand, to find what the repair touches
 set before [dict create]
-set start_cells 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} continue
   lassign [$inst getLocation] x y
   dict set before [$inst getName] "[[$inst getMaster] getName] $x $y [$inst getOrient]"
-  incr start_cells
 }
+
+# Start cells are the release database's. The patch's cells and the buffers
+# of earlier rounds may move and grow like any repair cell.
+set channel [open $::env(ECO_START_DEF)]
+set def [read $channel]
+close $channel
+set components [string range $def [string first "\nCOMPONENTS " $def] [string first "\nEND COMPONENTS" $def]]
+set release [dict create]
+foreach {line name} [regexp -all -inline -line {^\s*- (\S+) } $components] {
+  dict set release $name 1
+}
+set start_cells 0
+dict for {name state} $before {
+  if {[dict exists $release $name]} {
+    incr start_cells
+  }
+}
+puts "ECO repair: $start_cells start cells of [dict size $release] in the release database, [expr {[dict size $before] - $start_cells}] cells of the ECO"
 
 # repair on extracted parasitics
 # Every start cell keeps its place: the repair may add buffers, resize cells
@@ -99,7 +115,7 @@ repair_timing -setup -setup_margin [grade_setting eco_setup_margin 0] -repair_tn
 # row beside it is free; otherwise it goes back to its start master.
 set rows [dict create]
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} continue
+  if {![dict exists $before [$inst getName]] || ![dict exists $release [$inst getName]]} continue
   set box [$inst getBBox]
   dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
 }
@@ -108,7 +124,7 @@ set reverted 0
 set db [ord::get_db]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} continue
+  if {![dict exists $before $name] || ![dict exists $release $name]} continue
   set start_master [lindex [dict get $before $name] 0]
   if {[[$inst getMaster] getName] eq $start_master} continue
   set box [$inst getBBox]
@@ -133,7 +149,8 @@ puts "ECO: $kept start cells resized in place, $reverted sent back to their star
 # new cells are legalized with every start cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && [dict exists $release [$inst getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -148,7 +165,7 @@ set moved 0
 set kept_cells 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] >= 0} continue
-  if {![dict exists $before [$inst getName]]} continue
+  if {![dict exists $before [$inst getName]] || ![dict exists $release [$inst getName]]} continue
   incr kept_cells
   lassign [$inst getLocation] x y
   lassign [dict get $before [$inst getName]] master x0 y0
