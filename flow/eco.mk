@@ -74,6 +74,9 @@ $(SHIFT_SDC): $(RELEASE_SHIFT_SDC) $(ECO_SHIFT_BOUND)
 	mkdir -p $(@D)
 	cat $^ > $@
 
+# the view SDCs read both modes' ECO SDCs
+views view-sdc: $(FUNC_SDC) $(SHIFT_SDC)
+
 # content stamps, the first one on the release's GDS stamp
 $(FLOW_STAMPS)/eco_patch.sha256: $(ECO_STAMPS)/synth.sha256 $(FUNC_SDC) FORCE
 	@test -f $(RELEASE_STAMPS)/gds.sha256 || { echo "no release build of the $(GRADE) grade: run make GRADE=$(GRADE) gds first"; exit 1; }
