@@ -414,3 +414,26 @@ tree: the flops of each chain are the same set in both grades only as a
 whole, and 8,217 of the 8,262 rows of the flop order differ, so test
 patterns are mapped with the table of the grade that the chip holds. The 1 GHz grade keeps +7.7 ps of hold at FF (run r20) for flat
 timing of sixteen copies, and holds 829 hold cells (84.6 um2).
+
+Release 1.3 views
+=================
+
+Release 1.3 keeps the abstract, the pins, the outline and every start cell's
+place of each grade, so a chip's floorplan and fabric stay as they are. Its
+timing models, view SDCs and scan tables are new, in ``views/eco`` (850 MHz,
+written from run r25 under run name r29) and ``views/1ghz_eco`` (1 GHz, run
+r26 under r30). A chip that takes release 1.3 swaps those files for the
+grade's release 1.1 or 1.2 files. The scan tables have 1,096 flops in chain 4
+and 113 in chain 8, and every other chain keeps its length and order. The
+figures that change for a chip are below, from the first-pass sign-off of
+each build. These views have not yet been rebuilt by a second pass.
+
+===============================  ==================  ==================
+Item                             850 MHz (r25)       1 GHz (r26)
+===============================  ==================  ==================
+setup at SS                      +42.1 ps            +23.7 ps
+hold at FF, for sixteen copies   +9.8 ps             +9.7 ps
+port-register skew at SS         48.2 ps             27.1 ps
+power, workload at TT            57.8 mW             68.0 mW
+static IR drop                   1.51%               1.76%
+===============================  ==================  ==================

@@ -2,6 +2,172 @@
 Molonglo-FPC release notes
 ==============================
 
+Release 1.3
+===========
+
+Release 1.3 adds the read-only STALLS register at address 3 of the register
+port to both grades: the number of ``clk`` cycles in which ``out_valid`` was 1
+and ``out_ready`` was 0 since the last register-port reset, modulo 2^32
+(interface, Registers and Stall count). Releases 1.1 and 1.2 read 0 there.
+Every other behaviour at the ports, the latency of 39 cycles among them, is
+unchanged, and the grades stay drop-ins for each other.
+
+The change was made as a functional ECO on each grade's routed release
+database, with ``rtl/``, ``tb/``, the released SDCs and every script that the
+releases read left as they are. The builds of runs r25 (850 MHz) and r26
+(1 GHz) are signed off with ``--record``. The second pass of each grade, one
+make command on a clean checkout followed by ``--release``, has not been run,
+so release 1.3 is not yet released. Releases 1.1 and 1.2 stay signed off:
+runs r27 and r28 rebuilt both from a clean checkout of main, byte for byte,
+and ended ``SIGNOFF PASS``.
+
+How the ECO was made
+--------------------
+
+* The RTL change is ``eco/stalls_rtl.patch``: a new ``stall_counter`` with a
+  port register on the stall condition, a second stage, the register-port
+  reset synchronized into ``clk`` as the clear, and four clock gates of 16
+  flops each for the count and its Gray copy, and in the register block 32
+  two-flop synchronizers, the Gray decode and address 3 (specification, The
+  STALLS crossing). ``eco/stalls_tb.patch`` adds the STALLS checks to the
+  testbench, written from the specification, and runs its cases after the
+  released tests of the twelve released runs.
+* make applies both patches to copies in ``build/eco/src`` and synthesizes
+  the patched RTL once for both grades, with the released settings except
+  ABC's area script, whose mapping gave the counter's carry 518 ps at SS
+  against 776 ps (record ``r25_eco.rst``). 150 flops are new (E7).
+* ``make ECO=1 GRADE=... gds`` starts from the grade's ``final.odb``. The
+  patch stage copies the fan-in cones of the 154 new and 32 changed
+  registers and outputs by register name (640 cells), sweeps the 34 gates and
+  tie cells that no longer drive anything, places the new cells in gaps of
+  the fill near their logic with every other cell locked, and stitches the
+  new flops into chains 4 and 8. The clock stage hangs the new ``clk`` sinks
+  on ungated leaves near the mean arrival, puts a BUFx8 under each new gate
+  and builds the ``clk_reg`` tree again for its 115 sinks.
+* The held-wire route of the changed nets was tried on both grades and did
+  not finish clean within 40 minutes, so the block is routed again and every
+  net is repaired against the grade's targets on extracted parasitics, with
+  every cell of the release database kept in its place (E5).
+* ``signoff/molonglo_eco.toml`` and ``signoff/molonglo_1ghz_eco.toml`` include
+  the grades' locked limits unchanged, read the released SDCs plus the
+  crossing's bound (``eco/constraints``), freeze ports, pins, pin order,
+  outline, the placement of every start cell and the M8 and M9 supply with
+  their vias, and hold the ECO's own goals, set before its first run.
+
+Targets and results
+-------------------
+
+=========================  ====================  ===========  ===========  ===========  ===========
+Figure                     ECO target            1.1 (r18)    1.3 850 MHz  1.2 (r22)    1.3 1 GHz
+                                                              (r25)                     (r26)
+=========================  ====================  ===========  ===========  ===========  ===========
+setup at SS                +25 ps, +20 ps        +36.0 ps     +42.1 ps     +27.4 ps     +23.7 ps
+hold at FF / SS            +6 ps                 +9.0 /       +9.8 /       +7.7 /       +9.7 /
+                                                 +14.4 ps     +17.2 ps     +16.7 ps     +12.7 ps
+power, workload at TT      58.07 mW, 68.25 mW    57.77 mW     57.80 mW     67.95 mW     67.99 mW
+static IR drop             2.7%                  1.51%        1.51%        1.76%        1.76%
+port-register skew, SS     58.8 ps, 50 ps        53.5 ps      48.2 ps      30.4 ps      27.1 ps
+cells added                at most 1,154         n/a          680          n/a          711
+cells removed, resized,    only the listed       n/a          40, 2, 0     n/a          39, 1, 0
+moved                      exceptions move
+nets rerouted              n/a                   n/a          28,960       n/a          29,691
+standard-cell area         none                  7,553.5 um2  7,659.5 um2  7,602.4 um2  7,713.5 um2
+slew, load, fanout         0 pins over           0            0            0            0
+router violations          0                     0            0            0            0
+abstract                   equal to 1.1's        n/a          equal        equal        equal
+coverage, lines/branches   90%                   100 / 100%   100 / 100%   100 / 100%   100 / 100%
+sign-off                   SIGNOFF PASS          PASS, also   PASS, 30     PASS, also   PASS, 30
+                                                 release      passed       release      passed
+=========================  ====================  ===========  ===========  ===========  ===========
+
+The first target of a row is the 850 MHz grade's and the second the 1 GHz
+grade's. The cells removed are the 34 swept cells and the release's
+``clk_reg`` tree.
+
+Views
+-----
+
+Each ECO's views are in a folder of its own, ``views/eco`` and
+``views/1ghz_eco``, with headers that name the grade's release run (r29 and
+r30), beside the abstract ``views/molonglo.lef`` that both grades and all
+releases share. The scan tables give chain 4 with 1,096 flops and chain 8
+with 113. The views were written from the builds of runs r25 and r26, whose
+second pass has still to rebuild them equal. 850 MHz grade:
+
+==========================  ===========  ================================================================
+File                              Bytes  SHA-256
+==========================  ===========  ================================================================
+molonglo.lef                     46,411  830531ca3d47291c2d959dd002d6d9c4e1491ead6ddcc799b52b8c3b97c1bee6
+eco/molonglo_SS.lib             709,548  d4f3a5c15c16039f4add198a1aac88ea5e0deb192f2eebee6cd47b58d231e7f8
+eco/molonglo_SS_early.lib       709,381  1c65709d0892b20bd1480dccf7abcaf779f9ff96fd18afa83272784a2cd666d2
+eco/molonglo_TT.lib             704,368  2feaffdf9f17b4d6eb594a4e77f0cd1371ed43ca2864b9e24d0e4488e52fd582
+eco/molonglo_TT_early.lib       703,958  dbe76a3945132219e0342b3c7d15bcba32d39933d43f1ee659fa03c3cef1e048
+eco/molonglo_FF.lib             697,241  f784b9e34ed1dcb70929a133be2721e6d56c5e2cce9b41fdd74039444b73a692
+eco/molonglo_FF_early.lib       695,598  9dffa299eb7c7977562e3231c5111216e921c6fd69fe71d2ad3dc48d90bbb425
+eco/molonglo_func_SS.sdc          9,619  01e7b466cd1914c9db7ef2d38e8bc47b441d6a76342545010e32c254923e95fe
+eco/molonglo_func_TT.sdc          9,405  8bb3586fc386f89067ffb6d23320a5a49d027119c66f4f9a6cf401e94aec3bb7
+eco/molonglo_func_FF.sdc          9,574  fabe3c829b5306f6c95c6fb51fa9f840092a2820dbf2de195805e556fb1c4e5f
+eco/molonglo_shift_SS.sdc         7,810  1d34c034475d915f1234d7505b972b106030cb96a89425df7aa69b1b007cd8bd
+eco/molonglo_shift_TT.sdc         7,810  176e8a7bf8fc4daa68fa7d9b8c02a4bcb2133e2f6dd2b1cf972eb3cd89799537
+eco/molonglo_shift_FF.sdc         7,815  cc37e116610639e6a221f2f5765ff92faf0b22efe6c344923178e1f928836ed3
+eco/molonglo_scan.txt           669,447  b66b709d24167fba8b663bd58c9cfd522c8b7ec69aa5bc765ea187260cc25670
+molonglo.v (built)            6,471,315  51b5fa98b45c4796bff8da562447d914863a43c04c8df252295f43f96acfc3ba
+molonglo.gds (built)         72,825,796  5612161954d0a51f0304dba472eb110d23c218d5955830753f7aec509eb00150
+==========================  ===========  ================================================================
+
+1 GHz grade:
+
+==========================  ===========  ================================================================
+File                              Bytes  SHA-256
+==========================  ===========  ================================================================
+1ghz_eco/molonglo_SS.lib        706,045  2f78640cd376266cc925ab74e45c25b23f4b96616e06e49d1010216f322d630b
+1ghz_eco/molonglo_SS_early.lib      705,788  7cfd86e1eaddb083a4bdc713fe7117b9a920b0881bb2ba15328e3f4ae43ff6b3
+1ghz_eco/molonglo_TT.lib        700,163  bbe6da503937da38fc562ac4be39efdf760d8fd47e702506eb7018a4781f1581
+1ghz_eco/molonglo_TT_early.lib      699,524  a5dbb431107888b455aba154606383668b092ff60782b3fb7fa339c4b2d1c0ec
+1ghz_eco/molonglo_FF.lib        693,683  c7a2d6ea92b95a58d85ad637c8a186cc1d9da67ee170a07747ac166746f0eeb0
+1ghz_eco/molonglo_FF_early.lib      691,961  fe3988da47e37d392cbcb92a1e39336af76d5e5cfd8cdb1a402a83510629740b
+1ghz_eco/molonglo_func_SS.sdc        9,870  76b0819462032a299e3b337ed0d77fe6572568d515e905ec68fb39c646f36930
+1ghz_eco/molonglo_func_TT.sdc        9,753  6d99ef8f412e46a380c5fb914f3221f9b5900e833fb0a390c14e2c1a0acafdc6
+1ghz_eco/molonglo_func_FF.sdc        9,857  80cc3a32422d690f7db80f0cb91771d9a878664113f86cb903f49cc3ed6d09bd
+1ghz_eco/molonglo_shift_SS.sdc        7,955  45e906b673d3ef6294dae56fe8b596784a553a6b1e35bb36c386c070c0fa12f2
+1ghz_eco/molonglo_shift_TT.sdc        7,960  05ae36cf2906156928206578e47ea2aa8a51827ca5331b5f2bd0400a17588437
+1ghz_eco/molonglo_shift_FF.sdc        7,950  d4905d17b76ec1ea614874b156b6a9effed009245b7e94b5c2f3d68134815f74
+1ghz_eco/molonglo_scan.txt      669,447  ab46b993d9ceceb27026ce2cc32450778ca9563f7d5cda3d7df06d8b5427916f
+molonglo.v (built)            6,522,396  8ee0b1a3664a1d0f3e027e70c6ac4f6a305fb911de8506c1701e9160802de90e
+molonglo.gds (built)         73,712,426  0ed17c3ddea87846787efafa4c5e69c68cc92cded0ecf4f31eadac151ee75ce9
+==========================  ===========  ================================================================
+
+The SPEF carries its date and is left out.
+
+Releases 1.1 and 1.2 on main
+----------------------------
+
+``make signoff`` still builds release 1.1 and then the 850 MHz grade's ECO,
+and ``make signoff-1ghz`` release 1.2 and then the 1 GHz grade's ECO; each
+signs off both configurations. Runs r27 and r28, on clean checkouts of commit
+f0b1a36, gave release 1.1's GDS (07c62f4d...) and release 1.2's (4f207c38...)
+byte for byte and ended ``SIGNOFF PASS`` on both release configurations.
+Their ECO halves belonged to an earlier repair stage and were stopped.
+
+Open items and known weaknesses
+-------------------------------
+
+* The second pass of each grade, one ``make signoff`` or ``make
+  signoff-1ghz`` on a clean checkout with ``--release`` of the ECO
+  configuration after it, has not been run, so release 1.3 is not released.
+* The held-wire route of the changed nets did not finish clean within 40
+  minutes on either grade (628 violations left at the 1 GHz grade's stop), so
+  the ECO routes every net again.
+* The wrap of the count at 2^32 is not simulated, because 2^32 stall cycles
+  take far too long. The largest count that the bench reads is 29,254, so
+  the count's bits 15 to 31 never step in simulation.
+* One fault, the counter counting the first stall stage instead of the
+  second, is caught by one run alone (``+test=resets +seed=1``, its minimum
+  case).
+* The 1 GHz grade's setup of +23.7 ps is within 4 ps of its target, on the
+  stall counter's carry.
+* Every open item of releases 1.1 and 1.2 stands.
+
 Release 1.2
 ===========
 

@@ -3,7 +3,7 @@ Runs
 
 Every run of the block that decided something, newest last. Slacks are at
 1.176 ns (the 850 MHz grade) up to r18 and for r21, and at 1.000 ns (the
-1 GHz grade) for r19, r19b, r20 and r22, with 5% OCV and the full
+1 GHz grade) for r19, r19b, r20, r22, r24, r26 and r28 (the 850 MHz grade again for r23, r25 and r27), with 5% OCV and the full
 uncertainty, setup at SS and hold at FF, in ps. Area is standard cells and macros. The record of each run is in the file
 named in the first column.
 
@@ -44,6 +44,12 @@ r23 (r23_eco.rst)       e64ab0f +    ECO detailed    -42.6    n/a      -37.3   0
                         STALLS (23)  route
 r24 (r23_eco.rst)       e64ab0f +    ECO detailed    -219.5   n/a      -42.2   0         0      n/a
                         STALLS (24)  route
+r25 (r25_eco.rst)       e64ab0f +    GDS (25)        +42.1    0.0      +9.8    0         0      11,674
+                        STALLS
+r26 (r25_eco.rst)       e64ab0f +    GDS (26)        +23.7    0.0      +9.7    0         0      11,728
+                        STALLS
+r27 (r25_eco.rst)       e64ab0f      GDS (27)        +36.0    0.0      +9.0    0         0      11,568
+r28 (r25_eco.rst)       e64ab0f      GDS (28)        +27.4    0.0      +7.7    0         0      11,617
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -103,5 +109,13 @@ first build of release 1.3's STALLS ECO on the 850 MHz grade's release
 database, with the patched RTL of ``eco/stalls_rtl.patch``; slacks are from
 extracted parasitics after the full reroute and before any repair, and the
 repair stage stopped (record ``r23_eco.rst``). (24) r24 is the same on the
-1 GHz grade, slacks at 1.000 ns.
+1 GHz grade, slacks at 1.000 ns. (25) r25 is the second build of the ECO on the
+850 MHz grade, ``make ECO=1 gds`` of commit 108d18c with the patch
+synthesized by ABC's area script, signed off with ``--record`` (record
+``r25_eco.rst``, excerpt ``r25_record_excerpt.txt``); its views carry the
+name of the grade's release run, r29. (26) r26 is the same on the 1 GHz grade,
+views under r30. (27) r27 is ``make signoff`` on a clean checkout of commit
+f0b1a36, whose GDS equals release 1.1's, stopped by hand once it reached the
+ECO. (28) r28 is ``make signoff-1ghz`` of the same commit, whose GDS equals
+release 1.2's.
 

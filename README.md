@@ -37,8 +37,32 @@ The targets are those of the requirements and, for the 1 GHz grade, of its locke
 
 ## Status
 
-Release 1.3, the STALLS register (address 3) added as a functional ECO on both grades' routed release databases, is in progress and not signed off. Releases 1.1 and 1.2 stay signed off, and their RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's own stage scripts (`flow/scripts/eco_*.tcl`), its SDCs of the crossing's bounds and its configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface and the specification give the register, its read window and its resets as of release 1.3, and the design review gives faults E1 to E8 of its plan. The first ECO builds (runs r23 and r24, `runs/r23_eco.rst`) patched, clocked and routed both grades with 0 router violations but stopped in the repair stage (RSZ-3006), so neither ECO has a final database, views or sign-off yet. Open: the held-wire route of the changed nets did not finish clean in 40 minutes (850 MHz grade; the 1 GHz grade's attempt was not run); the ECO repair stage; the setup and hold misses after the reroute, whose paths have not been read; gate-level runs, mutants and coverage on the patched copy; the views and both make passes of release 1.3. The wrap of the count at 2^32 is untested, because 2^32 stall cycles cannot be simulated in reasonable time.
+Release 1.3 adds the read-only STALLS register at address 3, the count of `clk` cycles with `out_valid` at 1 and `out_ready` at 0 since the last register-port reset, to both grades as a functional ECO on each grade's routed release database. Its first pass is done and signed off on both grades; its second pass, one make command of each grade on a clean checkout with `--release` after it, has not been run, so release 1.3 is not released. Releases 1.1 and 1.2 remain signed off and are rebuilt on main byte for byte (runs r27 and r28, both SIGNOFF PASS). The released RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's stage scripts (`flow/scripts/eco_*.tcl`), the crossing's SDC bounds in `eco/constraints` and the configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface, the specification and the integration notes give the register, its read window and its resets as of release 1.3, the design review gives faults E1 to E8 of its plan with what covers each, and the release notes give how the ECO was made, its views and checksums (record `runs/r25_eco.rst`).
 
+| Figure | ECO target (850 MHz, 1 GHz) | Release 1.1 (r18) | 1.3, 850 MHz (r25) | Release 1.2 (r22) | 1.3, 1 GHz (r26) |
+|---|---|---|---|---|---|
+| Build | | `make signoff`, clean checkout of eeb4c3b | `make ECO=1 gds`, flow of 108d18c | `make signoff-1ghz`, clean checkout of 6d00f2b | `make ECO=1 GRADE=1ghz gds`, flow of 108d18c |
+| Setup at SS | +25 ps, +20 ps | +36.0 ps | +42.1 ps | +27.4 ps | +23.7 ps (stall counter's carry) |
+| Hold at FF / SS, both modes | +6 ps | +9.0 / +14.4 ps | +9.8 / +17.2 ps | +7.7 / +16.7 ps | +9.7 / +12.7 ps |
+| Power, workload at TT | 58.07 mW, 68.25 mW | 57.77 mW | 57.80 mW | 67.95 mW | 67.99 mW |
+| Static IR drop | 2.7% | 1.51% | 1.51% | 1.76% | 1.76% |
+| Port-register skew at SS | 58.8 ps, 50 ps | 53.5 ps | 48.2 ps | 30.4 ps | 27.1 ps |
+| Cells added (frozen check) | at most 1,154 | | 680 | | 711 |
+| Cells removed, resized, moved | only the listed exceptions | | 40, 2, 0 | | 39, 1, 0 |
+| Nets rerouted | | | 28,960 | | 29,691 |
+| Standard-cell area | | 7,553.5 um2 | 7,659.5 um2 | 7,602.4 um2 | 7,713.5 um2 |
+| Slew, load, fanout; router violations | 0; 0 | 0; 0 | 0; 0 | 0; 0 | 0; 0 |
+| Gate-level runs, coverage | 90% lines and branches | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% |
+| Abstract | equal to release 1.1's | | equal | equal | equal |
+| Sign-off | SIGNOFF PASS, ordinary and `--release` | both | ordinary with `--record`, 30 passed; `--release` not run | both | ordinary with `--record`, 30 passed; `--release` not run |
+
+The cells removed are the 34 gates and tie cells that the patch sweeps and the release's `clk_reg` tree, which the ECO builds again; every start cell keeps its place. Open for release 1.3:
+
+- The second pass of each grade (`make signoff` and `make signoff-1ghz` on a clean checkout, each followed by `signoff run` of the ECO configuration with `--release`), which also rebuilds the ECO views equal.
+- The held-wire route of the changed nets did not finish clean within 40 minutes on either grade (628 violations left on the 1 GHz grade after eight iterations), so each ECO routes every net again and repairs every net.
+- The wrap of the count at 2^32 is untested, because 2^32 stall cycles cannot be simulated in reasonable time; the largest count that the bench reads is 29,254.
+- A fault that counts the first stall stage instead of the second is caught by one run only (`+test=resets +seed=1`).
+- The ECO bench runs its STALLS cases after the released tests of the twelve released runs (`+stalls=` lists), so the cases start from the state a released test leaves.
 
 Release 1.2 adds the 1 GHz grade and is described with release 1.1 in `doc/release_notes.rst`. Release 1.1 stays the signed-off 850 MHz release and is built on main by `make signoff`; release 1.0 stays buildable from its commit, dbc5b74. The RTL is frozen at commit e64ab0f, the six-lane design, with 50,774 cells and 6,693 um2 of standard-cell area at synthesis (8,262 flops) and six SRAM macros (3,933 um2); both grades start from that one synthesized netlist.
 
@@ -59,13 +83,13 @@ Open items and known weaknesses:
 
 ## Own checks
 
-Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1 GHz) run the project's own checks on their grade's build, each with a bad input that must fail. CI runs the first two for both grades, the design files' check and the bench mutants.
+Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1 GHz) run the project's own checks on their grade's release build and again on its ECO build, each with a bad input that must fail (the floorplan check only on the release, whose floorplan the ECO keeps). CI runs the first two for both grades and on the ECO's patched copy, the design files' check and the bench mutants.
 
 | Target | What it checks | Bad input |
 |---|---|---|
 | `xcheck` | no control output is unknown after each reset (Icarus, four-state) | the same run without a reset |
 | `check-floorplan` | outline, utilization, macros, keep-outs, pin sides and layers | a floorplan with a turned macro and pins on the wrong edge |
-| `design-files` | the 1 GHz grade's design file is the 850 MHz grade's with the 1.0 ns period and the grade's SDC | a copy with one other field changed fails (seen once, by hand) |
+| `design-files` | the 1 GHz grade's design file is the 850 MHz grade's with the 1.0 ns period and the grade's SDC; each ECO design file is its release's on the patched copies, with the released runs in order and only `+stalls=` lists added | `make design-files-bad` (in CI): a 1 GHz copy with one other field changed, and an ECO copy with a released run dropped |
 | `pacing-mutants` | nine bench mutants (frame pacing, clock-gate enables, the crossing's load rule), each caught by the run it names, with the testbench's internal checks | the unpatched RTL must pass every run |
 | `shift-sim` | every scan chain of the final netlist flushes, each on its own clock | a chain with one flop bypassed, a chain listed one cell short, and a flop moved to the other clock |
 | `final-checks` | lane count, loop slack per lane, SLVT share, utilization, port-register skew (60 ps at 850 MHz, 50 ps at 1 GHz) and insertion, slew, load and fanout at each corner | tight limits with a lane too many, a lane too few, and a copy with slow lane loops |
@@ -78,8 +102,8 @@ Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1
 - `doc/specification.rst` describes the design, its pipeline and frame, the floorplan, clocks and resets, and the verification plan.
 - `doc/interface.rst` gives the ports, streams and registers, and every case where requests meet.
 - `doc/integration.rst` gives placement, clock insertion delays, resets, port budgets, driver sequences, power for sixteen instances, scan hook-up, the hand-off views, and what differs between the speed grades.
-- `doc/release_notes.rst` gives releases 1.2, 1.1 and 1.0, their views with their checksums, their figures and their open items.
-- `doc/design_review.rst` lists the faults found in the plan, in the six-lane change and in the plans of releases 1.1 and 1.2, their fixes and the runs that cover them.
+- `doc/release_notes.rst` gives releases 1.3 (first pass), 1.2, 1.1 and 1.0, their views with their checksums, their figures and their open items.
+- `doc/design_review.rst` lists the faults found in the plan, in the six-lane change and in the plans of releases 1.1, 1.2 and 1.3, their fixes and the runs that cover them.
 - `runs/runs.rst` lists every run that decided something, with a record of each.
 
 ## Tools
@@ -101,10 +125,11 @@ Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1
 
 ```
 make test            # the checks that CI runs on every change, for both grades
-make signoff         # the 850 MHz grade: rebuilds to GDS from a clean checkout, then sign-off and the own checks
-make signoff-1ghz    # the 1 GHz grade, the same in its own build folder (build/1ghz)
+make signoff         # the 850 MHz grade: release 1.1 to GDS from a clean checkout, then its STALLS ECO, own checks and sign-off of both
+make signoff-1ghz    # the 1 GHz grade, the same in its own build folders (build/1ghz, build/eco/1ghz)
+make ECO=1 gds       # the grade's ECO alone, on its release database (ECO stages in flow/eco.mk)
 make views           # abstract, late and early Liberty and plain SDCs at SS, TT and FF, scan table, netlist, SPEF and GDS of the final database
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
 
-Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; it took 19 minutes on a clean clone of commit cc5e58e with an empty HOME, and 23 minutes on one of 6d00f2b while a sign-off run shared the machine. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
+Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; it took 19 minutes on a clean clone of commit cc5e58e with an empty HOME, and 23 minutes on one of 6d00f2b while a sign-off run shared the machine. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
