@@ -4,7 +4,7 @@ Molonglo-FPC is a fixed-rate compressor for BF16 activations, which transforms e
 
 ![Routed layout of molonglo at 1.000 ns, run r22](runs/r22_final.png)
 
-The picture is the final layout of the 1 GHz grade, run r22 (release 1.2): staging SRAMs at the west edge, FIFO banks at the east edge, block-floating and the transform along the south between them, and the six coder lanes in the north half. The 850 MHz grade's layout of run r18 is in `runs/r18_final.png`.
+The picture is the final layout of the 1 GHz grade, run r22 (release 1.2): staging SRAMs at the west edge, FIFO banks at the east edge, block-floating and the transform along the south between them, and the six coder lanes in the north half. The 850 MHz grade's layout of run r18 is in `runs/r18_final.png`. The release 1.3 ECO layouts of runs r25 (850 MHz) and r26 (1 GHz) are in `runs/r25_final.png` and `runs/r26_final.png`.
 
 ## Targets and results
 
@@ -132,4 +132,4 @@ make views           # abstract, late and early Liberty and plain SDCs at SS, TT
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
 
-Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; it took 19 minutes on a clean clone of commit cc5e58e with an empty HOME, and 23 minutes on one of 6d00f2b while a sign-off run shared the machine. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
+Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; with the ECO configurations' lock, design and bench added it took 21 minutes on a clean clone of commit 797e93b with an empty HOME, on an otherwise idle machine (19 minutes for commit cc5e58e without them). `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
