@@ -248,7 +248,9 @@ proc split_sinks {sinks} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 0 : 1}]
-  set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] [$iterm getInst] $iterm}]
+  # Sinks at one coordinate keep the order of their instance names. lsort is
+  # stable, and an object's handle is an address that differs between runs.
+  set keyed [lmap iterm $sinks {list [lindex [[$iterm getInst] getLocation] $axis] [[$iterm getInst] getName] $iterm}]
   set ordered [lmap entry [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $entry 2}]
   set half [expr {[llength $ordered] / 2}]
   return [concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]]] [split_sinks [lrange $ordered $half end]]]
