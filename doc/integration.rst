@@ -421,19 +421,19 @@ Release 1.3 views
 Release 1.3 keeps the abstract, the pins, the outline and every start cell's
 place of each grade, so a chip's floorplan and fabric stay as they are. Its
 timing models, view SDCs and scan tables are new, in ``views/eco`` (850 MHz,
-written from run r25 under run name r29) and ``views/1ghz_eco`` (1 GHz, run
-r26 under r30). A chip that takes release 1.3 swaps those files for the
+written by run r29) and ``views/1ghz_eco`` (1 GHz, run r30). A chip that takes release 1.3 swaps those files for the
 grade's release 1.1 or 1.2 files. The scan tables have 1,096 flops in chain 4
 and 113 in chain 8, and every other chain keeps its length and order. The
-figures that change for a chip are below, from the first-pass sign-off of
-each build. These views have not yet been rebuilt by a second pass.
+figures that change for a chip are below, from the sign-off of runs r29
+and r30. A second build of each grade's ECO rebuilt these views byte for
+byte.
 
 ===============================  ==================  ==================
-Item                             850 MHz (r25)       1 GHz (r26)
+Item                             850 MHz (r29)       1 GHz (r30)
 ===============================  ==================  ==================
-setup at SS                      +42.1 ps            +23.7 ps
-hold at FF, for sixteen copies   +9.8 ps             +9.7 ps
-port-register skew at SS         48.2 ps             27.1 ps
+setup at SS                      +42.1 ps            +20.8 ps
+hold at FF, for sixteen copies   +9.2 ps             +9.0 ps
+port-register skew at SS         48.9 ps             27.3 ps
 power, workload at TT            57.8 mW             68.0 mW
 static IR drop                   1.51%               1.76%
 ===============================  ==================  ==================

@@ -14,12 +14,17 @@ unchanged, and the grades stay drop-ins for each other.
 
 The change was made as a functional ECO on each grade's routed release
 database, with ``rtl/``, ``tb/``, the released SDCs and every script that the
-releases read left as they are. The builds of runs r25 (850 MHz) and r26
-(1 GHz) are signed off with ``--record``. The second pass of each grade, one
-make command on a clean checkout followed by ``--release``, has not been run,
-so release 1.3 is not yet released. Releases 1.1 and 1.2 stay signed off:
-runs r27 and r28 rebuilt both from a clean checkout of main, byte for byte,
-and ended ``SIGNOFF PASS``.
+releases read left as they are. Its release runs are r29 (850 MHz) and r30
+(1 GHz): ``make signoff`` and ``make signoff-1ghz`` on clean checkouts of
+commit cf2aebd, which rebuilt releases 1.1 and 1.2 byte for byte with
+``SIGNOFF PASS`` and then built the ECO, its views and every own check; the
+views were committed, and both ECO configurations were signed off on the
+same builds with ``--record`` and then ``--release`` (record
+``r29_release.rst``). A second ECO build of each grade, r29b and r30b, gave
+the same GDS, netlist and views byte for byte. The first builds of the
+ECO, r25 and r26, had views that could not be rebuilt, because the clock
+stage ordered tied sinks by object handle; commit cf2aebd orders them by
+name.
 
 How the ECO was made
 --------------------
@@ -59,25 +64,25 @@ Targets and results
 
 =========================  ====================  ===========  ===========  ===========  ===========
 Figure                     ECO target            1.1 (r18)    1.3 850 MHz  1.2 (r22)    1.3 1 GHz
-                                                              (r25)                     (r26)
+                                                              (r29)                     (r30)
 =========================  ====================  ===========  ===========  ===========  ===========
-setup at SS                +25 ps, +20 ps        +36.0 ps     +42.1 ps     +27.4 ps     +23.7 ps
-hold at FF / SS            +6 ps                 +9.0 /       +9.8 /       +7.7 /       +9.7 /
-                                                 +14.4 ps     +17.2 ps     +16.7 ps     +12.7 ps
-power, workload at TT      58.07 mW, 68.25 mW    57.77 mW     57.80 mW     67.95 mW     67.99 mW
+setup at SS                +25 ps, +20 ps        +36.0 ps     +42.1 ps     +27.4 ps     +20.8 ps
+hold at FF / SS            +6 ps                 +9.0 /       +9.2 /       +7.7 /       +9.0 /
+                                                 +14.4 ps     +16.7 ps     +16.7 ps     +15.3 ps
+power, workload at TT      58.07 mW, 68.25 mW    57.77 mW     57.81 mW     67.95 mW     67.99 mW
 static IR drop             2.7%                  1.51%        1.51%        1.76%        1.76%
-port-register skew, SS     58.8 ps, 50 ps        53.5 ps      48.2 ps      30.4 ps      27.1 ps
-cells added                at most 1,154         n/a          680          n/a          711
+port-register skew, SS     58.8 ps, 50 ps        53.5 ps      48.9 ps      30.4 ps      27.3 ps
+cells added                at most 1,154         n/a          678          n/a          712
 cells removed, resized,    only the listed       n/a          40, 2, 0     n/a          39, 1, 0
 moved                      exceptions move
-nets rerouted              n/a                   n/a          28,960       n/a          29,691
-standard-cell area         none                  7,553.5 um2  7,659.5 um2  7,602.4 um2  7,713.5 um2
+nets rerouted              n/a                   n/a          29,224       n/a          29,988
+standard-cell area         none                  7,553.5 um2  7,659.3 um2  7,602.4 um2  7,713.8 um2
 slew, load, fanout         0 pins over           0            0            0            0
 router violations          0                     0            0            0            0
 abstract                   equal to 1.1's        n/a          equal        equal        equal
 coverage, lines/branches   90%                   100 / 100%   100 / 100%   100 / 100%   100 / 100%
-sign-off                   SIGNOFF PASS          PASS, also   PASS, 30     PASS, also   PASS, 30
-                                                 release      passed       release      passed
+sign-off                   SIGNOFF PASS          PASS, also   PASS, also   PASS, also   PASS, also
+                                                 release      release      release      release
 =========================  ====================  ===========  ===========  ===========  ===========
 
 The first target of a row is the 850 MHz grade's and the second the 1 GHz
@@ -91,51 +96,51 @@ Each ECO's views are in a folder of its own, ``views/eco`` and
 ``views/1ghz_eco``, with headers that name the grade's release run (r29 and
 r30), beside the abstract ``views/molonglo.lef`` that both grades and all
 releases share. The scan tables give chain 4 with 1,096 flops and chain 8
-with 113. The views were written from the builds of runs r25 and r26, whose
-second pass has still to rebuild them equal. 850 MHz grade:
+with 113. The views were written by runs r29 and r30 and rebuilt equal by
+the second builds r29b and r30b. 850 MHz grade:
 
-==========================  ===========  ================================================================
-File                              Bytes  SHA-256
-==========================  ===========  ================================================================
-molonglo.lef                     46,411  830531ca3d47291c2d959dd002d6d9c4e1491ead6ddcc799b52b8c3b97c1bee6
-eco/molonglo_SS.lib             709,548  d4f3a5c15c16039f4add198a1aac88ea5e0deb192f2eebee6cd47b58d231e7f8
-eco/molonglo_SS_early.lib       709,381  1c65709d0892b20bd1480dccf7abcaf779f9ff96fd18afa83272784a2cd666d2
-eco/molonglo_TT.lib             704,368  2feaffdf9f17b4d6eb594a4e77f0cd1371ed43ca2864b9e24d0e4488e52fd582
-eco/molonglo_TT_early.lib       703,958  dbe76a3945132219e0342b3c7d15bcba32d39933d43f1ee659fa03c3cef1e048
-eco/molonglo_FF.lib             697,241  f784b9e34ed1dcb70929a133be2721e6d56c5e2cce9b41fdd74039444b73a692
-eco/molonglo_FF_early.lib       695,598  9dffa299eb7c7977562e3231c5111216e921c6fd69fe71d2ad3dc48d90bbb425
-eco/molonglo_func_SS.sdc          9,619  01e7b466cd1914c9db7ef2d38e8bc47b441d6a76342545010e32c254923e95fe
-eco/molonglo_func_TT.sdc          9,405  8bb3586fc386f89067ffb6d23320a5a49d027119c66f4f9a6cf401e94aec3bb7
-eco/molonglo_func_FF.sdc          9,574  fabe3c829b5306f6c95c6fb51fa9f840092a2820dbf2de195805e556fb1c4e5f
-eco/molonglo_shift_SS.sdc         7,810  1d34c034475d915f1234d7505b972b106030cb96a89425df7aa69b1b007cd8bd
-eco/molonglo_shift_TT.sdc         7,810  176e8a7bf8fc4daa68fa7d9b8c02a4bcb2133e2f6dd2b1cf972eb3cd89799537
-eco/molonglo_shift_FF.sdc         7,815  cc37e116610639e6a221f2f5765ff92faf0b22efe6c344923178e1f928836ed3
-eco/molonglo_scan.txt           669,447  b66b709d24167fba8b663bd58c9cfd522c8b7ec69aa5bc765ea187260cc25670
-molonglo.v (built)            6,471,315  51b5fa98b45c4796bff8da562447d914863a43c04c8df252295f43f96acfc3ba
-molonglo.gds (built)         72,825,796  5612161954d0a51f0304dba472eb110d23c218d5955830753f7aec509eb00150
-==========================  ===========  ================================================================
+================================  ===========  ================================================================
+File                                    Bytes  SHA-256
+================================  ===========  ================================================================
+molonglo.lef                           46,411  830531ca3d47291c2d959dd002d6d9c4e1491ead6ddcc799b52b8c3b97c1bee6
+eco/molonglo_SS.lib                   709,584  793c34fe62881243fe43f219016d766812d1be620087a6bfced843527f784e6a
+eco/molonglo_SS_early.lib             709,400  6ab805f46e2f82e0601ff1830d26a67b0ed15e982233dfc9e5faa0248ee23266
+eco/molonglo_TT.lib                   704,383  557df9a13fd72b67b27152f0eab904caf3e8ffde4e5dec5531f0430ebe2d0fd6
+eco/molonglo_TT_early.lib             703,980  523eccf37f55ec203dff08e228bf4599efa5d3f21a5d77f165aaa4f9fab0c60b
+eco/molonglo_FF.lib                   697,315  3c9b20c8ce79af392e2f3341bc1fb6ee3a9d99ee14d86297591533e5fc372d96
+eco/molonglo_FF_early.lib             695,762  c649131b6dcf77b8daa01e75adf4b7cac83fc6a9ba429a17b3960070a7d93bda
+eco/molonglo_func_SS.sdc                9,678  38e989d55ee793219ba6653b8a8aa2f410e0ca38446dd70e6120216623b8c58e
+eco/molonglo_func_TT.sdc                9,723  e2f0363def6fc9b4e8ad777b86ad009884d60bdf279ba8693f67bbc68cc14ed9
+eco/molonglo_func_FF.sdc                9,714  d280b91e93ebe2a0c7f6a05126a93a1353c38e025bcb409d8011627bc119bd0d
+eco/molonglo_shift_SS.sdc               7,785  28db817ae9d8928210e9384a6ead5d5ef1210db9023e2c25678a3c46e3d8f6d6
+eco/molonglo_shift_TT.sdc               7,835  a444c948c1fd1690a0b1f9a90a6d8695081177bd5b28f839d4c32573cfdd9852
+eco/molonglo_shift_FF.sdc               7,835  b6c7bad70c36e3533dabbdb25146aa54dbb0c092a0d0627f952d05b3a7a90849
+eco/molonglo_scan.txt                 669,447  b66b709d24167fba8b663bd58c9cfd522c8b7ec69aa5bc765ea187260cc25670
+molonglo.v (built)                  6,471,161  dfc430a1d6e3a61398e2997949ecaade24c627aab206ef540acd3cacb8f054d3
+molonglo.gds (built)               72,859,118  69a4732e5ea4f8883e6c953b159e4ad5607a22ae00804f8a922fe919f7f2fe7d
+================================  ===========  ================================================================
 
 1 GHz grade:
 
-==========================  ===========  ================================================================
-File                              Bytes  SHA-256
-==========================  ===========  ================================================================
-1ghz_eco/molonglo_SS.lib        706,045  2f78640cd376266cc925ab74e45c25b23f4b96616e06e49d1010216f322d630b
-1ghz_eco/molonglo_SS_early.lib      705,788  7cfd86e1eaddb083a4bdc713fe7117b9a920b0881bb2ba15328e3f4ae43ff6b3
-1ghz_eco/molonglo_TT.lib        700,163  bbe6da503937da38fc562ac4be39efdf760d8fd47e702506eb7018a4781f1581
-1ghz_eco/molonglo_TT_early.lib      699,524  a5dbb431107888b455aba154606383668b092ff60782b3fb7fa339c4b2d1c0ec
-1ghz_eco/molonglo_FF.lib        693,683  c7a2d6ea92b95a58d85ad637c8a186cc1d9da67ee170a07747ac166746f0eeb0
-1ghz_eco/molonglo_FF_early.lib      691,961  fe3988da47e37d392cbcb92a1e39336af76d5e5cfd8cdb1a402a83510629740b
-1ghz_eco/molonglo_func_SS.sdc        9,870  76b0819462032a299e3b337ed0d77fe6572568d515e905ec68fb39c646f36930
-1ghz_eco/molonglo_func_TT.sdc        9,753  6d99ef8f412e46a380c5fb914f3221f9b5900e833fb0a390c14e2c1a0acafdc6
-1ghz_eco/molonglo_func_FF.sdc        9,857  80cc3a32422d690f7db80f0cb91771d9a878664113f86cb903f49cc3ed6d09bd
-1ghz_eco/molonglo_shift_SS.sdc        7,955  45e906b673d3ef6294dae56fe8b596784a553a6b1e35bb36c386c070c0fa12f2
-1ghz_eco/molonglo_shift_TT.sdc        7,960  05ae36cf2906156928206578e47ea2aa8a51827ca5331b5f2bd0400a17588437
-1ghz_eco/molonglo_shift_FF.sdc        7,950  d4905d17b76ec1ea614874b156b6a9effed009245b7e94b5c2f3d68134815f74
-1ghz_eco/molonglo_scan.txt      669,447  ab46b993d9ceceb27026ce2cc32450778ca9563f7d5cda3d7df06d8b5427916f
-molonglo.v (built)            6,522,396  8ee0b1a3664a1d0f3e027e70c6ac4f6a305fb911de8506c1701e9160802de90e
-molonglo.gds (built)         73,712,426  0ed17c3ddea87846787efafa4c5e69c68cc92cded0ecf4f31eadac151ee75ce9
-==========================  ===========  ================================================================
+================================  ===========  ================================================================
+File                                    Bytes  SHA-256
+================================  ===========  ================================================================
+1ghz_eco/molonglo_SS.lib              705,970  4f9cb5ffe8ee3706b502697a172f8bcd1734f1fbb920b84e07e2798dbe89d395
+1ghz_eco/molonglo_SS_early.lib        705,699  7cbfcc5403cdee5c5fb56d91d4fd026afeec49c6e27d5d2b179711e8e0e88694
+1ghz_eco/molonglo_TT.lib              699,976  65ffaaaa701530e294082fb023507e4a13450757a28b6b4975cf1410048516c0
+1ghz_eco/molonglo_TT_early.lib        699,383  bb1bec6783b5d8245bc24fbd5ceaf6229f20ac144d73d41af674f01b7a9ad4c1
+1ghz_eco/molonglo_FF.lib              693,643  2414f534603f0b83dbe0968efeb581865079420ebb6eca9b4cf7c52341a45671
+1ghz_eco/molonglo_FF_early.lib        691,858  f077b50c1aec9045bbb448879d0f5005a592a02616109c2db3dcfdb6727255c0
+1ghz_eco/molonglo_func_SS.sdc           9,896  32aa32930ae938fb9319f860bcdd85558240da12aa30457a18151c49e130d9c5
+1ghz_eco/molonglo_func_TT.sdc           9,974  8519a9daaf29a8b9a4b41058cbf1fb55ed298ce6c0d4503f4e813ee0c0fd82e8
+1ghz_eco/molonglo_func_FF.sdc           9,896  20392d335c30077e1e25e87f68687810b034eed1e58878fae03c9aa7069af27e
+1ghz_eco/molonglo_shift_SS.sdc          7,955  b54442116de83c60c0e906afe8b1da14791a4019ed01788ee2ab5b14670ac0ac
+1ghz_eco/molonglo_shift_TT.sdc          7,960  e442ab70b217b6bc4d3249954fbd602737590600ed3340a4c53b51de512a8f40
+1ghz_eco/molonglo_shift_FF.sdc          7,960  0db85da3927cb4f4d6978e4f693bdf92932f8f4c2d241f6c7bcf294b8e5d48de
+1ghz_eco/molonglo_scan.txt            669,447  ab46b993d9ceceb27026ce2cc32450778ca9563f7d5cda3d7df06d8b5427916f
+molonglo.v (built)                  6,522,479  4146631daeb2a5e29cdf9ecf624ca8b4136f4c5ae171e5622153355fb4f934b5
+molonglo.gds (built)               73,655,198  b4db8f43966551fa628a2a368e0b2dcb030ce91b7f92c171b97fe00fc8312ba9
+================================  ===========  ================================================================
 
 The SPEF carries its date and is left out.
 
@@ -144,17 +149,20 @@ Releases 1.1 and 1.2 on main
 
 ``make signoff`` still builds release 1.1 and then the 850 MHz grade's ECO,
 and ``make signoff-1ghz`` release 1.2 and then the 1 GHz grade's ECO; each
-signs off both configurations. Runs r27 and r28, on clean checkouts of commit
-f0b1a36, gave release 1.1's GDS (07c62f4d...) and release 1.2's (4f207c38...)
-byte for byte and ended ``SIGNOFF PASS`` on both release configurations.
-Their ECO halves belonged to an earlier repair stage and were stopped.
+signs off both configurations. Runs r29 and r30, on clean checkouts of commit
+cf2aebd, gave release 1.1's GDS (07c62f4d...) and release 1.2's (4f207c38...)
+byte for byte and ended ``SIGNOFF PASS``, 31 passed, on both release
+configurations, as runs r27 and r28 had on commit f0b1a36.
 
 Open items and known weaknesses
 -------------------------------
 
-* The second pass of each grade, one ``make signoff`` or ``make
-  signoff-1ghz`` on a clean checkout with ``--release`` of the ECO
-  configuration after it, has not been run, so release 1.3 is not released.
+* The views of each ECO were committed after its release run had built
+  them, so that run's own ``make signoff`` failed the ECO configuration's
+  ``rebuilt`` check (on the views of r25 and r26) before ``--record`` and
+  ``--release`` passed on the same build with the new views. A second build
+  of each grade's ECO rebuilt those views equal; a full ``make signoff`` of
+  a clean checkout of the commit that holds them has not been run.
 * The held-wire route of the changed nets did not finish clean within 40
   minutes on either grade (628 violations left at the 1 GHz grade's stop), so
   the ECO routes every net again.
@@ -164,8 +172,9 @@ Open items and known weaknesses
 * One fault, the counter counting the first stall stage instead of the
   second, is caught by one run alone (``+test=resets +seed=1``, its minimum
   case).
-* The 1 GHz grade's setup of +23.7 ps is within 4 ps of its target, on the
-  stall counter's carry.
+* The 1 GHz grade's setup of +20.8 ps is within 1 ps of its target, on
+  ``out_ready`` into an output FIFO entry's clock-gate enable, a port path
+  that the ECO's ``stall_sample`` flop also loads.
 * Every open item of releases 1.1 and 1.2 stands.
 
 Release 1.2

@@ -3,7 +3,7 @@ Runs
 
 Every run of the block that decided something, newest last. Slacks are at
 1.176 ns (the 850 MHz grade) up to r18 and for r21, and at 1.000 ns (the
-1 GHz grade) for r19, r19b, r20, r22, r24, r26 and r28 (the 850 MHz grade again for r23, r25 and r27), with 5% OCV and the full
+1 GHz grade) for r19, r19b, r20, r22, r24, r26, r28, r30a, r30 and r30b (the 850 MHz grade again for r23, r25, r27, r29a, r29 and r29b), with 5% OCV and the full
 uncertainty, setup at SS and hold at FF, in ps. Area is standard cells and macros. The record of each run is in the file
 named in the first column.
 
@@ -50,6 +50,18 @@ r26 (r25_eco.rst)       e64ab0f +    GDS (26)        +23.7    0.0      +9.7    0
                         STALLS
 r27 (r25_eco.rst)       e64ab0f      GDS (27)        +36.0    0.0      +9.0    0         0      11,568
 r28 (r25_eco.rst)       e64ab0f      GDS (28)        +27.4    0.0      +7.7    0         0      11,617
+r29a (r29_release.rst)  e64ab0f +    ECO GDS (29)    +45.7    n/a      +8.8    0         n/a    n/a
+                        STALLS
+r30a (r29_release.rst)  e64ab0f +    ECO clock       n/a      n/a      n/a     n/a       n/a    n/a
+                        STALLS       tree (29)
+r29 (r29_release.rst)   e64ab0f +    GDS (30)        +42.1    0.0      +9.2    0         0      11,674
+                        STALLS
+r30 (r29_release.rst)   e64ab0f +    GDS (30)        +20.8    0.0      +9.0    0         0      11,728
+                        STALLS
+r29b (r29_release.rst)  e64ab0f +    GDS (31)        +42.1    n/a      +9.2    0         0      11,674
+                        STALLS
+r30b (r29_release.rst)  e64ab0f +    GDS (31)        +25.2    n/a      +9.0    0         0      11,728
+                        STALLS
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -117,5 +129,14 @@ name of the grade's release run, r29. (26) r26 is the same on the 1 GHz grade,
 views under r30. (27) r27 is ``make signoff`` on a clean checkout of commit
 f0b1a36, whose GDS equals release 1.1's, stopped by hand once it reached the
 ECO. (28) r28 is ``make signoff-1ghz`` of the same commit, whose GDS equals
-release 1.2's.
+release 1.2's. (29) r29a and r30a were ``make signoff`` and ``make signoff-1ghz`` on
+clean checkouts of commit 82600e6; their release halves ended ``SIGNOFF
+PASS``, and their ECO builds differed from r25's and r26's at the clock
+stage, so they were stopped (r29a's slacks are the flow's own, from its
+repair stage). (30) r29 and r30 are ``make signoff`` and ``make
+signoff-1ghz`` on clean checkouts of commit cf2aebd, whose ECO views were
+then committed and signed off with ``--record`` and ``--release`` on the
+same builds (record ``r29_release.rst``). (31) r29b and r30b built the ECO
+again from r29's and r30's release stages in checkouts of their own, and
+gave the same GDS; their slacks are the flow's own.
 

@@ -4,7 +4,7 @@ Molonglo-FPC is a fixed-rate compressor for BF16 activations, which transforms e
 
 ![Routed layout of molonglo at 1.000 ns, run r22](runs/r22_final.png)
 
-The picture is the final layout of the 1 GHz grade, run r22 (release 1.2): staging SRAMs at the west edge, FIFO banks at the east edge, block-floating and the transform along the south between them, and the six coder lanes in the north half. The 850 MHz grade's layout of run r18 is in `runs/r18_final.png`. The release 1.3 ECO layouts of runs r25 (850 MHz) and r26 (1 GHz) are in `runs/r25_final.png` and `runs/r26_final.png`.
+The picture is the final layout of the 1 GHz grade, run r22 (release 1.2): staging SRAMs at the west edge, FIFO banks at the east edge, block-floating and the transform along the south between them, and the six coder lanes in the north half. The 850 MHz grade's layout of run r18 is in `runs/r18_final.png`. The release 1.3 ECO layouts of runs r29 (850 MHz) and r30 (1 GHz) are in `runs/r29_final.png` and `runs/r30_final.png`.
 
 ## Targets and results
 
@@ -37,28 +37,29 @@ The targets are those of the requirements and, for the 1 GHz grade, of its locke
 
 ## Status
 
-Release 1.3 adds the read-only STALLS register at address 3, the count of `clk` cycles with `out_valid` at 1 and `out_ready` at 0 since the last register-port reset, to both grades as a functional ECO on each grade's routed release database. Its first pass is done and signed off on both grades; its second pass, one make command of each grade on a clean checkout with `--release` after it, has not been run, so release 1.3 is not released. Releases 1.1 and 1.2 remain signed off and are rebuilt on main byte for byte (runs r27 and r28, both SIGNOFF PASS). The released RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's stage scripts (`flow/scripts/eco_*.tcl`), the crossing's SDC bounds in `eco/constraints` and the configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface, the specification and the integration notes give the register, its read window and its resets as of release 1.3, the design review gives faults E1 to E8 of its plan with what covers each, and the release notes give how the ECO was made, its views and checksums (record `runs/r25_eco.rst`).
+Release 1.3 adds the read-only STALLS register at address 3, the count of `clk` cycles with `out_valid` at 1 and `out_ready` at 0 since the last register-port reset, to both grades as a functional ECO on each grade's routed release database. Its release runs are r29 (850 MHz) and r30 (1 GHz): `make signoff` and `make signoff-1ghz` on clean checkouts of commit cf2aebd rebuilt releases 1.1 and 1.2 byte for byte with SIGNOFF PASS (31 passed each), built the ECO, its views and every own check, and, with the views committed (commit 84196a1), both ECO configurations ended SIGNOFF PASS with `--record` (30 passed) and with `--release` (31 passed) on the same builds. A second ECO build of each grade (r29b, r30b) gave the same GDS, netlist and views byte for byte. Releases 1.1 and 1.2 remain signed off. The released RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's stage scripts (`flow/scripts/eco_*.tcl`), the crossing's SDC bounds in `eco/constraints` and the configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface, the specification and the integration notes give the register, its read window and its resets as of release 1.3, the design review gives faults E1 to E8 of its plan with what covers each, and the release notes give how the ECO was made, its views and checksums (records `runs/r25_eco.rst` and `runs/r29_release.rst`).
 
-| Figure | ECO target (850 MHz, 1 GHz) | Release 1.1 (r18) | 1.3, 850 MHz (r25) | Release 1.2 (r22) | 1.3, 1 GHz (r26) |
+| Figure | ECO target (850 MHz, 1 GHz) | Release 1.1 (r18) | 1.3, 850 MHz (r29) | Release 1.2 (r22) | 1.3, 1 GHz (r30) |
 |---|---|---|---|---|---|
-| Build | | `make signoff`, clean checkout of eeb4c3b | `make ECO=1 gds`, flow of 108d18c | `make signoff-1ghz`, clean checkout of 6d00f2b | `make ECO=1 GRADE=1ghz gds`, flow of 108d18c |
-| Setup at SS | +25 ps, +20 ps | +36.0 ps | +42.1 ps | +27.4 ps | +23.7 ps (stall counter's carry) |
-| Hold at FF / SS, both modes | +6 ps | +9.0 / +14.4 ps | +9.8 / +17.2 ps | +7.7 / +16.7 ps | +9.7 / +12.7 ps |
-| Power, workload at TT | 58.07 mW, 68.25 mW | 57.77 mW | 57.80 mW | 67.95 mW | 67.99 mW |
+| Build | | `make signoff`, clean checkout of eeb4c3b | `make signoff`, clean checkout of cf2aebd | `make signoff-1ghz`, clean checkout of 6d00f2b | `make signoff-1ghz`, clean checkout of cf2aebd |
+| Setup at SS | +25 ps, +20 ps | +36.0 ps | +42.1 ps | +27.4 ps | +20.8 ps (`out_ready` into an output FIFO clock-gate enable) |
+| Hold at FF / SS, both modes | +6 ps | +9.0 / +14.4 ps | +9.2 / +16.7 ps | +7.7 / +16.7 ps | +9.0 / +15.3 ps |
+| Power, workload at TT | 58.07 mW, 68.25 mW | 57.77 mW | 57.81 mW | 67.95 mW | 67.99 mW |
 | Static IR drop | 2.7% | 1.51% | 1.51% | 1.76% | 1.76% |
-| Port-register skew at SS | 58.8 ps, 50 ps | 53.5 ps | 48.2 ps | 30.4 ps | 27.1 ps |
-| Cells added (frozen check) | at most 1,154 | | 680 | | 711 |
+| Port-register skew at SS | 58.8 ps, 50 ps | 53.5 ps | 48.9 ps | 30.4 ps | 27.3 ps |
+| Cells added (frozen check) | at most 1,154 | | 678 | | 712 |
 | Cells removed, resized, moved | only the listed exceptions | | 40, 2, 0 | | 39, 1, 0 |
-| Nets rerouted | | | 28,960 | | 29,691 |
-| Standard-cell area | | 7,553.5 um2 | 7,659.5 um2 | 7,602.4 um2 | 7,713.5 um2 |
+| Nets rerouted | | | 29,224 | | 29,988 |
+| Standard-cell area | | 7,553.5 um2 | 7,659.3 um2 | 7,602.4 um2 | 7,713.8 um2 |
 | Slew, load, fanout; router violations | 0; 0 | 0; 0 | 0; 0 | 0; 0 | 0; 0 |
 | Gate-level runs, coverage | 90% lines and branches | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% |
 | Abstract | equal to release 1.1's | | equal | equal | equal |
-| Sign-off | SIGNOFF PASS, ordinary and `--release` | both | ordinary with `--record`, 30 passed; `--release` not run | both | ordinary with `--record`, 30 passed; `--release` not run |
+| Sign-off | SIGNOFF PASS, ordinary and `--release` | both | `--record`, 30 passed; `--release`, 31 passed | both | `--record`, 30 passed; `--release`, 31 passed |
 
 The cells removed are the 34 gates and tie cells that the patch sweeps and the release's `clk_reg` tree, which the ECO builds again; every start cell keeps its place. Open for release 1.3:
 
-- The second pass of each grade (`make signoff` and `make signoff-1ghz` on a clean checkout, each followed by `signoff run` of the ECO configuration with `--release`), which also rebuilds the ECO views equal.
+- The release runs' own `make signoff` failed the ECO configurations' `rebuilt` check, because the committed views were still those of r25 and r26; the new views were then committed and `--record` and `--release` passed on the same builds. A second build of each ECO rebuilt the views equal, but a full `make signoff` of a clean checkout of commit 84196a1 or later has not been run.
+- The 1 GHz grade's setup at SS is +20.8 ps against its target of +20 ps.
 - The held-wire route of the changed nets did not finish clean within 40 minutes on either grade (628 violations left on the 1 GHz grade after eight iterations), so each ECO routes every net again and repairs every net.
 - The wrap of the count at 2^32 is untested, because 2^32 stall cycles cannot be simulated in reasonable time; the largest count that the bench reads is 29,254.
 - A fault that counts the first stall stage instead of the second is caught by one run only (`+test=resets +seed=1`).
@@ -132,4 +133,4 @@ make views           # abstract, late and early Liberty and plain SDCs at SS, TT
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
 
-Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; with the ECO configurations' lock, design and bench added it took 21 minutes on a clean clone of commit 797e93b with an empty HOME, on an otherwise idle machine (19 minutes for commit cc5e58e without them). `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
+Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; with the ECO configurations' lock, design and bench added it took 21 minutes on a clean clone of commit 797e93b with an empty HOME, on an otherwise idle machine (19 minutes for commit cc5e58e without them), and 20 minutes for commit 84196a1 beside two sign-off runs. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
