@@ -9,7 +9,7 @@ ECO_STAMPS := $(ECO_SHARED)/stamps
 ECO_SYNTH_BUILD := $(ECO_SHARED)/synth
 ECO_SYNTH := $(ECO_SYNTH_BUILD)/1_synth.v
 ECO_ORFS_WORK := $(ECO_SYNTH_BUILD)/orfs
-ECO_RTL_PATCH := eco/stalls_rtl.patch
+ECO_RTL_PATCH := eco/stalls_rtl.patch eco/resets_rtl.patch
 ECO_TB_PATCH := eco/stalls_tb.patch
 ECO_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.mk tb/models/*.v))
 

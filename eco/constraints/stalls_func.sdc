@@ -1,4 +1,4 @@
-# Molonglo-FPC release 1.3, STALLS crossing in the functional mode (times in ps)
+# Molonglo-FPC release 1.4, ECO bounds in the functional mode (times in ps)
 # Read after the released SDC of the grade and mode.
 
 # rst_reg_n into clk
@@ -7,6 +7,15 @@
 set stalls_clear_input [get_pins u_stall_counter.u_clear_sync.stage1*/D]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_reg_n] -to $stalls_clear_input
 set_false_path -hold -from [get_ports rst_reg_n] -to $stalls_clear_input
+
+# rst_reg_n into the register block
+# rst_reg_n also blocks the register port's take and clears ENABLE. With a
+# bound of 1 ns, a request is refused at every clk_reg edge that rst_reg_n
+# precedes low by more than 1 ns at the port, while the synchronizer may see
+# the fall one edge later.
+set register_take_inputs [get_pins {u_reg_block.acknowledge*/D u_reg_block.read_data*/D u_reg_block.ctrl_*/D u_reg_block.cfg_error*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n] -to $register_take_inputs
+set_false_path -hold -from [get_ports rst_reg_n] -to $register_take_inputs
 
 # clk to clk_reg
 # The count crosses in Gray code through a two-flop synchronizer per bit. A
