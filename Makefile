@@ -14,9 +14,10 @@ JOBS ?= 8
 # by side, because one after another they take longer than CI allows. Both
 # speed grades are held: the 850 MHz grade's lock, design, bench, mutants and
 # coverage, the 1 GHz grade's lock, design and bench, and each grade's flow
-# through global placement with its early sign-off and floorplan check. The
-# release 1.3 ECO's reset check, and the lock, design and bench of both ECO
-# configurations, run on the patched copies.
+# through global placement with its constraint check and that check's bad SDC,
+# its early sign-off and floorplan check. The release 1.3 ECO's reset check,
+# and the lock, design and bench of both ECO configurations, run on the
+# patched copies.
 test: quick-checks
 	$(MAKE) --no-print-directory -j5 --output-sync=target ci-signoff ci-signoff-1ghz ci-signoff-eco pacing-mutants \
 	  flow-checks
@@ -32,9 +33,11 @@ ci-signoff-eco:
 
 flow-checks:
 	$(MAKE) --no-print-directory GRADE=850 ci-flow
+	$(MAKE) --no-print-directory GRADE=850 ci-flow-bad
 	$(MAKE) --no-print-directory GRADE=850 early
 	$(MAKE) --no-print-directory GRADE=850 check-floorplan
 	$(MAKE) --no-print-directory GRADE=1ghz ci-flow
+	$(MAKE) --no-print-directory GRADE=1ghz ci-flow-bad
 	$(MAKE) --no-print-directory GRADE=1ghz early
 	$(MAKE) --no-print-directory GRADE=1ghz check-floorplan
 
@@ -106,7 +109,7 @@ RUN_REPORTS := views picture cell-counts clock-balance
 # stage of its own, so the floorplan check and the cell counts by stage are
 # the release's
 ifeq ($(ECO),1)
-OWN_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS))
+OWN_CHECKS := $(filter-out check-floorplan,$(OWN_CHECKS)) ci-flow ci-flow-bad
 RUN_REPORTS := views picture clock-balance eco-report
 endif
 

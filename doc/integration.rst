@@ -23,7 +23,7 @@ west          ``in_valid``, ``in_ready``, ``in_last``,             M4, M6
               ``in_data[127:0]``
 east          ``out_valid``, ``out_ready``, ``out_last``,          M4
               ``out_data[63:0]``
-north         register port, ``clk``, ``clk_reg``, ``rst_n``,      M5, M7
+north         register port, ``clk``, ``clk_reg``, ``rst_n``,      M5
               ``rst_reg_n``, scan ports
 ============  ===================================================  ==========
 
@@ -81,11 +81,16 @@ Resets
 synchronized inside the block, so the chip needs no synchronizer of its own.
 Each must be low across at least 3 rising edges of its own clock, and the clock
 must run during the reset, because the flops reset synchronously. The two
-resets are independent. At power-up both are asserted. A reset of ``clk`` alone
-loses the tensor in progress and leaves the registers alone. A reset of
-``clk_reg`` alone clears CTRL and lets the data path finish the tensor in
-progress. The first transfers after each reset are given in the interface,
-Resets.
+resets are independent. At power-up both are asserted. From release 1.4
+either can be released first, because no tensor is accepted while
+``rst_reg_n`` is low, nor before the driver sets ENABLE after it, whatever
+state the flops powered up in. A reset of ``clk`` alone loses the tensor in
+progress and leaves the registers alone. A reset of ``clk_reg`` alone clears
+ENABLE by the first ``clk_reg`` edge that it precedes low by more than 1 ns,
+and the rest of CTRL a few edges later. The data path finishes the tensor in
+progress and then refuses new tensors until the driver sets ENABLE again. A
+register access that the driver holds across the reset is taken once, after
+it. The first transfers after each reset are given in the interface, Resets.
 
 Port budgets, loads and drivers
 ===============================
@@ -146,9 +151,11 @@ To stop:
 #. Write CTRL with ENABLE = 0 and the current fields.
 #. Let the producer finish its tensor. The block accepts the rest of a tensor
    in progress and then holds ``in_ready`` at 0.
-#. Read STATUS until BUSY (bit 0) reads 0, and ignore the first read after the
-   write, which can still show the state from before the write. The fabric
-   must keep taking words, because BUSY stays 1 until the last word has left.
+#. Read STATUS until BUSY (bit 0) reads 0, and ignore the reads taken before
+   the fifth ``clk_reg`` edge after the write (the first two when reads follow
+   each other), which can still show the state from before the write. The
+   fabric must keep taking words, because BUSY stays 1 until the last word has
+   left.
 
 CFG_ERROR is sticky and is cleared by writing 0x0000_0100 to STATUS.
 

@@ -78,7 +78,8 @@ Input pacing
 ------------
 
 ``in_ready`` is 1 in every cycle in which the data path is out of reset, a
-tensor is in progress or ENABLE (synchronized) is 1, and none of these holds it
+tensor is in progress or new tensors are accepted (ENABLE and ``rst_reg_n``,
+each synchronized into ``clk``, are 1, see Resets), and none of these holds it
 at 0:
 
 * A beat that ends a group (the last beat of the group's fourth row, or a beat
@@ -99,9 +100,8 @@ and nothing else holds it, and the group's first pair then takes slot s'. The
 first group after a ``clk`` reset takes the first slot it can. With d as in
 Resets, the cycle that ends at edge e has offset (e - d - 4) mod 16, so the
 first cycle in which a beat can transfer (ending at d+6) has offset 2. A
-freeze, which needs more than 509 words waiting in the FIFO, holds the frame
-and shifts this count. No freeze occurs while ``out_ready`` has been 1 in
-every cycle since the reset.
+freeze holds the frame and shifts this count. No freeze occurs while
+``out_ready`` has been 1 in every cycle since the reset.
 
 For example, at WIDTH 16 a group is eight beats and two pairs. If group g's last
 beat transferred at the end of a cycle at offset 2, its pairs take the slots at
@@ -109,14 +109,27 @@ offsets 4 and 8. Group g+1's last beat can transfer at the end of the next cycle
 at offset 14, and group g+2's at offset 6 of the frame after, because its first
 pair follows at offset 8.
 
+The pipeline is frozen in every cycle after an edge after which the four SRAM
+banks of the output FIFO hold all 512 words. A word enters the banks when it is
+written at the end of the coding pipeline, normally one edge after the block
+that completes it is packed (edge 33 after the group's last beat for a group's
+first block, see the specification, Timing of one group). It leaves them when
+it is read out towards the output register, one edge after its write at the
+earliest. Words already read out do not count. While ``out_valid`` is 1 and
+``out_ready`` is 0, they are the word offered and at most two words behind it.
+In a long fabric stall they are exactly those three, so the pipeline freezes
+once 515 written words are waiting to transfer.
+
 Latency
 -------
 
-With ``out_ready`` held at 1, and no word left waiting from an earlier stall,
-the word that holds the first bit of a group's first block transfers exactly 39
-``clk`` edges after the edge at which the group's last beat transferred. This holds for every group at every rate,
-width and bit offset, and at tensor ends. The other words follow in order, and
-while complete words are waiting the output sends one per cycle.
+With ``out_ready`` at 1 at every edge from one at or before the group's last
+beat at which ``out_valid`` is 0 until the word transfers, the word that holds
+the first bit of a group's first block transfers exactly 39 ``clk`` edges
+after the edge at which the group's last beat transferred. This holds for
+every group at every rate, width and bit offset, and at tensor ends. The other
+words follow in order, and while complete words are waiting the output sends
+one per cycle.
 
 With a source that is always valid and ``out_ready`` held at 1, the design
 takes three column pairs, 12 beats, in every 16 cycles, which is one block every
@@ -182,14 +195,14 @@ Register handshake
 ------------------
 
 A request is taken at a ``clk_reg`` edge at which ``reg_req`` is 1 and
-``reg_ack`` is 0. ``reg_ack`` is 1 for exactly the one cycle after that edge,
-and ``reg_rdata`` holds the read data in that cycle. ``reg_rdata`` is 0 in every
-other cycle and for writes, except that it can keep read data for the rest of a
-cycle in which ``rst_reg_n`` falls. The requester holds ``reg_req``,
-``reg_write``, ``reg_addr`` and ``reg_wdata`` until it samples ``reg_ack`` = 1,
-and then drops ``reg_req`` or presents the next request. One access therefore
-takes at least two ``clk_reg`` cycles. A write takes effect at the edge at
-which it is taken.
+``reg_ack`` is 0, unless a register-port reset refuses it (see Resets).
+``reg_ack`` is 1 for exactly the one cycle after that edge, and ``reg_rdata``
+holds the read data in that cycle. ``reg_rdata`` is 0 in every other cycle and
+for writes, except that it can keep read data for the rest of a cycle in which
+``rst_reg_n`` falls. The requester holds ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` until it samples ``reg_ack`` = 1, and then drops ``reg_req`` or
+presents the next request. One access therefore takes at least two ``clk_reg``
+cycles. A write takes effect at the edge at which it is taken.
 
 Configuration timing
 --------------------
@@ -206,9 +219,11 @@ Let r be the ``clk_reg`` edge at which a CTRL write is taken, and count the
 * A tensor is coded with the RATE and WIDTH captured at the last rising edge of
   the synchronized ENABLE before its first beat was accepted.
 * STATUS.BUSY reaches the register through two ``clk_reg`` flops. A STATUS read
-  taken at edge r+3 or later after a write that cleared ENABLE returns BUSY = 1
+  taken at edge r+5 or later after a write that cleared ENABLE returns BUSY = 1
   while the ``clk`` side has a tensor in progress or any data left. Once it reads
-  0 there, it stays 0 until ENABLE is set again.
+  0 there, it stays 0 until ENABLE is set again. After ``rst_reg_n``, reads
+  taken at d+2 and d+3 (d as in Resets) return BUSY = 0, and reads from d+4 on
+  follow the ``clk`` side as above.
 
 Stall count
 -----------
@@ -245,9 +260,11 @@ The count is undefined after power-up and after scan shifting until
      - STALLS
    * - ``rst_reg_n`` alone
      - The count is cleared, on ``clk``, at the fourth ``clk`` edge after the fall
-       of ``rst_reg_n``. The minimum length of ``rst_reg_n`` (3 ``clk_reg``
-       edges, at least 20 ns) therefore covers the clear, provided ``clk``
-       runs. No read is taken while the reset is low. With d the first
+       of ``rst_reg_n``. The minimum length of ``rst_reg_n``, 3 ``clk_reg``
+       edges, is more than two ``clk_reg`` periods (more than 20 ns at 10 ns,
+       and at least six ``clk`` periods at the fastest ``clk_reg``), which
+       covers the clear, provided ``clk`` runs. No read is returned while the
+       reset is low. With d the first
        ``clk_reg`` edge at which ``rst_reg_n`` is sampled high, a STALLS read
        taken at d+2, the first that can be taken, or at d+3 returns 0, the
        count held during the clear. The count
@@ -269,10 +286,27 @@ Resets
 ======
 
 Each reset is asynchronous, active low, and must be low across at least 3
-rising edges of its own clock with the clock running. While ``rst_n`` is low,
-``in_ready`` and ``out_valid`` are 0, and while ``rst_reg_n`` is low,
-``reg_ack`` is 0, so no port takes a transfer while the logic behind it is in
-reset.
+rising edges of its own clock with the clock running. Each passes two flops in
+its own domain. Let d be the first edge of a domain's clock at which its reset
+is sampled high. The synchronized reset acts at the third edge after the fall,
+or the fourth when the first low sample is lost, and at every edge after that
+up to and including d+1. A reset of minimum length whose first low sample is
+lost therefore acts at d and d+1 only, when the pin is already high.
+
+``in_ready`` and ``out_valid`` are 0 while ``rst_n`` is low and at every
+``clk`` edge at which the ``clk`` domain's synchronized reset acts.
+``reg_ack`` and ``reg_rdata`` are 0 while ``rst_reg_n`` is low and at every
+``clk_reg`` edge at which the register port's synchronized reset acts. No port
+takes a transfer while the logic behind it is in reset, with the pin high or
+low.
+
+``rst_reg_n`` also reaches the register block's flops directly, within 1 ns of
+the port. No request is taken and ENABLE is cleared at every ``clk_reg`` edge
+that ``rst_reg_n`` precedes low by more than 1 ns. At an edge closer than that
+after the fall, either may still see the reset high. Below, r is the first
+``clk_reg`` edge that ``rst_reg_n`` reaches low, the first at which ENABLE is
+cleared. ``rst_reg_n`` is also synchronized into ``clk`` by two flops, and no
+new tensor is accepted while that synchronizer's output is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -286,23 +320,35 @@ reset.
        discarded. A tensor cut by the reset is lost, and the next beat accepted
        starts a tensor. The registers are untouched, STALLS included, and RATE
        and WIDTH are taken from CTRL again.
-     - Let d be the first ``clk`` edge at which ``rst_n`` is sampled high. With
-       ENABLE at 1, ``in_ready`` rises after edge d+5 and the first beat can
-       transfer at d+6. ``out_valid`` stays 0 until a word of a tensor accepted
-       after the reset is due.
+     - With ENABLE at 1 and ``rst_reg_n`` high throughout, ``in_ready`` rises
+       after edge d+5 and the first beat can transfer at d+6. ``out_valid``
+       stays 0 until a word of a tensor accepted after the reset is due.
    * - ``rst_reg_n`` alone
-     - CTRL and CFG_ERROR return to their reset values, and STALLS is cleared
-       as given in Stall count. The data path sees
-       ENABLE fall, accepts the rest of a tensor in progress and then refuses
-       new tensors. Everything already accepted is coded and leaves.
-     - Let d be the first ``clk_reg`` edge at which ``rst_reg_n`` is sampled
-       high. A request sampled at d+2 is taken, and none earlier. The streams go
-       on as after a write that clears ENABLE, with r the first ``clk_reg``
-       edge at which the synchronized reset acts, the third edge after
-       ``rst_reg_n`` falls at the latest.
+     - ENABLE is cleared at r. RATE and WIDTH return to their reset values at
+       the first edge at which the synchronized reset acts and before which
+       ENABLE was already 0, so, as with writes, they change only at an edge
+       before which ENABLE was 0. CFG_ERROR and the rest of the register state
+       are reset when the synchronized reset acts, and STALLS is cleared as
+       given in Stall count. The data path accepts the rest of a tensor in
+       progress and then refuses new tensors. Everything already accepted is
+       coded and leaves.
+     - A request sampled at d+2 is taken, and none earlier. The data path sees
+       ENABLE fall as after a CTRL write that clears ENABLE, taken at r, and
+       the synchronizer of ``rst_reg_n`` into ``clk`` stops new tensors no
+       later than that. Counting ``clk`` edges after the fall of ``rst_reg_n``
+       at the port, a tensor's first beat can still be accepted at edges 1 to
+       3, may or may not be at edge 4, and is refused from edge 5 on. The next
+       tensor is accepted only after a CTRL write that sets ENABLE, taken at
+       d+2 or later, as after any such write (Configuration timing).
    * - Both together
-     - Each as above.
-     - Each as above.
+     - Each as above. At power-up and after scan shifting, when every flop is
+       undefined, no tensor is accepted while ``rst_reg_n`` is low, nor before
+       a CTRL write that sets ENABLE after the register reset, whatever state
+       CTRL powered up in. ``rst_n`` can be released before or after
+       ``rst_reg_n``.
+     - Each as above. The first beat can transfer only after a CTRL write that
+       sets ENABLE, taken at d+2 of ``rst_reg_n`` or later, and not before d+6
+       of ``rst_n``.
 
 Cases where requests meet
 =========================
@@ -340,7 +386,7 @@ Cases where requests meet
        word is padded and has ``out_last``. At RATE 7 the last block can give
        three words. The next tensor starts a new group and a new word.
    * - Fabric stall against the output release schedule
-     - The 39-edge latency holds only while ``out_ready`` is 1. During a stall,
+     - The 39-edge latency holds only as given in Latency. During a stall,
        words wait in order. A word that is due when the stall ends leaves at
        once, and the words behind it follow one per cycle as ``out_ready``
        permits. At RATE 8, with the source always valid and one WIDTH, a stall
@@ -368,9 +414,11 @@ Cases where requests meet
        Configuration timing.
    * - ``rst_reg_n`` during a register access
      - An access is complete when the requester samples ``reg_ack`` = 1. A
-       write completed before the reset is undone by it. An access that was
-       not complete is still held by the requester and is taken after the
-       reset, at d+2 or later, exactly once. When the reset falls in the
+       write completed before the reset is undone by it. A request at an edge
+       less than 1 ns after the fall may still be taken, but the reset undoes
+       it and its ``reg_ack`` is never seen, so it is not complete. An access
+       that was not complete is still held by the requester and is taken after
+       the reset, at d+2 or later, exactly once. When the reset falls in the
        acknowledge cycle, the requester may or may not see ``reg_ack``. If it
        sees it the access is complete, and if not it is repeated.
    * - ``rst_n`` during a register access
@@ -379,9 +427,12 @@ Cases where requests meet
      - The cut tensor is lost. If ENABLE is 1, the data path takes RATE and
        WIDTH from CTRL again after the reset.
    * - ``rst_reg_n`` during the ENABLE crossing
-     - The capture of RATE and WIDTH finishes before the next ``clk_reg`` edge,
-       so it is never disturbed. The data path then sees ENABLE fall as after a
-       write that clears ENABLE.
+     - ENABLE falls at r, and RATE and WIDTH hold until at least one
+       ``clk_reg`` period after that. A capture of RATE and WIDTH in progress
+       completes within that period, which is longer than three ``clk``
+       periods, so it is never disturbed. The data path
+       then sees ENABLE fall as after a CTRL write that clears ENABLE, and no
+       new tensor starts (see Resets).
 
 Modes
 =====

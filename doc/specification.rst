@@ -221,9 +221,10 @@ Module                 Work
 ``reg_block``          CTRL, STATUS, INFO and STALLS on ``clk_reg``, with
                        the STALLS synchronizers and Gray decode
 ``cfg_cross``          ENABLE synchronizer, pending and working copies of
-                       RATE and WIDTH, BUSY
+                       RATE and WIDTH, acceptance of new tensors, BUSY
 ``stall_counter``      stall flag, the register-port clear brought into
-                       ``clk``, 32-bit count and its Gray copy (release 1.3)
+                       ``clk`` (also for ``cfg_cross``), 32-bit count and its
+                       Gray copy (release 1.3)
 =====================  =====================================================
 
 The wrappers ``sram_sp_256x128``, ``sram_1r1w_128x64``, ``clock_gate``,
@@ -561,16 +562,19 @@ the reader takes the group over at the first edge after the freeze, and its
 first pair takes the slot that follows, so the group keeps its slot in frame
 time. With six lanes this case cannot arise, because words reach the FIFO
 only at offsets 0, 2, 4, 6, 8 and 10, and a freeze begins only at one of
-those. The rule stands for the other legal lane counts. ``stall`` rises at the edge after which the SRAMs and the overflow
-registers have no room left for the words that may arrive next, and it falls
-at the first edge after which they have room again. A freeze therefore needs
-more than 509 words in the FIFO. While ``out_ready`` has been 1 in every cycle
-since the ``clk`` reset, the FIFO never holds more than 7, and no freeze can
-occur. Data registers hold through their clock gates, and valid and
-control flops through their enables. ``stall`` rises at the edge after which
-the SRAMs and the two overflow registers will hold 512 words or more. The
-overflow registers take the words that the packer hands over in the cycle
-before the freeze takes effect, so no word is lost.
+those. The rule stands for the other legal lane counts.
+
+``stall`` is 1, and the pipeline frozen, in every cycle after an edge after
+which the four SRAM banks hold all 512 words, and in no other. A word counts
+from the edge at which it is written into a bank to the edge at which it is
+read out. Words already read out of the banks, in the output register, the
+two-word queue or the read in flight, do not count. In a long fabric stall
+those are three words, so a freeze begins once 515 words are waiting. While
+``out_ready`` has been 1 in every cycle since the ``clk`` reset, the FIFO never
+holds more than 7, and no freeze can occur. Data registers hold through their
+clock gates, and valid and control flops through their enables. The overflow
+registers take the words that the packer hands over in the cycle before the
+freeze takes effect, so no word is lost.
 
 The writer is not frozen. It keeps filling its SRAM. A group's last beat is
 not accepted while the reader is frozen, and a group's first beat that finds
@@ -608,15 +612,15 @@ long stall that follows within about 1,500 cycles can freeze the pipeline.
 At lower rates a stall adds fewer words, because a beat makes less than one
 word.
 
-A longer stall does freeze the pipeline. The stall register rises once the SRAMs
-and the overflow registers would hold 512 words, about 670 cycles into the
-stall. The frozen pipeline keeps its blocks in flight, and the writer goes on
-filling its own SRAM until a group's last beat must wait. ``in_ready`` first
-falls for longer than the pacing at the first edge after the freeze begins at
-which the frozen design must hold a beat: a group's last beat that the pacing
-would take, or a group's second beat whose first beat waits for the SRAM that
-the frozen reader holds. In a stall that starts 150 beats into a steady stream
-at RATE 8 this is stall edge 682 at WIDTH 8 and 1131 at WIDTH 512 (run r11,
+A longer stall does freeze the pipeline. By the rule of Freeze, the stall
+register rises once 515 words are waiting, about 680 cycles into the stall. The
+frozen pipeline keeps its blocks in flight, and the writer goes on filling its
+own SRAM until a group's last beat must wait. ``in_ready`` first falls for
+longer than the pacing at the first edge after the freeze begins at which the
+frozen design must hold a beat: a group's last beat that the pacing would take,
+or a group's second beat whose first beat waits for the SRAM that the frozen
+reader holds. In a stall that starts 150 beats into a steady stream at RATE 8
+this is stall edge 682 at WIDTH 8 and 1131 at WIDTH 512 (run r11,
 ``+test=stall``, figures ``stall_in_ready_fall_width8`` and
 ``stall_in_ready_fall_width512``), and the testbench derives both edges from
 the rule above. No data is lost for a stall of any length.
@@ -637,27 +641,36 @@ its own scheme, and each reset comes in from outside.
 
 * ENABLE passes into ``clk`` through ``sync_2ff`` in ``cfg_cross``.
 * RATE and WIDTH are captured into the pending copy at the synchronized rising
-  edge of ENABLE. They can change only in a write while ENABLE is 0, and they
-  have been stable for at least two ``clk`` cycles at the capture. The working
-  copy is loaded from the pending copy when a tensor's first beat is accepted.
-  Besides the asynchronous clock groups, the RATE and WIDTH paths get a maximum
-  delay of one ``clk`` period, so that their bits arrive well inside the two
-  cycles of stability.
+  edge of ENABLE. They change only at a ``clk_reg`` edge before which ENABLE
+  was already 0, by a write or by the register reset, so they hold from the
+  rise of ENABLE until at least one ``clk_reg`` period after its fall, and
+  they have been stable for at least two ``clk`` cycles at the capture. The
+  working copy is loaded from the pending copy when a tensor's first beat is
+  accepted. Besides the asynchronous clock groups, the RATE and WIDTH paths get
+  a maximum delay of one ``clk`` period, so that their bits arrive well inside
+  the two cycles of stability.
 * BUSY is formed in a ``clk`` flop and passes into ``clk_reg`` through two
   flops. It covers a tensor in progress and any block or word in the pipeline,
   packer, FIFO or output register.
 * Each reset is synchronized in its own domain by ``reset_sync``.
+  ``rst_reg_n`` is also synchronized into ``clk``, for the clear of the STALLS
+  count and to stop new tensors (see Resets).
 * From release 1.3, the STALLS count leaves ``stall_counter`` in Gray code and
-  enters ``clk_reg`` through 32 ``sync_2ff`` in ``reg_block``, and
-  ``rst_reg_n`` is also synchronized into ``clk`` for the count's clear (see
-  The STALLS crossing below).
+  enters ``clk_reg`` through 32 ``sync_2ff`` in ``reg_block`` (see The STALLS
+  crossing below).
 
 The crossing relies on ``clk_reg`` being slower than three ``clk`` periods. A
-register access takes at least two ``clk_reg`` cycles, so ENABLE stays at a new
-level for at least 20 ns, long enough for the synchronizer to see every change.
-The capture also completes before the next ``clk_reg`` edge, so a register
-reset can never change RATE or WIDTH under a capture. The port timing that
-results is given in the interface, Configuration timing.
+register access takes at least two ``clk_reg`` cycles, and the register reset
+clears ENABLE at once but lets no write set it before d+2 (see Resets). ENABLE
+therefore stays low for at least two ``clk_reg`` cycles and high for at least
+one (a write that sets it can be followed by the reset at the next edge), which
+in either case is long enough for the synchronizer to see every change. The
+capture of the pending copy comes two ``clk`` edges after the synchronizer
+first samples ENABLE as 1, and at most two ``clk`` edges after its last sample
+of 1, which is within one ``clk`` period of the fall of ENABLE at the flop. It
+therefore completes within three ``clk`` periods of that fall, before RATE or
+WIDTH can change, whether ENABLE falls by a write or by the register reset. The
+port timing that results is given in the interface, Configuration timing.
 
 The STALLS crossing
 -------------------
@@ -692,24 +705,27 @@ Only the clear moves the count by more than one step. We worked the crossing
 through each reset as follows.
 
 * ``rst_reg_n``: the clear reaches the count within four ``clk`` edges of the
-  fall, and the ``clk_reg`` samples are reset at the third ``clk_reg`` edge at
-  the latest. A sample taken in between can mix the old count with 0, but it
-  is never returned, since ``reg_rdata`` is gated with ``rst_reg_n`` and the
-  reset then clears the samples and the read register. After the reset, the
-  samples start from 0 and pick up the count, which restarted from 0 at the
-  first or second ``clk`` edge after the rise. The first sample after the
-  reset is taken at d+2, so a read at d+2 or d+3 returns the reset value of
-  the samples, 0, which is also the count that the ``clk`` side held during
-  the clear. A read from d+4 on returns a sample of the restarted count.
+  fall, and the ``clk_reg`` samples are reset at the third ``clk_reg`` edge
+  after the fall, or the fourth when the first low sample is lost. A sample
+  taken in between can mix the old count with 0, but it is never returned,
+  since ``reg_rdata`` is gated with ``rst_reg_n`` and with the synchronized
+  reset, and the reset then clears the samples and the read register. After the
+  reset, the samples start from 0 and pick up the count, which restarted from 0
+  at the first or second ``clk`` edge after the rise. The first sample after
+  the reset is taken at d+2, so a read at d+2 or d+3 returns the reset value of
+  the samples, 0, which is also the count that the ``clk`` side held during the
+  clear. A read from d+4 on returns a sample of the restarted count.
 * ``rst_n``: neither the count nor the Gray copy has the ``clk`` reset, so
   they keep their value, and the flags keep the step at 0 while out_valid is
   held at 0. The crossing never sees a jump.
 * Both: the clear does not depend on ``rst_n``, so it acts as alone.
 
-The minimum length of ``rst_reg_n`` is 3 ``clk_reg`` edges, at least 20 ns
-low, which is 17 ``clk`` periods at 850 MHz and 20 at 1 GHz. The clear needs
-four, provided ``clk`` runs during the reset as Resets requires. The read
-window at the ports is given in the interface, Stall count.
+The minimum length of ``rst_reg_n``, 3 ``clk_reg`` edges (see Minimum length),
+is more than two ``clk_reg`` periods, which is more than 20 ns at 10 ns and at
+least six ``clk`` periods at the fastest ``clk_reg`` that the configuration
+crossing allows. That covers the four ``clk`` edges that the clear needs,
+provided ``clk`` runs during the reset as Resets requires. The read window at
+the ports is given in the interface, Stall count.
 
 Clock trees
 -----------
@@ -775,6 +791,12 @@ flop sees the reset. The clocks must run during a reset. The STALLS count and
 its Gray copy are the exception from release 1.3: they are cleared only by
 ``rst_reg_n`` synchronized into ``clk`` (see The STALLS crossing).
 
+The handshake outputs of each port are gated both with the reset pin and with
+the synchronized reset of their domain, so that no port takes a transfer while
+the logic behind it is in reset, with the pin high or low. ``rst_reg_n`` also
+reaches a few flops of ``reg_block`` directly, and it is synchronized into
+``clk`` a second time to stop new tensors (see Reset of ``clk_reg`` alone).
+
 Minimum length
 --------------
 
@@ -785,34 +807,68 @@ on every flop of the domain at the following edge. One such edge clears every
 pipeline stage, handshake and synchronizer of the domain, because all of them
 reset synchronously and no gate is closed.
 
+Let d be the first edge at which the reset is sampled high. The synchronized
+reset acts at every edge from the third after the fall, or the fourth when the
+first low sample is lost, up to and including d+1. A reset of minimum length
+whose first low sample is lost therefore acts at d and d+1 only, when the pin
+is already high. This is why the ports are gated with the synchronized reset
+as well as with the pin.
+
 Reset of ``clk`` alone
 ----------------------
 
 Every block in flight, every FIFO word and the packer's partial word are
 discarded, and the staging SRAMs return to the writer. The register block is
 untouched. A tensor cut by the reset is lost, and the next beat accepted is a
-tensor's first beat. ``in_ready`` and ``out_valid`` are gated with ``rst_n``,
-so no transfer happens while the reset is low, and they stay 0 until the data
-path is out of reset. The ENABLE synchronizer is reset to 0. If ENABLE is 1,
+tensor's first beat. The ENABLE synchronizer is reset to 0. If ENABLE is 1,
 the data path sees a synchronized rising edge afterwards and takes RATE and
 WIDTH from CTRL again.
 
-Let d be the first ``clk`` edge at which ``rst_n`` is sampled high. The
-synchronized reset acts at every edge up to and including d+1. The ENABLE
+``in_ready`` is gated with ``rst_n`` in ``stream_ready`` and with the
+synchronized reset in the stager's ``stream_open`` ahead of it, and
+``out_valid`` with both in ``valid_gate``. Both are therefore 0 while ``rst_n`` is
+low and at every edge at which the synchronized reset acts, up to and including
+d+1, and they stay 0 until the data path is out of reset. The ENABLE
 synchronizer samples 1 at d+2 and d+3, the pending copy is captured at d+4, and
 ``in_ready`` rises after d+5, so the first beat can transfer at d+6.
 
 Reset of ``clk_reg`` alone
 --------------------------
 
-CTRL and CFG_ERROR return to their reset values, and ``reg_ack`` is 0 (gated
-with ``rst_reg_n``). The data path sees ENABLE fall. It accepts the rest of a
-tensor in progress, then holds ``in_ready`` at 0, and everything already
-accepted is coded and leaves normally. With d the first ``clk_reg`` edge at
-which ``rst_reg_n`` is sampled high, the synchronized reset acts up to d+1, and
-a request sampled at d+2 is the first one taken.
+Besides its synchronizer, ``rst_reg_n`` reaches the flops of ``reg_block`` that
+a request loads (the acknowledge and read-data registers, CTRL and CFG_ERROR),
+where it blocks the take of a request and clears ENABLE. The SDC bounds these
+paths to 1 ns from the port in functional mode, in both grades, and to one
+shift period in shift mode. At every ``clk_reg`` edge that ``rst_reg_n``
+precedes low by more than 1 ns, no request is taken and ENABLE is cleared. At
+an edge closer to the fall either flop may still see the pin high, and a
+request taken there is undone by the reset before its ``reg_ack`` can be seen.
+RATE and WIDTH return to their reset values only at an edge at which the
+synchronized reset acts and before which ENABLE was already 0. Like a write,
+the reset thus changes them only at an edge before which ENABLE was 0, which
+the configuration crossing relies on. CFG_ERROR and the rest of the register
+state are reset when the synchronized reset acts. ``reg_ack`` and ``reg_rdata``
+are gated with ``rst_reg_n`` and with the synchronized reset, and the SDC
+bounds the paths from ``rst_reg_n`` to ``reg_ack`` and to all 32 bits of
+``reg_rdata`` to one ``clk_reg`` period in both modes and grades.
 
-Both resets together act as each alone.
+The data path sees ENABLE fall as after a CTRL write that clears it, taken at
+the edge at which the reset clears it. ``rst_reg_n`` also passes the
+``reset_sync`` on ``clk`` that clears the STALLS count
+(``u_stall_counter.u_clear_sync``), and while its output is asserted
+``cfg_cross`` holds ``accept_enable`` at 0. A tensor's first beat is therefore
+refused from the fifth ``clk`` edge after the fall on, whatever the ENABLE
+synchronizer has seen (the interface, Resets, gives the window). A tensor in
+progress is accepted to its end, and everything already accepted is coded and
+leaves normally. A request sampled at d+2 is the first one taken, and the next
+tensor needs a CTRL write that sets ENABLE, taken at d+2 or later.
+
+Both resets together act as each alone. At power-up, and after scan shifting,
+every flop is undefined. ENABLE is cleared while ``rst_reg_n`` is low, and the
+clear holds ``accept_enable`` at 0 meanwhile, so no tensor is accepted while
+``rst_reg_n`` is low, nor before a CTRL write that sets ENABLE after the
+register reset, whatever state the CTRL flops powered up in. ``rst_n`` can be
+released before or after ``rst_reg_n``.
 
 Modes, scan and clock gating
 ============================
@@ -944,6 +1000,11 @@ synthesis merged ``in_last`` into the ready logic and gave it five gates
 (-4.6 ps at placement in run r02, -22.3 ps routed in run r03). The last gate
 is therefore the module ``stream_ready``, which synthesis keeps whole
 (``keep_hierarchy``), and ``in_last`` meets only that gate.
+
+``out_valid`` leaves through the small module ``valid_gate``, which synthesis
+also keeps whole. With its reset terms flattened into the top, synthesis
+merged the ports of the output FIFO's flag memory and renamed 384 of its
+flops, which a functional ECO must keep by name.
 
 Power grid
 ==========

@@ -64,7 +64,7 @@ diff -ruN a/rtl/molonglo.sv b/rtl/molonglo.sv
      .ctrl_enable         (ctrl_enable),
      .ctrl_rate           (ctrl_rate),
      .ctrl_last_column    (ctrl_last_column),
-@@ -327,11 +329,12 @@
+@@ -327,11 +329,17 @@
      .scan_en    (scan_en),
      .fifo_valid (fifo_valid),
      .out_ready  (out_ready),
@@ -76,22 +76,28 @@ diff -ruN a/rtl/molonglo.sv b/rtl/molonglo.sv
 -  // no transfer while the clk reset is asserted
 -  assign out_valid = fifo_valid & rst_n;
 +  // no transfer while rst_n is low or the clk reset acts
-+  assign out_valid = fifo_valid & rst_n & ~reset;
++  valid_gate u_valid_gate (
++    .rst_n     (rst_n),
++    .reset     (reset),
++    .valid     (fifo_valid),
++    .out_valid (out_valid)
++  );
  
    // BUSY for STATUS
    assign busy_any = stager_busy | float_busy | transform_busy | (|lane_busy) | packer_busy | fifo_busy;
 diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
 --- a/rtl/reg_block.sv
 +++ b/rtl/reg_block.sv
-@@ -27,6 +27,7 @@
+@@ -27,6 +27,8 @@
    logic        acknowledge;
    logic [31:0] read_data;
    logic        take;
 +  logic        port_open;
++  logic        fields_kept;
    logic        ctrl_write;
    logic        status_write;
    logic [3:0]  write_rate;
-@@ -65,7 +66,9 @@
+@@ -65,7 +67,9 @@
      assign stalls[bit_index] = ^(stalls_sync_gray >> bit_index);
    end
  
@@ -102,7 +108,7 @@ diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
    assign ctrl_write = take & reg_write & (reg_addr == 2'd0);
    assign status_write = take & reg_write & (reg_addr == 2'd1);
  
-@@ -78,12 +81,20 @@
+@@ -78,18 +82,32 @@
    assign fields_same = (write_rate == ctrl_rate) & (write_last_column == ctrl_last_column);
    assign fields_accepted = rate_ok & width_ok & (~ctrl_enable | fields_same);
  
@@ -112,21 +118,37 @@ diff -ruN a/rtl/reg_block.sv b/rtl/reg_block.sv
 +  // reset values only at a reset edge before which ENABLE was already 0, so,
 +  // as in a write, they never change in the clk_reg cycle after ENABLE falls,
 +  // when the clk side may still capture them.
++  // The fields' reset is written as the inverse of a keep condition, which
++  // maps them to the same flops as in the release, so the ECO keeps them.
++  assign fields_kept = ~reset | ctrl_enable;
++
    always_ff @(posedge clk_reg) begin
      if (reset) begin
        ctrl_enable <= 1'b0;
 -      ctrl_rate <= 4'd8;
 -      ctrl_last_column <= 6'd63;
-+      if (!ctrl_enable) begin
-+        ctrl_rate <= 4'd8;
-+        ctrl_last_column <= 6'd63;
-+      end
 +    end else if (!rst_reg_n) begin
 +      ctrl_enable <= 1'b0;
      end else if (ctrl_write) begin
        ctrl_enable <= reg_wdata[0] & (fields_accepted | ctrl_enable);
-       if (fields_accepted) begin
-@@ -125,8 +136,10 @@
+-      if (fields_accepted) begin
+-        ctrl_rate <= write_rate;
+-        ctrl_last_column <= write_last_column;
+-      end
++    end
++  end
++
++  always_ff @(posedge clk_reg) begin
++    if (!fields_kept) begin
++      ctrl_rate <= 4'd8;
++      ctrl_last_column <= 6'd63;
++    end else if (!reset & ctrl_write & fields_accepted) begin
++      ctrl_rate <= write_rate;
++      ctrl_last_column <= write_last_column;
+     end
+   end
+ 
+@@ -125,8 +143,10 @@
      end
    end
  
@@ -166,3 +188,21 @@ diff -ruN a/rtl/stall_counter.sv b/rtl/stall_counter.sv
    logic        stall_sample;
    logic        stall_counted;
    logic        step;
+diff -ruN a/rtl/valid_gate.sv b/rtl/valid_gate.sv
+--- a/rtl/valid_gate.sv
++++ b/rtl/valid_gate.sv
+@@ -0,0 +1,14 @@
++// Final gate of out_valid. Synthesis keeps this module whole: with the reset
++// terms flattened into the top, it mapped the output FIFO's flag memory with
++// merged ports, which renamed 384 of its flops.
++(* keep_hierarchy *)
++module valid_gate (
++  input  logic rst_n,
++  input  logic reset,
++  input  logic valid,
++  output logic out_valid
++);
++
++  assign out_valid = valid & rst_n & ~reset;
++
++endmodule

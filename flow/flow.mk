@@ -33,7 +33,7 @@ STAGE_ENV = ORFS_VARS=$(abspath $(ORFS_VARS)) \
   GRADE_SETTINGS=$(if $(GRADE_SETTINGS),$(abspath $(GRADE_SETTINGS)))
 RUN_OPENROAD = $(STAGE_ENV) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: synth floorplan pdn scan place timing layout ci-flow check-floorplan \
+.PHONY: synth floorplan pdn scan place timing layout ci-flow ci-flow-bad check-floorplan \
   check-floorplan-case early clean-flow FORCE
 
 synth: $(FLOW_RESULTS)/1_synth.v
@@ -114,9 +114,39 @@ $(FLOW_REPORTS)/place.png: $(FLOW_RESULTS)/place.odb flow/scripts/save_image.tcl
 	  2>&1 | tee $(FLOW_LOGS)/place_image.log > /dev/null
 
 # CI: synthesis through placement, held to its constraints, macros and grid
-ci-flow: $(FLOW_RESULTS)/place.odb
-	$(RUN_OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_checks.log
+# An ECO, which has no placement stage of its own, runs the same check on its
+# final database as an own check.
+CHECK_STAGE := $(if $(filter 1,$(ECO)),final,place)
+
+ci-flow: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(RUN_OPENROAD) flow/scripts/ci_checks.tcl 2>&1 | tee $(FLOW_LOGS)/ci_checks.log
 	! grep -E 'WARNING STA-[0-9]+\].*(not found|no valid objects)' $(FLOW_LOGS)/ci_checks.log
+
+# bad input
+# The check must fail the same database against a copy of the SDC in which
+# rst_reg_n keeps its bound to reg_ack and loses the one to reg_rdata, and name
+# the reg_rdata bits it leaves untimed. The copy must differ from the SDC in
+# exactly the two narrowed lines, so that a reworded bound stops the target
+# instead of testing an unchanged SDC.
+CI_FLOW_BAD_DIR := $(FLOW_BUILD)/ci_flow_bad
+CI_FLOW_BAD_SDC := $(CI_FLOW_BAD_DIR)/reg_ack_only.sdc
+
+ci-flow-bad: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
+	rm -rf $(CI_FLOW_BAD_DIR)
+	mkdir -p $(CI_FLOW_BAD_DIR)
+	sed '/-from \[get_ports rst_reg_n\] -to \[get_ports {reg_ack reg_rdata\[\*\]}\]$$/s/{reg_ack reg_rdata\[\*\]}/reg_ack/' \
+	  $(FUNC_SDC) > $(CI_FLOW_BAD_SDC)
+	test $$(diff $(FUNC_SDC) $(CI_FLOW_BAD_SDC) | grep -c '^>') -eq 2 \
+	  && grep -q '^set_max_delay .*-from \[get_ports rst_reg_n\] -to \[get_ports reg_ack\]$$' $(CI_FLOW_BAD_SDC) \
+	  && grep -q '^set_false_path -hold -from \[get_ports rst_reg_n\] -to \[get_ports reg_ack\]$$' $(CI_FLOW_BAD_SDC) \
+	  || { echo "ci-flow-bad: no rst_reg_n bounds to {reg_ack reg_rdata[*]} to narrow in $(FUNC_SDC)"; exit 1; }
+	if $(STAGE_ENV) FLOW_SDC=$(abspath $(CI_FLOW_BAD_SDC)) FLOW_REPORTS=$(abspath $(CI_FLOW_BAD_DIR)) CHECK_STAGE=$(CHECK_STAGE) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/ci_checks.tcl > $(CI_FLOW_BAD_DIR)/ci_checks.log 2>&1; then \
+	  echo "ci-flow passed rst_reg_n without its bound to reg_rdata"; exit 1; fi
+	grep -q 'unconstrained items, 0 macro faults' $(CI_FLOW_BAD_DIR)/ci_checks.log
+	grep '^Unconstrained: .*: rst_reg_n to reg_rdata\[[0-9]*\]$$' $(CI_FLOW_BAD_DIR)/ci_checks.log
+	! grep '^Unconstrained:' $(CI_FLOW_BAD_DIR)/ci_checks.log | grep -v ': rst_reg_n to reg_rdata\['
+	@echo "ci-flow rejected rst_reg_n unbounded to reg_rdata"
 
 # floorplan targets on the grid database (utilization) and the placed one
 check-floorplan: $(FLOW_RESULTS)/pdn.odb $(FLOW_RESULTS)/place.odb check-floorplan-case

@@ -79,7 +79,7 @@ scheme = "qualified"
 from = ["u_reg_block.ctrl_rate", "u_reg_block.ctrl_last_column"]
 to = ["u_cfg_cross.pending_rate", "u_cfg_cross.pending_last_column"]
 modes = ["func"]
-reason = "RATE and WIDTH cannot change while ENABLE is 1; the pending copy loads on the rising edge of the synchronized ENABLE"
+reason = "RATE and WIDTH change in a write only while ENABLE is 0, and the pending copy loads on the rising edge of the synchronized ENABLE; this release resets them with ENABLE, so a register reset can change them under a capture, which release 1.4 repairs"
 
 # register bits that the interface leaves unused
 [[allow]]

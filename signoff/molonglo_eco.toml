@@ -1,5 +1,5 @@
-# Molonglo-FPC release 1.3 sign-off of the 850 MHz grade: the STALLS ECO on
-# release 1.1's routed database (signoff/molonglo.toml), flat in ASAP7
+# Molonglo-FPC release 1.4 sign-off of the 850 MHz grade: the STALLS and reset
+# repair ECO on release 1.1's routed database (signoff/molonglo.toml), flat in ASAP7
 include = "signoff/molonglo.limits.toml"
 design = "design_eco.json"
 patience = 4
@@ -54,6 +54,16 @@ name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
 # asynchronous reset inputs
+# rst_reg_n also blocks the register port's take and clears ENABLE directly,
+# so a request is never taken in the edges before its synchronized reset acts.
+[[crossing]]
+scheme = "other"
+from = ["rst_reg_n"]
+to = ["u_reg_block.ctrl_enable", "u_reg_block.ctrl_rate", "u_reg_block.ctrl_last_column", "u_reg_block.cfg_error",
+      "u_reg_block.acknowledge", "u_reg_block.read_data"]
+modes = ["func"]
+reason = "rst_reg_n gates the take of a request and clears ENABLE, with a 1 ns bound in the SDC; at an edge close to its fall these flops may resolve either way, reg_ack is 0 throughout, and the synchronized reset two or three edges later resets them all"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "rst_reg_n"]
@@ -78,7 +88,7 @@ scheme = "qualified"
 from = ["u_reg_block.ctrl_rate", "u_reg_block.ctrl_last_column"]
 to = ["u_cfg_cross.pending_rate", "u_cfg_cross.pending_last_column"]
 modes = ["func"]
-reason = "RATE and WIDTH cannot change while ENABLE is 1; the pending copy loads on the rising edge of the synchronized ENABLE"
+reason = "RATE and WIDTH change only at a clk_reg edge before which ENABLE was already 0, by a write or by the register reset, so they hold from the rise of ENABLE until a clk_reg period after its fall; the pending copy loads on the rising edge of the synchronized ENABLE, at most two clk edges after its last sample of 1"
 
 # STALLS count (specification, The STALLS crossing)
 [[crossing]]

@@ -9,6 +9,7 @@ import sys
 ECO_SOURCES = "build/eco/src/"
 STALLS_CASES = re.compile(r"\+stalls=\w+(,\w+)*")
 WORKLOAD = "+test=workload"
+REPAIR_TEST = "+test=reset_repairs"
 
 
 def at_1ghz(design, sdc):
@@ -19,18 +20,25 @@ def at_1ghz(design, sdc):
 
 
 # The ECO's design is the release's on the patched copies, with the new
-# module, the ECO's synthesis settings and SDCs, and STALLS cases added to
-# some of the released runs
+# modules, the ECO's synthesis settings and SDCs, STALLS cases added to some of
+# the released runs, and runs of the reset repairs' test after them
 def as_eco(design, eco, sdc):
     expected = copy.deepcopy(design)
     expected["files"] = [ECO_SOURCES + name for name in design["files"]]
     expected["files"].insert(expected["files"].index(ECO_SOURCES + "rtl/reg_block.sv"),
                              ECO_SOURCES + "rtl/stall_counter.sv")
+    expected["files"].insert(expected["files"].index(ECO_SOURCES + "rtl/molonglo.sv"),
+                             ECO_SOURCES + "rtl/valid_gate.sv")
     expected["bench"]["files"] = [ECO_SOURCES + name for name in design["bench"]["files"]]
     released = [run.split() for run in design["bench"]["plusargs"]]
     runs = [run.split() for run in eco["bench"]["plusargs"]]
+    new_runs = runs[len(released):]
+    runs = runs[:len(released)]
     if len(runs) != len(released) or any(run[:len(kept)] != kept for run, kept in zip(runs, released)):
         return None, "its bench does not keep every released run, in order and at the start of each run"
+    for run in new_runs:
+        if run[0] != REPAIR_TEST:
+            return None, f"its added run '{' '.join(run)}' is not a run of {REPAIR_TEST}"
     added = [run[len(kept):] for run, kept in zip(runs, released)]
     for run, kept, extra in zip(eco["bench"]["plusargs"], design["bench"]["plusargs"], added):
         if len(extra) > 1 or any(not STALLS_CASES.fullmatch(plusarg) for plusarg in extra):
@@ -76,7 +84,7 @@ def main():
         print("DESIGN FILES FAIL")
         return 1
     print("design files: the 1 GHz files are the 850 MHz ones at 1.0 ns, and the ECO files the releases' on the patched copies, "
-          "with STALLS cases added to released runs")
+          "with STALLS cases added to released runs and the reset repairs' runs after them")
     print("DESIGN FILES PASS")
     return 0
 

@@ -1,6 +1,12 @@
-# Molonglo-FPC placed design against its constraints, macro rules and supply grid
+# Molonglo-FPC design against its constraints, macro rules and supply grid
 source [file join [file dirname [info script]] load.tcl]
-read_db $results/place.odb
+
+# The placed database unless CHECK_STAGE names another one in the results
+set stage place
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+  set stage $::env(CHECK_STAGE)
+}
+read_db $results/$stage.odb
 
 # A name in the SDC that matches nothing gives an STA "not found" warning,
 # which make looks for in this log.
@@ -11,8 +17,11 @@ estimate_parasitics -placement
 # constraints
 # check_setup also lists the reset inputs and the reset synchronizers' first
 # stages, which only a set_max_delay bounds, and the scan inputs, which drive
-# nothing until the chains are stitched. Each of those must really be bounded
-# or unconnected; anything else fails.
+# nothing until the chains are stitched. A listed endpoint passes with one
+# bounded path. A listed input passes only when every endpoint in its fanout
+# has a path from it that a path delay exception bounds, since one bound to one
+# endpoint says nothing about the others. Unconnected inputs are skipped, and
+# anything else fails.
 check_setup -verbose > $reports/check_setup.rpt
 set findings {}
 set kind ""
@@ -28,17 +37,47 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set unbounded {}
+set bounds [open $reports/input_bounds.rpt w]
 foreach finding $findings {
   lassign $finding kind name
   if {[string match "input ports missing*" $kind]} {
+    # An input wired straight to an output port drives that port, so it is checked too
     set net [[[ord::get_db_block] findBTerm $name] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] == 0} continue
-    if {[llength [find_timing_paths -from [get_ports $name] -path_delay max]] > 0} continue
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+
+    set port [get_ports $name]
+    set endpoints [get_fanout -from $port -endpoints_only -flat]
+    if {[llength $endpoints] == 0} {
+      lappend unbounded "$kind: $name reaches no timing endpoint"
+      continue
+    }
+    set count 0
+    foreach endpoint $endpoints {
+      set endpoint_name [get_full_name $endpoint]
+      set bound ""
+      foreach path_end [find_timing_paths -from $port -to $endpoint -path_delay max] {
+        if {[$path_end is_path_delay]} {
+          set bound $path_end
+        }
+      }
+      if {$bound eq ""} {
+        puts $bounds "$name $endpoint_name unbounded"
+        lappend unbounded "$kind: $name to $endpoint_name"
+        continue
+      }
+      puts $bounds [format "%s %s required %s arrival %s slack %s" $name $endpoint_name \
+        [sta::format_time [$bound data_required_time] 1] [sta::format_time [$bound data_arrival_time] 1] \
+        [sta::format_time [$bound slack] 1]]
+      incr count
+    }
+    puts "$name: $count of [llength $endpoints] fanout endpoints bounded"
+    continue
   } elseif {[string match "unconstrained endpoints*" $kind]} {
     if {[llength [find_timing_paths -to [get_pins $name] -path_delay max]] > 0} continue
   }
   lappend unbounded "$kind: $name"
 }
+close $bounds
 foreach line $unbounded {
   puts "Unconstrained: $line"
 }
