@@ -15,12 +15,12 @@ JOBS ?= 8
 # speed grades are held: the 850 MHz grade's lock, design, bench, mutants and
 # coverage, the 1 GHz grade's lock, design and bench, and each grade's flow
 # through global placement with its constraint check and that check's bad SDC,
-# its early sign-off and floorplan check. The release 1.3 ECO's reset check,
-# and the lock, design and bench of both ECO configurations, run on the
-# patched copies.
+# its early sign-off and floorplan check. The release 1.4 ECO's reset check,
+# the lock, design and bench of both ECO configurations, and the reset repairs'
+# cases before and after the repair run on the patched copies.
 test: quick-checks
 	$(MAKE) --no-print-directory -j5 --output-sync=target ci-signoff ci-signoff-1ghz ci-signoff-eco pacing-mutants \
-	  flow-checks
+	  flow-checks eco-repairs-check
 
 quick-checks: model-test cases-check design-files design-files-bad lint lint-bad xcheck xcheck-bad
 	$(MAKE) --no-print-directory ECO=1 xcheck xcheck-bad

@@ -10,7 +10,7 @@ ECO_SYNTH_BUILD := $(ECO_SHARED)/synth
 ECO_SYNTH := $(ECO_SYNTH_BUILD)/1_synth.v
 ECO_ORFS_WORK := $(ECO_SYNTH_BUILD)/orfs
 ECO_RTL_PATCH := eco/stalls_rtl.patch eco/resets_rtl.patch
-ECO_TB_PATCH := eco/stalls_tb.patch
+ECO_TB_PATCH := eco/stalls_tb.patch eco/resets_tb.patch
 ECO_TB_FILES := $(sort $(wildcard tb/*.sv tb/*.mk tb/models/*.v))
 
 ECO_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -192,3 +192,51 @@ eco-released-bench: $(ECO_SRC)/.ready $(PACING_DIR)/models.v
 	  fi; \
 	done < $(ECO_RELEASED_DIR)/runs.txt; \
 	test $$failed -eq 0
+
+# The reset repairs' cases against the RTL before the repair (the STALLS patch
+# alone), where each must fail, and against the ECO's copy in the bench's
+# internal build, where each must pass. lost_sample forces the reset
+# synchronizers, so only the internal build runs it, and power_up also runs
+# with every flop powered up at 1, since the two-state bench otherwise powers
+# CTRL up with ENABLE 0. The four-state check must fail the release-order run
+# with rst_n released first.
+ECO_BEFORE_DIR := $(ECO_SHARED)/before
+ECO_REPAIR_CASES := +case=power_up%+verilator+rand+reset+1 +case=held_write +case=lost_sample_clk \
+  +case=lost_sample_reg +case=overlap +case=enable_fall
+ECO_REPAIR_AFTER := +case=power_up%+verilator+rand+reset+2 $(ECO_REPAIR_CASES) +seed=3
+ECO_PATCHED_NAMES := $(notdir $(ECO_PATCHED_RTL))
+
+.PHONY: eco-repairs-check
+eco-repairs-check: $(ECO_SRC)/.ready $(PACING_DIR)/models.v
+	rm -rf $(ECO_BEFORE_DIR)
+	mkdir -p $(ECO_BEFORE_DIR)/before $(ECO_BEFORE_DIR)/after
+	cp rtl/*.sv $(ECO_BEFORE_DIR)/before/
+	patch -s -p2 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_BEFORE_DIR)/before -i $(CURDIR)/eco/stalls_rtl.patch
+	cp $(ECO_SRC)/rtl/*.sv $(ECO_BEFORE_DIR)/after/
+	for side in before after; do \
+	  files=$$(for name in $(ECO_PATCHED_NAMES); do test -f $(ECO_BEFORE_DIR)/$$side/$$name && echo $(ECO_BEFORE_DIR)/$$side/$$name; done); \
+	  MAKEFLAGS= MAKELEVEL= $(PACING_VERILATOR) --Mdir $(ECO_BEFORE_DIR)/$$side/obj $(PACING_DIR)/models.v $$files \
+	    $(ECO_SRC)/tb/molonglo_tb.sv > $(ECO_BEFORE_DIR)/$$side/build.log 2>&1 || { tail -20 $(ECO_BEFORE_DIR)/$$side/build.log; exit 1; }; \
+	  iverilog -g2012 -s reset_xcheck -o $(ECO_BEFORE_DIR)/$$side/xcheck $$files $(PACING_DIR)/models.v \
+	    $(ECO_SRC)/tb/reset_xcheck.sv || exit 1; \
+	done
+	failed=0; \
+	for side in before after; do \
+	  cases="$(ECO_REPAIR_CASES)"; test $$side = after && cases="$(ECO_REPAIR_AFTER)"; \
+	  for run in $$cases; do \
+	    args=$$(echo "+test=reset_repairs $$run" | tr '%' ' '); \
+	    log=$(ECO_BEFORE_DIR)/$$side/run.$$(echo "$$run" | tr -d '+' | tr '=%' '._').log; \
+	    timeout $(PACING_SECONDS) $(ECO_BEFORE_DIR)/$$side/obj/bench $$args +period_ns=$(PACING_PERIOD) < /dev/null > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then verdict=passed; else verdict=failed; fi; \
+	    echo "$$verdict $$side the repair: $$args: $$(grep -m 1 'BENCH FAIL' $$log)"; \
+	    if { test $$side = before && test $$verdict = passed; } || { test $$side = after && test $$verdict = failed; }; then failed=1; fi; \
+	  done; \
+	  vvp -n $(ECO_BEFORE_DIR)/$$side/xcheck > $(ECO_BEFORE_DIR)/$$side/xcheck.log 2>&1 || true; \
+	  echo "four-state check $$side the repair: $$(grep -m 1 -E '^XCHECK (PASS|FAIL [0-9]+)' $(ECO_BEFORE_DIR)/$$side/xcheck.log)"; \
+	  if test $$side = before; then \
+	    grep -q '^XCHECK FAIL rst_n released first' $(ECO_BEFORE_DIR)/$$side/xcheck.log && ! grep -q '^XCHECK PASS' $(ECO_BEFORE_DIR)/$$side/xcheck.log || failed=1; \
+	  else \
+	    grep -q '^XCHECK PASS' $(ECO_BEFORE_DIR)/$$side/xcheck.log || failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "eco-repairs-check: every case fails before the repair and passes after it"
