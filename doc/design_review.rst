@@ -232,9 +232,10 @@ only 384 words, and the FIFO's queue is now two words.
        and the 39-edge latency then cannot be checked at the ports without
        knowing when a freeze happened.
      - serious
-     - The specification states when ``stall`` rises and falls, that a freeze
-       needs more than 509 words waiting, and that none occurs while
-       ``out_ready`` has been 1 since the reset. The testbench checks the slot
+     - The specification states when ``stall`` rises and falls (the four
+       SRAM banks hold all 512 words, which in a long stall is 515 words
+       waiting), and that no freeze occurs while ``out_ready`` has been 1
+       since the reset. The testbench checks the slot
        rule only then.
      - the slot check of every run, +test=random
    * - F7
@@ -553,3 +554,88 @@ the plan was changed for each.
        unchanged.
      - CI's constraint check on both releases (``make ci-flow``), the ECO
        configurations' timing and exceptions checks
+
+Release 1.4
+-----------
+
+Releases 1.1, 1.2 and 1.3 were reviewed at their reset and configuration
+boundaries against the interface, the specification and the requirements'
+rule that no port takes a transfer while the logic behind it is in reset.
+The review found four faults in the RTL and three checks that were weaker
+than the documents claimed. Release 1.4 repairs each as a second patch of
+the ECO on both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A CTRL write that sets ENABLE is held from before a fall of
+       ``rst_reg_n``. With ``rst_reg_n`` low at the next ``clk_reg`` edge
+       the write is taken, the ``clk`` side sees ENABLE rise and accepts a
+       held first beat before the synchronized reset clears CTRL, and the
+       write is taken a second time at d+2.
+     - serious
+     - ``rst_reg_n`` blocks the take of a request and clears ENABLE at every
+       edge that it reaches low, with a 1 ns bound in the ECO's SDCs.
+     - bench ``+test=reset_repairs +case=held_write``
+   * - G2
+     - A minimum-length reset whose first low sample is lost acts at d and
+       d+1 only, when the pin is high again. ``in_ready``, ``out_valid`` and
+       ``reg_ack`` were gated with the pin alone, so a beat transferred at d
+       and was dropped, and a held CTRL write was acknowledged at the edge at
+       which the reset cleared it.
+     - serious
+     - Each port is gated with its domain's synchronized reset as well as
+       with the pin.
+     - internal bench ``+case=lost_sample_clk`` and ``lost_sample_reg``
+       (``make eco-repairs-check``)
+   * - G3
+     - ``rst_reg_n`` and ``rst_n`` overlap so that the register reset acts
+       between the ENABLE synchronizer's last sample of 1 and the capture.
+       The pending copy took RATE 8 and WIDTH 512, and the tensor was coded
+       with them.
+     - serious
+     - RATE and WIDTH are reset only at an edge before which ENABLE was
+       already 0, so a reset, like a write, changes them only a ``clk_reg``
+       period after ENABLE falls.
+     - bench ``+case=overlap`` (52 offsets of the two resets)
+   * - G4
+     - At power-up CTRL is undefined until the register reset acts. With
+       ``rst_n`` released first and ENABLE powered up at 1, a first beat was
+       accepted while ``rst_reg_n`` was low and coded with undefined fields.
+     - serious
+     - ``cfg_cross`` accepts no new tensor while ``rst_reg_n``, synchronized
+       into ``clk``, is asserted, and ENABLE is cleared while ``rst_reg_n``
+       is low.
+     - ``make ECO=1 xcheck`` (both release orders), bench ``+case=power_up``
+       with every flop powered up at 1
+   * - G5
+     - ``rst_reg_n`` gates all 32 ``reg_rdata`` bits, but the SDCs bounded
+       it to ``reg_ack`` only, so those paths were untimed.
+     - minor
+     - The bound covers ``reg_ack`` and every ``reg_rdata`` bit in both modes
+       and grades.
+     - sign-off's timing, ``make ci-flow``
+   * - G6
+     - CI's constraint check passed an input without input delay as soon as
+       one path from it was bounded.
+     - minor
+     - Every endpoint in the input's fanout must be reached by a bounded
+       path.
+     - ``make ci-flow-bad`` (an SDC without the ``reg_rdata`` bound)
+   * - G7
+     - The crossing waiver of RATE and WIDTH gave "cannot change while
+       ENABLE is 1", which the register reset broke (G3).
+     - minor
+     - The waiver and the SDC give the premise that G3's repair makes true.
+     - the ECO configurations' crossings check
+
+Each case of ``+test=reset_repairs`` and the four-state check with ``rst_n``
+released first fail on the RTL before the repair, which ``make
+eco-repairs-check`` runs in CI.

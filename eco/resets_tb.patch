@@ -1,7 +1,15 @@
 diff -ruN a/tb/molonglo_tb.sv b/tb/molonglo_tb.sv
 --- a/tb/molonglo_tb.sv
 +++ b/tb/molonglo_tb.sv
-@@ -1325,6 +1325,27 @@
+@@ -50,6 +50,7 @@
+   string test_name = "workload";
+   string case_option = "";
+   string stalls_list = "";
++  string repairs_list = "";
+   int seed = 1;
+   real clk_period = 1.176;
+   real reg_period = 10.0;
+@@ -1325,6 +1326,27 @@
      -> reg_sampled;
    end
  
@@ -29,12 +37,15 @@ diff -ruN a/tb/molonglo_tb.sv b/tb/molonglo_tb.sv
    // ---------------------------------------------------------------------------
    // STALLS reference (interface, Stall count)
    //
-@@ -3321,6 +3342,542 @@
+@@ -3321,6 +3343,634 @@
    endtask
  
    // ---------------------------------------------------------------------------
 +  // Reset and register-port cases: +test=reset_repairs runs the cases below in
-+  // this order, or one of them with +case=NAME.
++  // this order, or one of them with +case=NAME. A released run lists cases in
++  // +repairs=NAME,NAME: power_up then replaces its start-up and is checked
++  // before the test, and the others follow the test and its STALLS cases in
++  // the listed order.
 +  //
 +  //   power_up     a first beat offered from power-up, rst_n released first and
 +  //                rst_reg_n low for six clk_reg edges after it: no beat while
@@ -327,11 +338,11 @@ diff -ruN a/tb/molonglo_tb.sv b/tb/molonglo_tb.sv
 +  // lost_sample deposits into the reset synchronizers' first flops (internal
 +  // forcing), so it runs only in the INTERNAL_CHECKS build and the sign-off build
 +  // skips it; lost_sample_clk and lost_sample_reg run one half alone
-+  task automatic rr_lost_sample();
++  task automatic rr_lost_sample(string name);
 +`ifdef INTERNAL_CHECKS
-+    if (case_option != "lost_sample_reg")
++    if (name != "lost_sample_reg")
 +      rr_lost_clk_sample();
-+    if (case_option != "lost_sample_clk")
++    if (name != "lost_sample_clk")
 +      rr_held_write_one(0, 1'b1);
 +`else
 +    $display("lost_sample: skipped, it forces the reset synchronizers and runs only with +define+INTERNAL_CHECKS");
@@ -542,14 +553,16 @@ diff -ruN a/tb/molonglo_tb.sv b/tb/molonglo_tb.sv
 +             taken == "" ? " none" : taken);
 +  endtask
 +
-+  task automatic run_reset_repairs();
++  function automatic bit repair_known(string name);
 +    string names [7] = '{"power_up", "held_write", "lost_sample", "lost_sample_clk", "lost_sample_reg", "overlap", "enable_fall"};
-+    bit known;
-+    known = case_option == "";
 +    foreach (names[i])
-+      if (case_option == names[i])
-+        known = 1'b1;
-+    if (!known) begin
++      if (name == names[i])
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  task automatic run_reset_repairs();
++    if (case_option != "" && !repair_known(case_option)) begin
 +      fail({"unknown reset_repairs case ", case_option});
 +      stop_run();
 +    end
@@ -561,31 +574,137 @@ diff -ruN a/tb/molonglo_tb.sv b/tb/molonglo_tb.sv
 +    if (case_option == "" || case_option == "held_write")
 +      rr_held_write();
 +    if (case_option == "" || case_option.substr(0, 10) == "lost_sample")
-+      rr_lost_sample();
++      rr_lost_sample(case_option == "" ? "lost_sample" : case_option);
 +    if (case_option == "" || case_option == "overlap")
 +      rr_overlap();
 +    if (case_option == "" || case_option == "enable_fall")
 +      rr_enable_fall();
 +  endtask
 +
++  // Cases of a released run
++  bit repairs_power_up = 1'b0;
++  string repairs_after [$];
++
++  function automatic void parse_repairs();
++    string name;
++    if (test_name == "reset_repairs") begin
++      fail("bench: +repairs is for the released tests, +test=reset_repairs takes +case");
++      stop_run();
++    end
++    name = "";
++    for (int i = 0; i <= repairs_list.len(); i++) begin
++      if (i == repairs_list.len() || repairs_list[i] == ",") begin
++        if (!repair_known(name)) begin
++          fail($sformatf("unknown reset_repairs case \"%s\" in +repairs", name));
++          stop_run();
++        end
++        if (name == "power_up")
++          repairs_power_up = 1'b1;
++        else
++          repairs_after.push_back(name);
++        name = "";
++      end else begin
++        name = {name, string'(repairs_list[i])};
++      end
++    end
++  endfunction
++
++  // The power_up case in place of start_up, then the state that start_up
++  // leaves: CTRL at its reset value, the power-up checks off and the counts
++  // that the released tests judge (groups, latencies, words timed) at zero.
++  task automatic power_up_before_test();
++    rr_power_up();
++    rr_active = 1'b0;
++
++    // CTRL back to its reset value. ENABLE is cleared first, since with
++    // ENABLE 1 a write with other fields is refused and sets CFG_ERROR.
++    disable_at_idle();
++    write_register(CTRL, ctrl_word(8, 512, 1'b0));
++    read_check(CTRL);
++    read_check(STATUS);
++    repeat (3) @(reg_sampled);
++
++    // run counts
++    beats_moved = 0;
++    words_moved = 0;
++    beat_log_count = 0;
++    latency_checked = 0;
++    latency_skipped = 0;
++    latency_max = -1;
++    latency_min = 1 << 30;
++    timed_words = 0;
++    pacing_groups = 0;
++    foreach (slot_use[i]) begin
++      slot_use[i] = 0;
++      rate3_slot_use[i] = 0;
++    end
++    log_edge.delete();
++    log_pairs.delete();
++  endtask
++
++  // The other cases, from the state that the released test and its STALLS
++  // cases leave
++  task automatic run_repairs_after();
++    // a released test or a STALLS case may leave the manager, the poller or
++    // the feeder on, input gaps, random out_ready or a held sink
++    stop_poller();
++    feed_on = 1'b0;
++    hold_manager();
++    gap_mode = 0;
++    gap_armed = 1'b0;
++    ready_percent = 100;
++    sink_hold = 1'b0;
++    source_pause = 1'b0;
++    reg_slip = 0.0;
++    wait_idle(100000, "before the reset_repairs cases");
++    rr_load();
++    rr_active = 1'b1;
++    foreach (repairs_after[i])
++      case (repairs_after[i])
++        "held_write": rr_held_write();
++        "overlap": rr_overlap();
++        "enable_fall": rr_enable_fall();
++        default: rr_lost_sample(repairs_after[i]);
++      endcase
++  endtask
++
 +  // ---------------------------------------------------------------------------
    // Start
  
    task automatic clock_main();
-@@ -3385,7 +3942,11 @@
+@@ -3366,6 +4016,7 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("case=%s", case_option));
+     void'($value$plusargs("stalls=%s", stalls_list));
++    void'($value$plusargs("repairs=%s", repairs_list));
+     void'($value$plusargs("seed=%d", seed));
+     void'($value$plusargs("period_ns=%f", clk_period));
+     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+@@ -3378,6 +4029,8 @@
+     offset_ps = half_ps + 8 * ((longint'(seed) * 7919 + 257) % 1250) + 4;
+     reg_phase = real'(offset_ps) / 1000.0;
+     $display("run %s, seed %0d, clk %0.3f ns, clk_reg 10 ns from %0.3f ns", test_name, seed, clk_period, reg_phase);
++    if (repairs_list != "")
++      parse_repairs();
+ 
+     fork
+       clock_main();
+@@ -3385,7 +4038,13 @@
        watchdog();
        manager_loop();
      join_none
 -    start_up();
 +    // the power_up case of reset_repairs powers up in its own order
-+    if (test_name == "reset_repairs" && (case_option == "" || case_option == "power_up"))
++    if (repairs_power_up || (test_name == "reset_repairs" && (case_option == "" || case_option == "power_up")))
 +      rr_start_up();
 +    else
 +      start_up();
++    if (repairs_power_up)
++      power_up_before_test();
      case (test_name)
        "workload": run_workload();
        "pacing": run_pacing();
-@@ -3399,6 +3960,7 @@
+@@ -3399,6 +4058,7 @@
        "resets": run_resets();
        "random": run_random();
        "stalls": run_stalls();
@@ -593,6 +712,19 @@ diff -ruN a/tb/molonglo_tb.sv b/tb/molonglo_tb.sv
        default: fail({"unknown test ", test_name});
      endcase
      finish_checks(test_name);
+@@ -3408,6 +4068,12 @@
+       run_stalls_cases(stalls_list);
+       finish_checks({test_name, " with STALLS ", stalls_list});
+     end
++
++    // reset_repairs cases after the STALLS cases
++    if (repairs_after.size() > 0) begin
++      run_repairs_after();
++      finish_checks({test_name, " with reset_repairs ", repairs_list});
++    end
+     stop_run();
+   end
+ 
 diff -ruN a/tb/reset_xcheck.sv b/tb/reset_xcheck.sv
 --- a/tb/reset_xcheck.sv
 +++ b/tb/reset_xcheck.sv

@@ -8,8 +8,8 @@ import sys
 
 ECO_SOURCES = "build/eco/src/"
 STALLS_CASES = re.compile(r"\+stalls=\w+(,\w+)*")
+REPAIR_CASES = re.compile(r"\+repairs=\w+(,\w+)*")
 WORKLOAD = "+test=workload"
-REPAIR_TEST = "+test=reset_repairs"
 
 
 def at_1ghz(design, sdc):
@@ -20,8 +20,8 @@ def at_1ghz(design, sdc):
 
 
 # The ECO's design is the release's on the patched copies, with the new
-# modules, the ECO's synthesis settings and SDCs, STALLS cases added to some of
-# the released runs, and runs of the reset repairs' test after them
+# modules, the ECO's synthesis settings and SDCs, and STALLS and reset repair
+# cases added to some of the released runs
 def as_eco(design, eco, sdc):
     expected = copy.deepcopy(design)
     expected["files"] = [ECO_SOURCES + name for name in design["files"]]
@@ -32,17 +32,14 @@ def as_eco(design, eco, sdc):
     expected["bench"]["files"] = [ECO_SOURCES + name for name in design["bench"]["files"]]
     released = [run.split() for run in design["bench"]["plusargs"]]
     runs = [run.split() for run in eco["bench"]["plusargs"]]
-    new_runs = runs[len(released):]
-    runs = runs[:len(released)]
     if len(runs) != len(released) or any(run[:len(kept)] != kept for run, kept in zip(runs, released)):
         return None, "its bench does not keep every released run, in order and at the start of each run"
-    for run in new_runs:
-        if run[0] != REPAIR_TEST:
-            return None, f"its added run '{' '.join(run)}' is not a run of {REPAIR_TEST}"
     added = [run[len(kept):] for run, kept in zip(runs, released)]
     for run, kept, extra in zip(eco["bench"]["plusargs"], design["bench"]["plusargs"], added):
-        if len(extra) > 1 or any(not STALLS_CASES.fullmatch(plusarg) for plusarg in extra):
-            return None, f"its run '{run}' adds more than a +stalls=NAME,NAME list"
+        stalls = [plusarg for plusarg in extra if STALLS_CASES.fullmatch(plusarg)]
+        repairs = [plusarg for plusarg in extra if REPAIR_CASES.fullmatch(plusarg)]
+        if len(stalls) > 1 or len(repairs) > 1 or extra != stalls + repairs:
+            return None, f"its run '{run}' adds more than a +stalls=NAME,NAME and a +repairs=NAME,NAME list"
         # sign-off's power check takes its activity from the run of this name
         if kept == WORKLOAD and extra:
             return None, f"its run '{run}' adds to the workload run"
@@ -84,7 +81,7 @@ def main():
         print("DESIGN FILES FAIL")
         return 1
     print("design files: the 1 GHz files are the 850 MHz ones at 1.0 ns, and the ECO files the releases' on the patched copies, "
-          "with STALLS cases added to released runs and the reset repairs' runs after them")
+          "with STALLS and reset repair cases added to released runs")
     print("DESIGN FILES PASS")
     return 0
 
