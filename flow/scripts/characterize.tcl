@@ -81,7 +81,7 @@ puts $arcs "loads $loads"
 # are lifted here so that those arcs get an early delay too, and the chip
 # sets its own.
 unset_path_exceptions -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
-unset_path_exceptions -hold -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+unset_path_exceptions -hold -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # A data input in the fanin of an output, other than through a register, has
 # a combinational arc to it

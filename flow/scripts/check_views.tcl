@@ -146,7 +146,7 @@ foreach port $outputs {
 # to it. The SDC's hold waivers from the resets are lifted, as the models
 # carry an early delay there too.
 unset_path_exceptions -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}]
-unset_path_exceptions -hold -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+unset_path_exceptions -hold -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata[*]}]
 set combinational 0
 foreach output $outputs {
   foreach pin [get_fanin -to $output -startpoints_only -flat -trace_arcs enabled] {
