@@ -124,9 +124,8 @@ workload = "test=workload"
 # +6 ps, workload power at TT at most release 1.1's 57.77 mW plus 0.3 mW, static
 # IR drop at most 2.7%, port-register skew within 5% of the clk period, and at
 # most twice the 577 cells of the patch's synthesis added (150 flops, 4 clock
-# gates, 384 gates and 39 buffers). The bound stays as set, although the
-# patch's synthesis moved to ABC's area script after runs r23 and r24 and
-# now copies 640 cells.
+# gates, 384 gates and 39 buffers). The targets stay as set for release 1.4,
+# whose patch adds the reset repairs' cones to the same ECO.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.025
@@ -157,13 +156,27 @@ max = 1154
 start = "build/flow/results/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["tie_split_4", "tie_split_5", "_88607_", "_88609_", "_88611_", "_88613_", "_88616_",
-          "_88617_", "_88618_", "_88619_", "_88620_", "_88622_", "_88625_", "_88627_", "_92548_",
-          "_92577_", "_88604_", "_88608_", "_88610_", "_88601_", "_88612_", "_88615_", "_88621_",
-          "_88624_", "_88626_", "_88614_", "_88606_", "_88603_", "_88598_", "_88600_", "_88623_",
-          "_88605_", "_88599_", "_88602_", "clkbuf_0_clk_reg", "clkbuf_2_0__f_clk_reg",
-          "clkbuf_2_1__f_clk_reg", "clkbuf_2_2__f_clk_reg", "clkbuf_2_3__f_clk_reg", "clkload530"]
-reason = "the read mux gates and tie cells that the patch sweeps (eco_removed.txt of the patch stage), and the clk_reg tree, which the ECO builds again for its 115 sinks; fill, which the check does not count, is removed only where new cells go in the patch and clock stages, and laid again by the repair stage"
+except = ["_52789_", "_52793_", "_52798_", "_52801_", "_52804_", "_52807_", "_52810_", "_52813_",
+          "tie_split_4", "tie_split_5", "_88607_", "_88609_", "_88611_", "_88613_", "_88616_", "_88617_",
+          "_88618_", "_88619_", "_88620_", "_88622_", "_88625_", "_88627_", "_88630_", "_88632_", "_88634_",
+          "_88636_", "_88638_", "_88640_", "_88642_", "_88644_", "_88646_", "_88648_", "_88650_", "_88652_",
+          "_90611_", "_90619_", "_90624_", "_90627_", "_90630_", "_90632_", "_90662_", "_92547_", "_92548_",
+          "_92571_", "_92577_", "u_line_stager.u_stream_ready/_4_", "_52784_", "_52787_", "_52790_",
+          "_52792_", "_52797_", "_52799_", "_52800_", "_52802_", "_52803_", "_52806_", "_52809_", "_52812_",
+          "_88604_", "_88608_", "_88610_", "_88601_", "_88612_", "_88615_", "_88621_", "_88624_", "_88626_",
+          "_88628_", "_88631_", "_88633_", "_88635_", "_88637_", "_88639_", "_88641_", "_88643_", "_88645_",
+          "_88647_", "_88649_", "_88651_", "_90610_", "place3965", "_90622_", "_90623_", "_90625_", "_90626_",
+          "_90628_", "_90629_", "input134", "_90631_", "_52794_", "_90661_", "_92546_", "_88614_", "_88606_",
+          "_92570_", "u_line_stager.u_stream_ready/_3_", "_52791_", "_52796_", "_88603_", "_88598_",
+          "_88600_", "_88623_", "_90621_", "_88605_", "u_line_stager.u_stream_ready/_2_", "_92544_",
+          "_92545_", "_52795_", "_88599_", "_90620_", "_88602_", "_52785_", "_52776_", "_52782_", "_52740_",
+          "_52767_", "_52775_", "_52781_", "_52747_", "_52755_", "_52760_", "_52764_", "_52766_", "_52770_",
+          "_52774_", "_52779_", "_52780_", "_52741_", "_52742_", "_52743_", "_52745_", "_52746_", "_52752_",
+          "_52754_", "_52758_", "_52759_", "_52763_", "_52739_", "_52769_", "_52771_", "_52773_", "input133",
+          "_52751_", "_52757_", "_52749_", "_52762_", "_52768_", "_52761_", "_52772_", "_52756_", "_52738_",
+          "_52737_", "clkbuf_0_clk_reg", "clkbuf_2_0__f_clk_reg", "clkbuf_2_1__f_clk_reg",
+          "clkbuf_2_2__f_clk_reg", "clkbuf_2_3__f_clk_reg", "clkload530"]
+reason = "the gates, tie cells and buffers of the changed cones that the patch sweeps (eco_removed.txt of the patch stage), and the clk_reg tree, which the ECO builds again for its 115 sinks; fill, which the check does not count, is removed only where new cells go in the patch and clock stages, and laid again by the repair stage"
 
 # hand-off views of the ECO, committed from its release run; the abstract
 # is release 1.1's, which both grades and both releases share

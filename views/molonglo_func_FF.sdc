@@ -96,9 +96,10 @@ set_false_path -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}
 # rst_reg_n is sampled only by its own two-flop synchronizer, within one clk_reg period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins u_reset_sync_reg.stage1*/D]
 set_false_path -hold -from [get_ports rst_reg_n] -to [get_pins u_reset_sync_reg.stage1*/D]
-# rst_reg_n gates reg_ack directly, which must follow within one clk_reg period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_ports reg_ack]
-set_false_path -hold -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+# rst_reg_n gates reg_ack and reg_rdata directly, which must follow within one
+# clk_reg period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata[*]}]
+set_false_path -hold -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # clk_reg to clk
 # CTRL.ENABLE enters clk through a two-flop synchronizer. Its first stage may
@@ -106,9 +107,12 @@ set_false_path -hold -from [get_ports rst_reg_n] -to [get_ports reg_ack]
 # against RATE and WIDTH below.
 set_max_delay 1176 -ignore_clock_latency -from [get_cells u_reg_block.ctrl_enable*] -to [get_pins u_cfg_cross.u_enable_sync.stage1*/D]
 set_false_path -hold -from [get_cells u_reg_block.ctrl_enable*] -to [get_pins u_cfg_cross.u_enable_sync.stage1*/D]
-# RATE and WIDTH are stable while ENABLE is high and are captured two clk edges
-# after the synchronizer first samples ENABLE. Bounding them to one clk period
-# leaves a full period of margin at the capture.
+# RATE and WIDTH change only at a clk_reg edge before which ENABLE was already
+# 0, by a write or by the register reset, so they hold from the rise of ENABLE
+# until one clk_reg period after its fall. The pending copy captures them two
+# clk edges after the synchronizer first samples ENABLE, and at most two clk
+# edges after its last sample of 1. Bounding them to one clk period leaves a
+# full period of margin at the capture.
 set_max_delay 1176 -ignore_clock_latency -from [get_cells {u_reg_block.ctrl_rate* u_reg_block.ctrl_last_column*}] -to [get_pins {u_cfg_cross.pending_rate*/D u_cfg_cross.pending_last_column*/D}]
 set_false_path -hold -from [get_cells {u_reg_block.ctrl_rate* u_reg_block.ctrl_last_column*}] -to [get_pins {u_cfg_cross.pending_rate*/D u_cfg_cross.pending_last_column*/D}]
 

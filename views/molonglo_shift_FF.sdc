@@ -82,9 +82,9 @@ set_false_path -hold -from [get_ports rst_n] -to [get_ports {in_ready out_valid}
 # rst_reg_n is sampled only by its own two-flop synchronizer, within one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_pins u_reset_sync_reg.stage1*/D]
 set_false_path -hold -from [get_ports rst_reg_n] -to [get_pins u_reset_sync_reg.stage1*/D]
-# rst_reg_n gates reg_ack directly, within one shift period.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_ports reg_ack]
-set_false_path -hold -from [get_ports rst_reg_n] -to [get_ports reg_ack]
+# rst_reg_n gates reg_ack and reg_rdata directly, within one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata[*]}]
+set_false_path -hold -from [get_ports rst_reg_n] -to [get_ports {reg_ack reg_rdata[*]}]
 
 # clk_reg to clk
 # The two shift clocks come from separate tester pins and stay asynchronous.
