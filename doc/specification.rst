@@ -1099,6 +1099,22 @@ Run                  What it covers
                      and the config case (seed 3)
 ===================  ===========================================================
 
+From release 1.4 the ECO's testbench adds the reset cases of
+``+test=reset_repairs``, which the two ``+test=resets`` runs also take in
+their ``+repairs=`` lists. ``power_up`` offers a first beat from power-up and
+releases ``rst_n`` while ``rst_reg_n`` is still low. ``held_write`` holds a
+CTRL write that sets ENABLE across a register reset, presented from before
+the fall or first after the first or second ``clk_reg`` edge that sees it. ``overlap`` sweeps the fall of
+``rst_reg_n`` in 52 steps of one ``clk`` period across the release of
+``rst_n`` and checks the fields that each tensor is coded with.
+``enable_fall`` offers a first beat at each of the first eight ``clk`` edges
+after a fall of ``rst_reg_n``. ``lost_sample`` makes each reset
+synchronizer lose its first low sample of a minimum-length reset, so it
+names the synchronizers and runs only with ``INTERNAL_CHECKS``. The
+four-state check releases the two resets in both orders from power-up.
+``make eco-repairs-check`` runs every case and the four-state check on the
+RTL before the repair, where each fails, and on the ECO's copy.
+
 The sign-off draws 30 mutants, and the bench catches 27 of them, within the bar
 of 26 (run r11). By our reading the three that survive change nothing at the
 ports, and the sign-off's proof does not settle them.

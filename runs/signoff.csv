@@ -9,7 +9,7 @@ molonglo,bench_stall_in_ready_fall_width8,682
 molonglo,cell_area_um2,7553.55
 molonglo,core_area_um2,19659
 molonglo,die_area_um2,20961.6
-molonglo,excepted_endpoints,336
+molonglo,excepted_endpoints,392
 molonglo,exceptions,32
 molonglo,hold_slack_ns,0.009026
 molonglo,max_delays_ns,11.176
@@ -29,7 +29,7 @@ molonglo_1ghz,bench_stall_in_ready_fall_width8,682
 molonglo_1ghz,cell_area_um2,7602.43
 molonglo_1ghz,core_area_um2,19659
 molonglo_1ghz,die_area_um2,20961.6
-molonglo_1ghz,excepted_endpoints,336
+molonglo_1ghz,excepted_endpoints,392
 molonglo_1ghz,exceptions,32
 molonglo_1ghz,hold_slack_ns,0.007729
 molonglo_1ghz,max_delays_ns,11

@@ -84,13 +84,15 @@ Open items and known weaknesses:
 
 ## Own checks
 
-Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1 GHz) run the project's own checks on their grade's release build and again on its ECO build, each with a bad input that must fail (the floorplan check only on the release, whose floorplan the ECO keeps). CI runs the first two for both grades and on the ECO's patched copy, the design files' check and the bench mutants.
+Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1 GHz) run the project's own checks on their grade's release build and again on its ECO build, each with a bad input that must fail (the floorplan check only on the release, whose floorplan the ECO keeps, and the constraint check on the ECO's final database). CI runs `xcheck` for both grades and on the ECO's patched copy, the constraint check on both grades' placed databases, the reset repairs' check, the design files' check and the bench mutants.
 
 | Target | What it checks | Bad input |
 |---|---|---|
-| `xcheck` | no control output is unknown after each reset (Icarus, four-state) | the same run without a reset |
+| `xcheck` | no control output is unknown after each reset (Icarus, four-state); on the ECO's copy also from power-up with either reset released first | the same run without a reset |
+| `ci-flow` | every endpoint reached from an input without input delay (the two resets) is bounded by an exception; macros, placement and grid (placed database in CI, each ECO's final database in `make signoff`) | `ci-flow-bad`: the SDC without the bound of `rst_reg_n` to `reg_rdata` |
+| `eco-repairs-check` | each case of the reset repairs (`+test=reset_repairs`) and the four-state run with `rst_n` released first fail on the RTL before the repair (the STALLS patch alone) and pass on the ECO's copy, in the bench's internal build (in CI) | the RTL before the repair is itself the bad input |
 | `check-floorplan` | outline, utilization, macros, keep-outs, pin sides and layers | a floorplan with a turned macro and pins on the wrong edge |
-| `design-files` | the 1 GHz grade's design file is the 850 MHz grade's with the 1.0 ns period and the grade's SDC; each ECO design file is its release's on the patched copies, with the released runs in order and only `+stalls=` lists added | `make design-files-bad` (in CI): a 1 GHz copy with one other field changed, and an ECO copy with a released run dropped |
+| `design-files` | the 1 GHz grade's design file is the 850 MHz grade's with the 1.0 ns period and the grade's SDC; each ECO design file is its release's on the patched copies, with the released runs in order and only `+stalls=` and `+repairs=` lists added | `make design-files-bad` (in CI): a 1 GHz copy with one other field changed, and an ECO copy with a released run dropped |
 | `pacing-mutants` | nine bench mutants (frame pacing, clock-gate enables, the crossing's load rule), each caught by the run it names, with the testbench's internal checks | the unpatched RTL must pass every run |
 | `shift-sim` | every scan chain of the final netlist flushes, each on its own clock | a chain with one flop bypassed, a chain listed one cell short, and a flop moved to the other clock |
 | `final-checks` | lane count, loop slack per lane, SLVT share, utilization, port-register skew (60 ps at 850 MHz, 50 ps at 1 GHz) and insertion, slew, load and fanout at each corner | tight limits with a lane too many, a lane too few, and a copy with slow lane loops |
@@ -126,9 +128,10 @@ Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1
 
 ```
 make test            # the checks that CI runs on every change, for both grades
-make signoff         # the 850 MHz grade: release 1.1 to GDS from a clean checkout, then its STALLS ECO, own checks and sign-off of both
+make signoff         # the 850 MHz grade: release 1.1 to GDS from a clean checkout, then its release 1.4 ECO, own checks and sign-off of both
 make signoff-1ghz    # the 1 GHz grade, the same in its own build folders (build/1ghz, build/eco/1ghz)
 make ECO=1 gds       # the grade's ECO alone, on its release database (ECO stages in flow/eco.mk)
+make eco-repairs-check   # the reset repairs' cases before and after the repair (in CI)
 make views           # abstract, late and early Liberty and plain SDCs at SS, TT and FF, scan table, netlist, SPEF and GDS of the final database
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
