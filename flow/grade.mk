@@ -72,8 +72,8 @@ VIEW_RUN ?= r18
 else ifeq ($(ECO)-$(GRADE),0-1ghz)
 VIEW_RUN ?= r22
 else ifeq ($(GRADE),850)
-VIEW_RUN ?= r29
+VIEW_RUN ?= r31
 else
-VIEW_RUN ?= r30
+VIEW_RUN ?= r32
 endif
 ABSTRACT_RUN := r18
