@@ -92,7 +92,7 @@ $(FLOW_STAMPS)/eco_route.sha256: $(FLOW_STAMPS)/eco_clock.sha256 FORCE
 $(FLOW_STAMPS)/eco_repair.sha256: $(FLOW_STAMPS)/eco_route.sha256 FORCE
 	$(call content_stamp,$< flow/scripts/eco_repair.tcl $(STAGE_SCRIPTS) $(FUNC_SDC),)
 
-$(FLOW_STAMPS)/final.sha256: $(FLOW_STAMPS)/eco_repair.sha256 FORCE
+$(FLOW_STAMPS)/final.sha256: $(FLOW_STAMPS)/$(if $(filter 1ghz,$(GRADE)),eco_skew,eco_repair).sha256 FORCE
 	$(call content_stamp,$< flow/scripts/finish.tcl $(STAGE_SCRIPTS) $(FUNC_SDC),)
 
 $(FLOW_STAMPS)/gds.sha256: $(FLOW_STAMPS)/final.sha256 FORCE
@@ -144,10 +144,31 @@ $(FLOW_RESULTS)/eco_1.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_
 	  2>&1 | tee $(FLOW_LOGS)/eco_1.log > /dev/null
 	touch $@
 
+ifeq ($(GRADE),1ghz)
+# The gates of in_ready and out_valid made the clk reset synchronizer's second
+# stage an east port register, whose clock arrives 30 ps ahead of the other
+# east registers' at SS (52.3 ps of skew against 50 in run r32's round 2). A
+# buffer of its own ahead of its clock pin takes about 17 ps of that back, so
+# the second round is eco_2 here, and the delay stage writes eco.
+ECO_CLOCK_DELAYS := u_reset_sync.stage2$$_DFF_P_/CLK BUFx2_ASAP7_75t_L
+
+$(FLOW_STAMPS)/eco_skew.sha256: $(FLOW_STAMPS)/eco_repair.sha256 FORCE
+	$(call content_stamp,$< flow/scripts/eco_skew.tcl $(STAGE_SCRIPTS) $(FUNC_SDC),$(ECO_CLOCK_DELAYS))
+
+$(FLOW_RESULTS)/eco_2.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_1.odb
+	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco_2 ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
+	  2>&1 | tee $(FLOW_LOGS)/eco_2.log > /dev/null
+	touch $@
+
+$(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco_skew.sha256 $(FLOW_RESULTS)/eco_2.odb
+	(time ECO_INPUT=eco_2 ECO_OUTPUT=eco ECO_CLOCK_DELAYS='$(ECO_CLOCK_DELAYS)' $(RUN_OPENROAD) flow/scripts/eco_skew.tcl) \
+	  2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
+else
 $(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_1.odb
 	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
 	  2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
 	touch $@
+endif
 
 $(FLOW_RESULTS)/final.odb: $(FLOW_STAMPS)/final.sha256 $(FLOW_RESULTS)/eco.odb
 	(time $(RUN_OPENROAD) flow/scripts/finish.tcl) 2>&1 | tee $(FLOW_LOGS)/final.log > /dev/null
