@@ -147,13 +147,15 @@ $(FLOW_RESULTS)/eco_1.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_
 ifeq ($(GRADE),1ghz)
 # The gates of in_ready and out_valid made the clk reset synchronizer's second
 # stage an east port register, whose clock arrives 30 ps ahead of the other
-# east registers' at SS (52.3 ps of skew against 50 in run r32's round 2). A
-# buffer of its own ahead of its clock pin takes about 17 ps of that back, so
-# the second round is eco_2 here, and the delay stage writes eco.
+# east registers' at SS (52.3 ps of skew against 50 in run r32's first build).
+# A buffer of its own ahead of its clock pin takes about 17 ps of that back.
+# The second round writes eco_2 here, the delay goes in as eco_delay, and a
+# third repair round, to a wider setup margin, writes eco.
 ECO_CLOCK_DELAYS := u_reset_sync.stage2$$_DFF_P_/CLK BUFx2_ASAP7_75t_L
+ECO_DELAY_SETTINGS := eco/settings_1ghz_delay.tcl
 
 $(FLOW_STAMPS)/eco_skew.sha256: $(FLOW_STAMPS)/eco_repair.sha256 FORCE
-	$(call content_stamp,$< flow/scripts/eco_skew.tcl $(STAGE_SCRIPTS) $(FUNC_SDC),$(ECO_CLOCK_DELAYS))
+	$(call content_stamp,$< flow/scripts/eco_skew.tcl flow/scripts/eco_repair.tcl $(ECO_DELAY_SETTINGS) $(STAGE_SCRIPTS) $(FUNC_SDC),$(ECO_CLOCK_DELAYS))
 
 $(FLOW_RESULTS)/eco_2.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_1.odb
 	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco_2 ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
@@ -161,8 +163,12 @@ $(FLOW_RESULTS)/eco_2.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_
 	touch $@
 
 $(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco_skew.sha256 $(FLOW_RESULTS)/eco_2.odb
-	(time ECO_INPUT=eco_2 ECO_OUTPUT=eco ECO_CLOCK_DELAYS='$(ECO_CLOCK_DELAYS)' $(RUN_OPENROAD) flow/scripts/eco_skew.tcl) \
-	  2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
+	(time ECO_INPUT=eco_2 ECO_OUTPUT=eco_delay ECO_CLOCK_DELAYS='$(ECO_CLOCK_DELAYS)' $(RUN_OPENROAD) flow/scripts/eco_skew.tcl) \
+	  2>&1 | tee $(FLOW_LOGS)/eco_delay.log > /dev/null
+	(time ECO_INPUT=eco_delay ECO_OUTPUT=eco ECO_REPAIR=1 ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) \
+	  $(STAGE_ENV) GRADE_SETTINGS=$(abspath $(ECO_DELAY_SETTINGS)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	  flow/scripts/eco_repair.tcl) 2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
+	touch $@
 else
 $(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_1.odb
 	(time ECO_INPUT=eco_1 ECO_OUTPUT=eco ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) $(RUN_OPENROAD) flow/scripts/eco_repair.tcl) \
