@@ -68,16 +68,16 @@ molonglo_eco,bench_latency_cycles,39
 molonglo_eco,bench_latency_spread,0
 molonglo_eco,bench_stall_in_ready_fall_width512,1131
 molonglo_eco,bench_stall_in_ready_fall_width8,682
-molonglo_eco,cell_area_um2,7659.27
+molonglo_eco,cell_area_um2,7662.77
 molonglo_eco,core_area_um2,19659
 molonglo_eco,die_area_um2,20961.6
-molonglo_eco,excepted_endpoints,506
-molonglo_eco,exceptions,40
-molonglo_eco,hold_slack_ns,0.009218
-molonglo_eco,max_delays_ns,11.176
+molonglo_eco,excepted_endpoints,814
+molonglo_eco,exceptions,44
+molonglo_eco,hold_slack_ns,0.009098
+molonglo_eco,max_delays_ns,12.176
 molonglo_eco,period_ns,1.176
-molonglo_eco,power_mw,57.8062
-molonglo_eco,setup_slack_ns,0.042101
-molonglo_eco,synth_cells,58748
+molonglo_eco,power_mw,57.8117
+molonglo_eco,setup_slack_ns,0.031334
+molonglo_eco,synth_cells,58255
 molonglo_eco,timed_endpoints,35134
-molonglo_eco,wire_length_um,303384
+molonglo_eco,wire_length_um,302696
