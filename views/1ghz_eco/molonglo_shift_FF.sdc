@@ -9,8 +9,8 @@
 # pin's rising-edge arrival, midway between early and late, in ps:
 #
 #   clock    mode   corner      mean   offset  pin
-#   clk      shift  FF       162.479   -0.059  u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK
-#   clk_reg  shift  FF        39.209   -0.001  u_reg_block.read_data[6]$_SDFF_PP0_/CLK
+#   clk      shift  FF       162.677   -0.026  u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK
+#   clk_reg  shift  FF        39.099   -0.011  u_reg_block.read_data[6]$_SDFF_PP0_/CLK
 
 set sdc_version 2.1
 set_units -time ps -capacitance fF
