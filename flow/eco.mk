@@ -148,12 +148,12 @@ ifeq ($(GRADE),1ghz)
 # The gates of in_ready and out_valid made the clk reset synchronizer's second
 # stage an east port register, whose clock arrives 30 ps ahead of the other
 # east registers' at SS (52.3 ps of skew against 50 in run r32's first build).
-# A buffer of its own ahead of its clock pin takes about 17 ps of that back.
-# The second round writes eco_2 here, the delay goes in as eco_delay, and a
-# third repair round, forced and to a wider setup margin, writes eco_3. Its
-# setup repair sped up out_ready's input buffer and left hold on out_ready's
-# other loads at -0.4 ps at FF, so a fourth round, repairing only what misses
-# its targets, writes eco.
+# A buffer of its own ahead of its clock pin takes about 22 ps of that back.
+# Sign-off also read setup 3.5 ps below the round's own extraction (+18.9
+# against +22.4 ps, out_ready into an output FIFO entry's clock gate). So the
+# second round writes eco_2 here, the delay stage adds the buffer and
+# repairs to a 30 ps setup margin (eco_3), and a last round repairs only what
+# then misses its targets (eco).
 ECO_CLOCK_DELAYS := u_reset_sync.stage2$$_DFF_P_/CLK BUFx2_ASAP7_75t_L
 ECO_DELAY_SETTINGS := eco/settings_1ghz_delay.tcl
 
@@ -166,11 +166,9 @@ $(FLOW_RESULTS)/eco_2.odb: $(FLOW_STAMPS)/eco_repair.sha256 $(FLOW_RESULTS)/eco_
 	touch $@
 
 $(FLOW_RESULTS)/eco.odb: $(FLOW_STAMPS)/eco_skew.sha256 $(FLOW_RESULTS)/eco_2.odb
-	(time ECO_INPUT=eco_2 ECO_OUTPUT=eco_delay ECO_CLOCK_DELAYS='$(ECO_CLOCK_DELAYS)' $(RUN_OPENROAD) flow/scripts/eco_skew.tcl) \
-	  2>&1 | tee $(FLOW_LOGS)/eco_delay.log > /dev/null
-	(time ECO_INPUT=eco_delay ECO_OUTPUT=eco_3 ECO_REPAIR=1 ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) \
+	(time ECO_INPUT=eco_2 ECO_OUTPUT=eco_3 ECO_CLOCK_DELAYS='$(ECO_CLOCK_DELAYS)' ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) \
 	  $(STAGE_ENV) GRADE_SETTINGS=$(abspath $(ECO_DELAY_SETTINGS)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
-	  flow/scripts/eco_repair.tcl) 2>&1 | tee $(FLOW_LOGS)/eco_3.log > /dev/null
+	  flow/scripts/eco_skew.tcl) 2>&1 | tee $(FLOW_LOGS)/eco_3.log > /dev/null
 	(time ECO_INPUT=eco_3 ECO_OUTPUT=eco ECO_START_DEF=$(abspath $(RELEASE_RESULTS)/final.def) \
 	  $(STAGE_ENV) GRADE_SETTINGS=$(abspath $(ECO_DELAY_SETTINGS)) $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	  flow/scripts/eco_repair.tcl) 2>&1 | tee $(FLOW_LOGS)/eco.log > /dev/null
