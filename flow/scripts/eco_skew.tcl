@@ -60,6 +60,8 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 5 -skip_buffer_removal
 
 # A start cell that the repair made wider keeps its new size only where the
 # row beside it is free; otherwise it goes back to its start master.
+set start_cells [lmap name [dict keys $start_masters] {$block findInst $name}]
+set start_cells [lsearch -all -inline -not -exact $start_cells NULL]
 set rows [dict create]
 foreach inst $start_cells {
   set box [$inst getBBox]
