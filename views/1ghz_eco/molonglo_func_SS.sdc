@@ -9,8 +9,8 @@
 # pin's rising-edge arrival, midway between early and late, in ps:
 #
 #   clock    mode   corner      mean   offset  pin
-#   clk      func   SS       287.370   -0.005  u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK
-#   clk_reg  func   SS        66.386   -0.012  u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK
+#   clk      func   SS       287.240   +0.000  g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK
+#   clk_reg  func   SS        66.507   -0.004  u_reg_block.acknowledge$_SDFF_PN0_/CLK
 
 set sdc_version 2.1
 set_units -time ps -capacitance fF
@@ -50,22 +50,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # the mean clock arrival at the registers
 
 # input stream, west edge
-set_input_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -max 400 [get_ports {in_valid in_last in_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -min 0 [get_ports {in_valid in_last in_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -max 400 [get_ports in_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -min 0 [get_ports in_ready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -max 400 [get_ports {in_valid in_last in_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -min 0 [get_ports {in_valid in_last in_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -max 400 [get_ports in_ready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -min 0 [get_ports in_ready]
 
 # output stream, east edge
-set_input_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -max 500 [get_ports out_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -min 0 [get_ports out_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -max 500 [get_ports {out_valid out_last out_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -min 0 [get_ports {out_valid out_last out_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -max 500 [get_ports out_ready]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -min 0 [get_ports out_ready]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -max 500 [get_ports {out_valid out_last out_data[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -min 0 [get_ports {out_valid out_last out_data[*]}]
 
 # register port, north edge
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -max 4500 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -max 4500 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -min 0 [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -max 4500 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -max 4500 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan chains, north edge
 # In this mode the chains carry nothing: scan_in reaches only SI pins, which
@@ -73,14 +73,14 @@ set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_s
 # port gets half the period of its chain's clock on both sides, and the
 # minimum of 0 keeps the hold check that shift needs, since the flow frees
 # scan_en for repair.
-set_input_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_block_transform.g_stage[3].values[234]$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -max 5000 [get_ports {scan_in[8]}]
-set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_in[8]}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -max 5000 [get_ports {scan_out[8]}]
-set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.g_stalls_sync[3].u_stalls_sync.data_out$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_out[8]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -max 500 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {g_lane[1].u_coder_lane.planes[82]$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -max 5000 [get_ports {scan_in[8]}]
+set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_in[8]}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -max 5000 [get_ports {scan_out[8]}]
+set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.acknowledge$_SDFF_PN0_/CLK}] -min 0 [get_ports {scan_out[8]}]
 
 # rst_n, asynchronous
 # rst_n is sampled only by its two-flop synchronizer, so it needs no hold check,

@@ -9,8 +9,8 @@
 # pin's rising-edge arrival, midway between early and late, in ps:
 #
 #   clock    mode   corner      mean   offset  pin
-#   clk      shift  FF       162.677   -0.026  u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK
-#   clk_reg  shift  FF        39.099   -0.011  u_reg_block.read_data[6]$_SDFF_PP0_/CLK
+#   clk      shift  FF       162.758   +0.076  u_out_fifo.last_flags[3][85]$_DFFE_PP_/CLK
+#   clk_reg  shift  FF        39.161   -0.004  u_reg_block.read_data[6]$_SDFF_PP0_/CLK
 
 set sdc_version 2.1
 set_units -time ps -capacitance fF
@@ -53,10 +53,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # scan chains, north edge
 # The tester drives and samples the chains at half the shift period
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][127]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][85]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][85]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][85]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_out_fifo.last_flags[3][85]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.read_data[6]$_SDFF_PP0_/CLK}] -max 5000 [get_ports {scan_in[8]}]
 set_input_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.read_data[6]$_SDFF_PP0_/CLK}] -min 0 [get_ports {scan_in[8]}]
 set_output_delay -clock clk_reg -reference_pin [get_pins {u_reg_block.read_data[6]$_SDFF_PP0_/CLK}] -max 5000 [get_ports {scan_out[8]}]
