@@ -47,20 +47,20 @@ molonglo_1ghz_eco,bench_latency_cycles,39
 molonglo_1ghz_eco,bench_latency_spread,0
 molonglo_1ghz_eco,bench_stall_in_ready_fall_width512,1131
 molonglo_1ghz_eco,bench_stall_in_ready_fall_width8,682
-molonglo_1ghz_eco,cell_area_um2,7713.8
+molonglo_1ghz_eco,cell_area_um2,7711.26
 molonglo_1ghz_eco,core_area_um2,19659
 molonglo_1ghz_eco,die_area_um2,20961.6
-molonglo_1ghz_eco,excepted_endpoints,506
-molonglo_1ghz_eco,exceptions,40
-molonglo_1ghz_eco,hold_slack_ns,0.009033
+molonglo_1ghz_eco,excepted_endpoints,814
+molonglo_1ghz_eco,exceptions,44
+molonglo_1ghz_eco,hold_slack_ns,0.009813
 molonglo_1ghz_eco,max_delays_ns,11
 molonglo_1ghz_eco,period_ns,1
-molonglo_1ghz_eco,power_mw,67.9895
-molonglo_1ghz_eco,setup_slack_ns,0.020753
-molonglo_1ghz_eco,synth_cells,58748
+molonglo_1ghz_eco,power_mw,67.9986
+molonglo_1ghz_eco,setup_slack_ns,0.031233
+molonglo_1ghz_eco,synth_cells,58255
 molonglo_1ghz_eco,throughput_gb_s,12
 molonglo_1ghz_eco,timed_endpoints,35134
-molonglo_1ghz_eco,wire_length_um,304431
+molonglo_1ghz_eco,wire_length_um,301988
 molonglo_eco,bench_lane_cycles_per_block,16
 molonglo_eco,bench_lane_cycles_per_block_width8,16
 molonglo_eco,bench_lanes,6
