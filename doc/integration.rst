@@ -422,25 +422,25 @@ whole, and 8,217 of the 8,262 rows of the flop order differ, so test
 patterns are mapped with the table of the grade that the chip holds. The 1 GHz grade keeps +7.7 ps of hold at FF (run r20) for flat
 timing of sixteen copies, and holds 829 hold cells (84.6 um2).
 
-Release 1.3 views
+Release 1.4 views
 =================
 
-Release 1.3 keeps the abstract, the pins, the outline and every start cell's
+Release 1.4 keeps the abstract, the pins, the outline and every start cell's
 place of each grade, so a chip's floorplan and fabric stay as they are. Its
-timing models, view SDCs and scan tables are new, in ``views/eco`` (850 MHz,
-written by run r29) and ``views/1ghz_eco`` (1 GHz, run r30). A chip that takes release 1.3 swaps those files for the
-grade's release 1.1 or 1.2 files. The scan tables have 1,096 flops in chain 4
-and 113 in chain 8, and every other chain keeps its length and order. The
-figures that change for a chip are below, from the sign-off of runs r29
-and r30. A second build of each grade's ECO rebuilt these views byte for
-byte.
+timing models, view SDCs and scan tables are in ``views/eco`` (850 MHz,
+written by run r31) and ``views/1ghz_eco`` (1 GHz, run r32), and replace
+those of release 1.3 in the same folders. The scan tables have 1,096 flops
+in chain 4 and 113 in chain 8, as in release 1.3. The models carry the arcs
+from ``rst_reg_n`` to ``reg_ack`` and to every ``reg_rdata`` bit, and the
+view SDCs bound them, as every SDC of the block does. The figures that
+change for a chip are below, from the sign-off of runs r31 and r32.
 
 ===============================  ==================  ==================
-Item                             850 MHz (r29)       1 GHz (r30)
+Item                             850 MHz (r31)       1 GHz (r32)
 ===============================  ==================  ==================
-setup at SS                      +42.1 ps            +20.8 ps
-hold at FF, for sixteen copies   +9.2 ps             +9.0 ps
-port-register skew at SS         48.9 ps             27.3 ps
+setup at SS                      +31.3 ps            +31.2 ps
+hold at FF, for sixteen copies   +9.1 ps             +9.8 ps
+port-register skew at SS         50.0 ps             29.2 ps
 power, workload at TT            57.8 mW             68.0 mW
-static IR drop                   1.51%               1.76%
+static IR drop                   1.51%               1.75%
 ===============================  ==================  ==================

@@ -2,6 +2,188 @@
 Molonglo-FPC release notes
 ==============================
 
+Release 1.4
+===========
+
+Release 1.4 repairs four faults at the reset and configuration boundaries of
+both grades, present in releases 1.1 to 1.3 (design review, Release 1.4), and
+keeps STALLS and every other behaviour of release 1.3. At the ports:
+
+* No register request is taken at a ``clk_reg`` edge that ``rst_reg_n``
+  reaches low, and ENABLE is cleared there. A request held across the reset
+  is taken once, at d+2 or later.
+* ``in_ready``, ``out_valid``, ``reg_ack`` and ``reg_rdata`` are 0 at every
+  edge at which their domain's synchronized reset acts, also after the pin has
+  risen.
+* RATE and WIDTH return to their reset values only at an edge before which
+  ENABLE was already 0, so a tensor is never coded with fields that no write
+  paired with the ENABLE that the data path saw.
+* No new tensor is accepted while ``rst_reg_n``, synchronized into ``clk``,
+  is asserted. A first beat can still be accepted at ``clk`` edges 1 to 3
+  after the fall of ``rst_reg_n``, may be at edge 4, and is refused from edge
+  5 until a CTRL write sets ENABLE again. At power-up either reset can be
+  released first.
+
+The interface (Resets, Register handshake, Configuration timing and Cases
+where requests meet), the specification and the integration notes give the
+repaired behaviour. The constraints also bound ``rst_reg_n`` to every
+``reg_rdata`` bit, and CI's constraint check now requires every path from an
+input without input delay to be bounded.
+
+How it was made
+---------------
+
+* The repair is a second RTL patch of the ECO, ``eco/resets_rtl.patch``,
+  applied after ``eco/stalls_rtl.patch``, so the ECO on each grade's routed
+  release database now carries both. ``out_valid`` is gated in a small kept
+  module (``valid_gate``) and the reset of RATE and WIDTH is written as the
+  inverse of a keep condition. In their first form the patched synthesis
+  merged the ports of the output FIFO's flag memory, renaming 384 flops, and
+  renamed the ten field flops, and the patch stage keeps registers by name
+  only.
+* ``eco/resets_tb.patch`` adds the cases of ``+test=reset_repairs``, written
+  from the repaired interface, and the four-state check's two release orders.
+  The two ``+test=resets`` runs take the cases in ``+repairs=`` lists, since
+  sign-off allows twelve runs. ``make eco-repairs-check`` (in CI) shows each
+  case and the four-state run with ``rst_n`` released first failing on the
+  RTL before the repair and passing after it.
+* The patch copies the cones of the 154 new and 62 changed registers and
+  outputs (774 cells) and sweeps 152 cells of the changed cones, among them
+  the last gate of ``in_ready``. The ECO's stages, targets and repair are those
+  of release 1.3, and the ECO SDCs add the 1 ns bound of ``rst_reg_n`` into
+  the register block.
+* The release SDCs carry the new bound of ``rst_reg_n`` to ``reg_rdata``.
+  Both release databases were rebuilt byte for byte with it, and their view
+  SDCs changed only in those lines.
+* The 1 GHz grade's ECO then needed two more stages. The reset gates of
+  ``in_ready`` and ``out_valid`` make the ``clk`` reset synchronizer's second
+  stage an east port register, clocked 30 ps ahead of the others, which put
+  the east port-register skew at 52.3 ps against the grade's 50 in the
+  project's own final checks. A delay stage puts a BUFx2 ahead of its clock
+  pin and repairs hold, setup to a margin of 30 ps and hold again, which also
+  lifted ``out_ready``'s path into an output FIFO entry's clock gate that
+  sign-off had read at +18.9 ps. A last round repairs only what then misses
+  its targets, and found nothing.
+
+Targets and results
+-------------------
+
+=========================  ====================  ===========  ===========  ===========  ===========
+Figure                     ECO target            1.3 850 MHz  1.4 850 MHz  1.3 1 GHz    1.4 1 GHz
+                                                 (r29)        (r31)        (r30)        (r32)
+=========================  ====================  ===========  ===========  ===========  ===========
+setup at SS                +25 ps, +20 ps        +42.1 ps     +31.3 ps     +20.8 ps     +31.2 ps
+hold at FF / SS            +6 ps                 +9.2 /       +9.1 /       +9.0 /       +9.8 ps /
+                                                 +16.7 ps     +21.3 ps     +15.3 ps     +17.9 ps
+power, workload at TT      58.07 mW, 68.25 mW    57.81 mW     57.81 mW     67.99 mW     68.00 mW
+static IR drop             2.7%                  1.51%        1.51%        1.76%        1.75%
+port-register skew, SS     58.8 ps, 50 ps        48.9 ps      50.0 ps      27.3 ps      29.2 ps
+cells added                at most 1,154         678          832          712          830
+cells removed, resized,    only the listed       40, 2, 0     158, 2, 0    39, 1, 0     157, 38, 0
+moved                      exceptions move
+nets rerouted              n/a                   29,224       28,448       29,988       29,587
+standard-cell area         none                  7,659.3 um2  7,662.8 um2  7,713.8 um2  7,711.3 um2
+slew, load, fanout         0 pins over           0            0            0            0
+router violations          0                     0            0            0            0
+abstract                   equal to 1.1's        equal        equal        equal        equal
+coverage, lines/branches   90%                   100 / 100%   100 / 100%   100 / 100%   100 / 100%
+sign-off                   SIGNOFF PASS          PASS, also   PASS, also   PASS, also   PASS, also
+                                                 release      release      release      release
+=========================  ====================  ===========  ===========  ===========  ===========
+
+The first target of a row is the 850 MHz grade's and the second the 1 GHz
+grade's. The port-register skew is sign-off's figure; the project's own
+final checks, which count the reset synchronizer among the east registers,
+read 51.4 ps at 850 MHz and 30.2 ps at 1 GHz. The cells removed are
+the 152 swept cells and the release's ``clk_reg`` tree.
+
+Views
+-----
+
+The views of release 1.4 replace those of release 1.3 in ``views/eco`` and
+``views/1ghz_eco``, with headers that name runs r31 and r32, beside the
+abstract ``views/molonglo.lef`` that both grades and all releases share.
+The view SDCs of releases 1.1 and 1.2 in ``views`` and ``views/1ghz`` carry
+the new bound of ``rst_reg_n``; their other files are unchanged. 850 MHz
+grade:
+
+================================  ===========  ================================================================
+File                                    Bytes  SHA-256
+================================  ===========  ================================================================
+molonglo.lef                           46,411  830531ca3d47291c2d959dd002d6d9c4e1491ead6ddcc799b52b8c3b97c1bee6
+eco/molonglo_SS.lib                   709,985  2f7850074be70521298910116750bd87b57f1463b88493e1614a9b943a3665f4
+eco/molonglo_SS_early.lib             709,961  0d06b2ea8ef534f1880ab39079e2d5600811177391fbfcccc4ba48b9f057ff04
+eco/molonglo_TT.lib                   705,099  ec4d3439cdb290de3992da562d458c49baf91e06ea0ce2ea10c688db264d440d
+eco/molonglo_TT_early.lib             705,038  df0bafb4010f13ddb8dc7203608a31f2c16449f51cff2a44df40484317faf358
+eco/molonglo_FF.lib                   698,205  1fbc20f97e79a64efb69daaada8e9e3dc505002ee773003409848dc184d1360d
+eco/molonglo_FF_early.lib             696,845  ce4cc4e1f2035f3b0aaf68a61c9af9cfafaf3ff168b6d6ef51162f3e8c172e94
+eco/molonglo_func_SS.sdc               10,607  1f0a26a4e0cce4abcdb776243240c43f5270e4c2015b6fa4d9a41444e4ae89c1
+eco/molonglo_func_TT.sdc               10,764  063ced073a9c5a32446fa2d4fd85fb0670f2b15b541ae97114e58c2fa094759a
+eco/molonglo_func_FF.sdc               10,868  4cf429d7485c077b796e9ee148a48e9fa69223d6e1279ae96e06b4a6fcc8c47a
+eco/molonglo_shift_SS.sdc               8,455  d1f2ce1e4dcdf8550721a1c4be5798dd6f8c04427e64fc88870d7d34558985a8
+eco/molonglo_shift_TT.sdc               8,470  ea020915b367a56f62e22de3f28ec01492264987446b8c7dc7f4f0463846874a
+eco/molonglo_shift_FF.sdc               8,490  2fa14dbf65037eed79d9b8040ae2519c7edf25b738dfbac9eb01e27c94857083
+eco/molonglo_scan.txt                 669,447  e96b0d171e70fc1f3f5cad48f4ff4f31856466e69013a15c055bbccbbd5ff16d
+molonglo.v (built)                  6,476,275  f4fda366e6700098021e59086a785330ea5d5cf02c7aa804961a7c5ddedbc6a1
+molonglo.gds (built)               72,860,776  e520b275d62b24fc99e1ab885ae3aa37d6aa7705960ebabe4628d159984a7daa
+================================  ===========  ================================================================
+
+1 GHz grade:
+
+================================  ===========  ================================================================
+File                                    Bytes  SHA-256
+================================  ===========  ================================================================
+1ghz_eco/molonglo_SS.lib              706,895  9be04ffc43152f8022af6bd683f4b61ea14414bc8622b61054c12a2ab7fa1935
+1ghz_eco/molonglo_SS_early.lib        706,831  5123d27d462319a54e8db77e1f303bc709ac91ccfad4479e17d45fab0674b24c
+1ghz_eco/molonglo_TT.lib              701,328  c6797175943e325fab8efb4e7db5bbde03188c6fb4a543977c2ba2d922dbb09b
+1ghz_eco/molonglo_TT_early.lib        701,302  684a6b186e7fb22f2c623ce2f2d92c20a53a9c7a0309e0130bfae954f380705d
+1ghz_eco/molonglo_FF.lib              695,176  ff989f1d1ddeac5a6da16e73274687f704a60a98f2f15e2d8d11b445d7b3305b
+1ghz_eco/molonglo_FF_early.lib        693,908  d44c74cd9e00afb9521021acb372412ba3bfc78640bce7d5da55b0499b0a322c
+1ghz_eco/molonglo_func_SS.sdc          10,555  44774d88e18847c90508307cf03644304b69ccac6ace50a065278f2d8637db0c
+1ghz_eco/molonglo_func_TT.sdc          10,564  93220b06af5ba5192b379fd877459768adc4682ee66833ba05847d36135a85e0
+1ghz_eco/molonglo_func_FF.sdc          10,577  72a8e350b9ef5018d40648319e03a36872eb4d47dd6bfe66112e6f2ecdca3cb4
+1ghz_eco/molonglo_shift_SS.sdc          8,340  8b119bbef92347c8c1f74227b22443299281493afd12c2fe2ea2672ae356b3d1
+1ghz_eco/molonglo_shift_TT.sdc          8,345  583fabcf32c42dcbb03ccf2e82be97c8c458acfe2c60788525e5cd3a92e67ff6
+1ghz_eco/molonglo_shift_FF.sdc          8,345  480aef82e431a4c9151edbea93b340e63d23f853a3c4a35312fe85829615dae9
+1ghz_eco/molonglo_scan.txt            669,447  d1310f354a14dd6b612a10f9c008b8d511fb5de0506e3fb0bbc65fa95ce0f747
+molonglo.v (built)                  6,525,035  8e53b64b66ee1b9a611c9afc874a27f76ddfcf2bb8c3cb07e22cbb0e7088c874
+molonglo.gds (built)               73,307,706  b891843d3bf8aeb937b3a05975587df9b973e6b0eecfc18c2eac26b81446d35f
+================================  ===========  ================================================================
+
+The SPEF carries its date and is left out.
+
+Releases 1.1 and 1.2 on main
+----------------------------
+
+``make signoff`` still builds release 1.1 and then the 850 MHz grade's ECO,
+and ``make signoff-1ghz`` release 1.2 and then the 1 GHz grade's ECO, now
+release 1.4's; each signs off both configurations. Runs r31 and r32 gave
+release 1.1's GDS (07c62f4d...) and release 1.2's (4f207c38...) byte for
+byte with the new bound in their SDCs, and both release configurations
+ended ``SIGNOFF PASS`` with ``--release``, 31 passed, once their record had
+taken the 56 excepted endpoints that the bound adds.
+
+Open items and known weaknesses
+-------------------------------
+
+* The release runs were not one ``make signoff`` each from a clean
+  checkout: each checkout started clean and was moved forward with the
+  repair, with its stages reused where their inputs' content was
+  unchanged. A full ``make signoff`` of a clean checkout of the final
+  commit has not been run.
+* The lost first sample of a reset (G2) is seen only by the bench's
+  internal build, which forces the synchronizers (``make
+  eco-repairs-check``, in CI).
+* The power-up fault (G4) fails the two-state bench only from a start with
+  every flop at 1. The four-state check with ``rst_n`` released first and
+  sign-off's gate-level runs from all ones cover it.
+* ``make eco-released-bench`` fails its two ``+test=resets`` runs on the
+  release 1.4 copy, because their first-beat window after ``rst_reg_n`` is
+  release 1.3's. It stays outside the build and CI.
+* The held-wire route, the wrap of the count at 2^32 and the single run that
+  catches the stall-stage fault stand as in release 1.3.
+* Every open item of releases 1.1 and 1.2 stands.
+
 Release 1.3
 ===========
 
@@ -92,8 +274,8 @@ grade's. The cells removed are the 34 swept cells and the release's
 Views
 -----
 
-Each ECO's views are in a folder of its own, ``views/eco`` and
-``views/1ghz_eco``, with headers that name the grade's release run (r29 and
+Each ECO's views were in a folder of its own, ``views/eco`` and
+``views/1ghz_eco`` at commit 3c6189f, with headers that name the grade's release run (r29 and
 r30), beside the abstract ``views/molonglo.lef`` that both grades and all
 releases share. The scan tables give chain 4 with 1,096 flops and chain 8
 with 113. The views were written by runs r29 and r30 and rebuilt equal by

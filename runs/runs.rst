@@ -3,7 +3,7 @@ Runs
 
 Every run of the block that decided something, newest last. Slacks are at
 1.176 ns (the 850 MHz grade) up to r18 and for r21, and at 1.000 ns (the
-1 GHz grade) for r19, r19b, r20, r22, r24, r26, r28, r30a, r30 and r30b (the 850 MHz grade again for r23, r25, r27, r29a, r29 and r29b), with 5% OCV and the full
+1 GHz grade) for r19, r19b, r20, r22, r24, r26, r28, r30a, r30, r30b and r32 (the 850 MHz grade again for r23, r25, r27, r29a, r29, r29b and r31), with 5% OCV and the full
 uncertainty, setup at SS and hold at FF, in ps. Area is standard cells and macros. The record of each run is in the file
 named in the first column.
 
@@ -62,6 +62,12 @@ r29b (r29_release.rst)  e64ab0f +    GDS (31)        +42.1    n/a      +9.2    0
                         STALLS
 r30b (r29_release.rst)  e64ab0f +    GDS (31)        +25.2    n/a      +9.0    0         0      11,728
                         STALLS
+r31 (r31_release.rst)   e64ab0f +    GDS (32)        +31.3    0.0      +9.1    0         0      11,678
+                        STALLS and
+                        repairs
+r32 (r31_release.rst)   e64ab0f +    GDS (32)        +31.2    0.0      +9.8    0         0      11,725
+                        STALLS and
+                        repairs
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
 
 Hold at placement is before the clock tree and before hold repair, so r02's
@@ -139,4 +145,10 @@ then committed and signed off with ``--record`` and ``--release`` on the
 same builds (record ``r29_release.rst``). (31) r29b and r30b built the ECO
 again from r29's and r30's release stages in checkouts of their own, and
 gave the same GDS; their slacks are the flow's own.
-
+(32) r31 and r32 are release 1.4, the STALLS patch and the reset repairs as
+one ECO on each grade's release database, built in checkouts that started
+clean at commit c53f7ca and moved forward with the repair; both rebuilt the
+release databases byte for byte, and their ECO views were committed and
+signed off with ``--record`` and ``--release`` on the same builds (record
+``r31_release.rst``). r32's ECO has a clock delay and two more repair
+rounds.

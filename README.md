@@ -1,14 +1,14 @@
 # Molonglo-FPC
 
-Molonglo-FPC is a fixed-rate compressor for BF16 activations, which transforms every 4x4 block of a tensor and codes it into exactly 16 x RATE bits (RATE 2 to 8). Six coder lanes take one block every 16/6 cycles. The block is hardened flat in ASAP7 in two speed grades that fit one slot, 1 GHz (release 1.2) and 850 MHz (release 1.1), with a 128-bit input stream on the west edge, a 64-bit output stream on the east edge and a small register port on the north edge. Both grades have the same RTL, outline, pins, macros, registers, scan hook-up and cycle behaviour at every port.
+Molonglo-FPC is a fixed-rate compressor for BF16 activations, which transforms every 4x4 block of a tensor and codes it into exactly 16 x RATE bits (RATE 2 to 8). Six coder lanes take one block every 16/6 cycles. The block is hardened flat in ASAP7 in two speed grades that fit one slot, 1 GHz and 850 MHz, both at release 1.4, with a 128-bit input stream on the west edge, a 64-bit output stream on the east edge and a small register port on the north edge. Both grades have the same RTL, outline, pins, macros, registers, scan hook-up and cycle behaviour at every port.
 
-![Routed layout of molonglo at 1.000 ns, run r22](runs/r22_final.png)
+![Routed layout of molonglo at 1.000 ns, release 1.4, run r32](runs/r32_final.png)
 
-The picture is the final layout of the 1 GHz grade, run r22 (release 1.2): staging SRAMs at the west edge, FIFO banks at the east edge, block-floating and the transform along the south between them, and the six coder lanes in the north half. The 850 MHz grade's layout of run r18 is in `runs/r18_final.png`. The release 1.3 ECO layouts of runs r29 (850 MHz) and r30 (1 GHz) are in `runs/r29_final.png` and `runs/r30_final.png`.
+The picture is the final layout of the 1 GHz grade's release 1.4, run r32: staging SRAMs at the west edge, FIFO banks at the east edge, block-floating and the transform along the south between them, and the six coder lanes in the north half. The layouts of releases 1.2 (run r22) and 1.1 (run r18) are in `runs/r22_final.png` and `runs/r18_final.png`. The release 1.4 ECO layouts of runs r31 (850 MHz) and r32 (1 GHz) are in `runs/r31_final.png` and `runs/r32_final.png`, and release 1.3's of runs r29 and r30 in `runs/r29_final.png` and `runs/r30_final.png`.
 
 ## Targets and results
 
-The targets are those of the requirements and, for the 1 GHz grade, of its locked limits and the project's own targets for it. Release 1.2's figures come from run r22, one `make signoff-1ghz` of a clean checkout of commit 6d00f2b followed by `signoff run signoff/molonglo_1ghz.toml --release` on the same build; both ended SIGNOFF PASS with 31 checks passed (record `runs/r22_release.rst`, excerpts `runs/r22_signoff_excerpt.txt` and `runs/r22_release_excerpt.txt`). The commit after 6d00f2b records the run. Release 1.1's come from run r18, one `make signoff` of a clean checkout of commit eeb4c3b with `--release` after it; run r21, one `make signoff` of the 850 MHz grade on main at commit 2a41923, gave the same GDS and ended SIGNOFF PASS again (record `runs/r21_850.rst`).
+The targets are those of the requirements and, for the 1 GHz grade, of its locked limits and the project's own targets for it. The table gives releases 1.1 and 1.2, the databases that each grade's ECO starts from; release 1.4's figures are under Status. Release 1.2's figures come from run r22, one `make signoff-1ghz` of a clean checkout of commit 6d00f2b followed by `signoff run signoff/molonglo_1ghz.toml --release` on the same build; both ended SIGNOFF PASS with 31 checks passed (record `runs/r22_release.rst`, excerpts `runs/r22_signoff_excerpt.txt` and `runs/r22_release_excerpt.txt`). The commit after 6d00f2b records the run. Release 1.1's come from run r18, one `make signoff` of a clean checkout of commit eeb4c3b with `--release` after it; run r21, one `make signoff` of the 850 MHz grade on main at commit 2a41923, gave the same GDS and ended SIGNOFF PASS again (record `runs/r21_850.rst`).
 
 | Target | 850 MHz grade: required | Release 1.1 (run r18) | 1 GHz grade: required | Release 1.2 (run r22) |
 |---|---|---|---|---|
@@ -37,33 +37,36 @@ The targets are those of the requirements and, for the 1 GHz grade, of its locke
 
 ## Status
 
-Release 1.3 adds the read-only STALLS register at address 3, the count of `clk` cycles with `out_valid` at 1 and `out_ready` at 0 since the last register-port reset, to both grades as a functional ECO on each grade's routed release database. Its release runs are r29 (850 MHz) and r30 (1 GHz): `make signoff` and `make signoff-1ghz` on clean checkouts of commit cf2aebd rebuilt releases 1.1 and 1.2 byte for byte with SIGNOFF PASS (31 passed each), built the ECO, its views and every own check, and, with the views committed (commit 84196a1), both ECO configurations ended SIGNOFF PASS with `--record` (30 passed) and with `--release` (31 passed) on the same builds. A second ECO build of each grade (r29b, r30b) gave the same GDS, netlist and views byte for byte. Releases 1.1 and 1.2 remain signed off. The released RTL, SDCs and stage scripts are unchanged; the ECO is the patches in `eco/`, which make applies to copies in `build/eco/src`, the ECO's stage scripts (`flow/scripts/eco_*.tcl`), the crossing's SDC bounds in `eco/constraints` and the configurations `signoff/molonglo_eco.toml` and `signoff/molonglo_1ghz_eco.toml`. The interface, the specification and the integration notes give the register, its read window and its resets as of release 1.3, the design review gives faults E1 to E8 of its plan with what covers each, and the release notes give how the ECO was made, its views and checksums (records `runs/r25_eco.rst` and `runs/r29_release.rst`).
+Release 1.4 is the supported release of both grades. It keeps STALLS (release 1.3) and repairs four faults at the reset and configuration boundaries that releases 1.1 to 1.3 share: a register request taken while `rst_reg_n` was low, ports open at an edge at which their domain's synchronized reset acted after the pin had risen, a tensor coded with the reset RATE and WIDTH after overlapping resets, and a tensor accepted at power-up on an undefined CTRL (design review, Release 1.4). It is one functional ECO on each grade's routed release database, with the STALLS patch and the repair patch (`eco/stalls_rtl.patch`, `eco/resets_rtl.patch`) applied to copies in `build/eco/src`. The repair also bounds `rst_reg_n` to every `reg_rdata` bit in every SDC, and CI's constraint check now fails on any path from an input without input delay that no exception bounds. The interface, the specification and the integration notes give the repaired behaviour at the ports, the release notes how the ECO was made, its views and checksums, and `runs/r31_release.rst` the runs.
 
-| Figure | ECO target (850 MHz, 1 GHz) | Release 1.1 (r18) | 1.3, 850 MHz (r29) | Release 1.2 (r22) | 1.3, 1 GHz (r30) |
+Its release runs are r31 (850 MHz) and r32 (1 GHz), each in a checkout of main that started clean at commit c53f7ca and was moved forward as the repair was committed (stages are redone only when their inputs' content changes). Both rebuilt releases 1.1 and 1.2 byte for byte, whose configurations then ended SIGNOFF PASS with `--release`, 31 passed each, after their record was renewed for the new bound's excepted endpoints. Each built the ECO, its views and every own check, and each ECO configuration ended SIGNOFF PASS with `--release`, 31 passed, on the same build once its views and figures were committed (the 850 MHz `--record` run passed, 30 of 30; the 1 GHz one ran while its views were being written and failed `rebuilt` alone). The 1 GHz ECO needed two more stages than the 850 MHz one, which `flow/eco.mk` runs for that grade alone: a clock delay ahead of the reset synchronizer's second stage, which the reset gate of `out_valid` made an east port register, with a repair to a wider setup margin, and a last round that repairs only what still misses its targets.
+
+| Figure | ECO target (850 MHz, 1 GHz) | 1.3, 850 MHz (r29) | 1.4, 850 MHz (r31) | 1.3, 1 GHz (r30) | 1.4, 1 GHz (r32) |
 |---|---|---|---|---|---|
-| Build | | `make signoff`, clean checkout of eeb4c3b | `make signoff`, clean checkout of cf2aebd | `make signoff-1ghz`, clean checkout of 6d00f2b | `make signoff-1ghz`, clean checkout of cf2aebd |
-| Setup at SS | +25 ps, +20 ps | +36.0 ps | +42.1 ps | +27.4 ps | +20.8 ps (`out_ready` into an output FIFO clock-gate enable) |
-| Hold at FF / SS, both modes | +6 ps | +9.0 / +14.4 ps | +9.2 / +16.7 ps | +7.7 / +16.7 ps | +9.0 / +15.3 ps |
-| Power, workload at TT | 58.07 mW, 68.25 mW | 57.77 mW | 57.81 mW | 67.95 mW | 67.99 mW |
-| Static IR drop | 2.7% | 1.51% | 1.51% | 1.76% | 1.76% |
-| Port-register skew at SS | 58.8 ps, 50 ps | 53.5 ps | 48.9 ps | 30.4 ps | 27.3 ps |
-| Cells added (frozen check) | at most 1,154 | | 678 | | 712 |
-| Cells removed, resized, moved | only the listed exceptions | | 40, 2, 0 | | 39, 1, 0 |
-| Nets rerouted | | | 29,224 | | 29,988 |
-| Standard-cell area | | 7,553.5 um2 | 7,659.3 um2 | 7,602.4 um2 | 7,713.8 um2 |
+| Setup at SS | +25 ps, +20 ps | +42.1 ps | +31.3 ps (stall counter carry into the Gray copy) | +20.8 ps | +31.2 ps |
+| Hold at FF / SS, both modes | +6 ps | +9.2 / +16.7 ps | +9.1 / +21.3 ps | +9.0 / +15.3 ps | +9.8 / +17.9 ps |
+| Power, workload at TT | 58.07 mW, 68.25 mW | 57.81 mW | 57.81 mW | 67.99 mW | 68.00 mW |
+| Static IR drop | 2.7% | 1.51% | 1.51% | 1.76% | 1.75% |
+| Port-register skew at SS (sign-off) | 58.8 ps, 50 ps | 48.9 ps | 50.0 ps | 27.3 ps | 29.2 ps |
+| Cells added (frozen check) | at most 1,154 | 678 | 832 | 712 | 830 |
+| Cells removed, resized, moved | only the listed exceptions | 40, 2, 0 | 158, 2, 0 | 39, 1, 0 | 157, 38, 0 |
+| Nets rerouted | | 29,224 | 28,448 | 29,988 | 29,587 |
+| Standard-cell area | | 7,659.3 um2 | 7,662.8 um2 | 7,713.8 um2 | 7,711.3 um2 |
 | Slew, load, fanout; router violations | 0; 0 | 0; 0 | 0; 0 | 0; 0 | 0; 0 |
 | Gate-level runs, coverage | 90% lines and branches | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% | 24 of 24, 100% and 100% |
-| Abstract | equal to release 1.1's | | equal | equal | equal |
-| Sign-off | SIGNOFF PASS, ordinary and `--release` | both | `--record`, 30 passed; `--release`, 31 passed | both | `--record`, 30 passed; `--release`, 31 passed |
+| Abstract | equal to release 1.1's | equal | equal | equal | equal |
+| Sign-off | SIGNOFF PASS, ordinary and `--release` | `--record`, 30 passed; `--release`, 31 passed | `--record`, 30 passed; `--release`, 31 passed | `--record`, 30 passed; `--release`, 31 passed | `--record`, 29 passed, `rebuilt` failing while the views were written; `--release`, 31 passed |
 
-The cells removed are the 34 gates and tie cells that the patch sweeps and the release's `clk_reg` tree, which the ECO builds again; every start cell keeps its place. Open for release 1.3:
+The cells removed are the 152 gates, tie cells and buffers of the changed cones that the patch sweeps (among them the last gate of `in_ready`) and the release's `clk_reg` tree, which the ECO builds again; every start cell keeps its place. Open for release 1.4:
 
-- The release runs' own `make signoff` failed the ECO configurations' `rebuilt` check, because the committed views were still those of r25 and r26; the new views were then committed and `--record` and `--release` passed on the same builds. A second build of each ECO rebuilt the views equal, but a full `make signoff` of a clean checkout of commit 84196a1 or later has not been run.
-- The 1 GHz grade's setup at SS is +20.8 ps against its target of +20 ps.
-- The held-wire route of the changed nets did not finish clean within 40 minutes on either grade (628 violations left on the 1 GHz grade after eight iterations), so each ECO routes every net again and repairs every net.
-- The wrap of the count at 2^32 is untested, because 2^32 stall cycles cannot be simulated in reasonable time; the largest count that the bench reads is 29,254.
-- A fault that counts the first stall stage instead of the second is caught by one run only (`+test=resets +seed=1`).
-- The ECO bench runs its STALLS cases after the released tests of the twelve released runs (`+stalls=` lists), so the cases start from the state a released test leaves.
+- Neither release run was one `make signoff` from a clean checkout: each began clean at commit c53f7ca and was moved forward commit by commit, its stages reused where their inputs' content was unchanged, and its checks and sign-off were run step by step. The 1 GHz grade's last two stages ran in their committed form from a second-round database built before they existed. A full `make signoff` of a clean checkout of the final commit has not been run.
+- The fault of a lost first reset sample (G2) is checked only in the bench's internal build (`make eco-repairs-check`, in CI), because it needs the synchronizers forced, and the power-up fault (G4) fails the two-state bench only from a start with every flop at 1; the four-state check and sign-off's gate-level starts from all ones cover it.
+- On the 1.4 copy, the released bench's two `+test=resets` runs (`make eco-released-bench`, outside the build and CI) fail by design, because new tensors are now refused from the fifth `clk` edge after `rst_reg_n` falls. The ECO bench carries the updated window.
+- The release SDCs' comment that `rst_reg_n` is sampled only by its own synchronizer is true of releases 1.1 and 1.2 alone; the ECO SDCs add its other paths. Changing the comment would rebuild both release databases.
+- The held-wire route of the changed nets is not clean on either grade (release 1.3), so each ECO routes every net again and repairs every net.
+- The wrap of the count at 2^32 is untested (largest count read 29,254), and a fault that counts the first stall stage instead of the second is caught by one run only.
+
+Release 1.3 (STALLS alone), superseded by release 1.4, is built by `make signoff` and `make signoff-1ghz` at commit 3c6189f, where its views and records stand (`runs/r29_release.rst`). `make ECO=1 eco-route-held` (the held-wire attempt) and `make eco-released-bench` stay in `flow/eco.mk`, outside the build and CI, and run as recorded at that commit.
 
 Release 1.2 adds the 1 GHz grade and is described with release 1.1 in `doc/release_notes.rst`. Release 1.1 stays the signed-off 850 MHz release and is built on main by `make signoff`; release 1.0 stays buildable from its commit, dbc5b74. The RTL is frozen at commit e64ab0f, the six-lane design, with 50,774 cells and 6,693 um2 of standard-cell area at synthesis (8,262 flops) and six SRAM macros (3,933 um2); both grades start from that one synthesized netlist.
 
@@ -136,4 +139,4 @@ make views           # abstract, late and early Liberty and plain SDCs at SS, TT
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
 
-Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; with the ECO configurations' lock, design and bench added it took 21 minutes on a clean clone of commit 797e93b with an empty HOME, on an otherwise idle machine (19 minutes for commit cc5e58e without them), and 20 minutes for commit 84196a1 beside two sign-off runs. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
+Every flow, view and report target takes `GRADE=850` (the default) or `GRADE=1ghz`, which picks the grade's sign-off configuration (`signoff/molonglo.toml` or `signoff/molonglo_1ghz.toml`), constraints, build folder and views folder; `make signoff-1ghz` is `make GRADE=1ghz signoff`. `ECO=1` picks the grade's ECO instead (`signoff/molonglo_eco.toml` or `signoff/molonglo_1ghz_eco.toml`, `build/eco/GRADE`, `views/eco` or `views/1ghz_eco`). Both grades share one synthesis, in the 850 MHz grade's folder. `make test` is the command CI calls; with the ECO configurations' lock, design and bench added it took 21 minutes on a clean clone of commit 797e93b with an empty HOME, on an otherwise idle machine (19 minutes for commit cc5e58e without them), 20 minutes for commit 84196a1 beside two sign-off runs, and 25 minutes for commit e5e262a, with the reset repairs' check and the constraint check's bad SDCs added, beside two ECO builds. `make signoff` took 115 minutes from a clean checkout in run r18 and `make signoff-1ghz` 129 minutes in run r22 (the flow on 8 threads, sign-off with `JOBS=12`), so they run outside CI. Builds go to `build/`, which is not part of the repository.
