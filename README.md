@@ -108,8 +108,8 @@ Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1
 - `doc/specification.rst` describes the design, its pipeline and frame, the floorplan, clocks and resets, and the verification plan.
 - `doc/interface.rst` gives the ports, streams and registers, and every case where requests meet.
 - `doc/integration.rst` gives placement, clock insertion delays, resets, port budgets, driver sequences, power for sixteen instances, scan hook-up, the hand-off views, and what differs between the speed grades.
-- `doc/release_notes.rst` gives releases 1.3 (first pass), 1.2, 1.1 and 1.0, their views with their checksums, their figures and their open items.
-- `doc/design_review.rst` lists the faults found in the plan, in the six-lane change and in the plans of releases 1.1, 1.2 and 1.3, their fixes and the runs that cover them.
+- `doc/release_notes.rst` gives releases 1.4, 1.3, 1.2, 1.1 and 1.0, their views with their checksums, their figures and their open items.
+- `doc/design_review.rst` lists the faults found in the plan, in the six-lane change and in the plans of releases 1.1, 1.2 and 1.3, the faults that release 1.4 repairs, their fixes and the runs that cover them.
 - `runs/runs.rst` lists every run that decided something, with a record of each.
 
 ## Tools
