@@ -3,15 +3,19 @@ Molonglo-FPC integration
 =========================
 
 Molonglo-FPC is a flat ASAP7 block with a die of 202.176 x 103.680 um (run
-r18, release 1.1). It takes BF16 tensor rows on its west edge and sends
+r18, kept by every later release). It takes BF16 tensor rows on its west edge and sends
 fixed-rate code words to the fabric on its east edge, and it is set up through
 a small register port on its north edge. This note covers what the chip needs
 to place, clock, reset, power and program the block. The port behaviour is in
 the interface document and the design in the specification.
 
-The block comes in two speed grades, 850 MHz (release 1.1) and 1 GHz
-(release 1.2), which fit one slot. The sections below give the 850 MHz
-grade; the last section, Speed grades, gives what differs at 1 GHz.
+The block comes in two speed grades, 850 MHz and 1 GHz, both at release
+1.4, which fit one slot. A chip takes release 1.4: releases 1.1 and 1.2 are
+superseded and not for new chips (Molonglo-FPC README, Status). The sections
+below give the 850 MHz grade. Figures that name runs r18 to r22 are those of
+the release databases from which release 1.4 starts and which it keeps;
+Speed grades gives what differs at 1 GHz, and Release 1.4 figures what the
+release changes.
 
 Placement and edges
 ===================
@@ -81,8 +85,8 @@ Resets
 synchronized inside the block, so the chip needs no synchronizer of its own.
 Each must be low across at least 3 rising edges of its own clock, and the clock
 must run during the reset, because the flops reset synchronously. The two
-resets are independent. At power-up both are asserted. From release 1.4
-either can be released first, because no tensor is accepted while
+resets are independent. At power-up both are asserted. Either can be
+released first, because no tensor is accepted while
 ``rst_reg_n`` is low, nor before the driver sets ENABLE after it, whatever
 state the flops powered up in. A reset of ``clk`` alone loses the tensor in
 progress and leaves the registers alone. A reset of ``clk_reg`` alone clears
@@ -162,9 +166,9 @@ CFG_ERROR is sticky and is cleared by writing 0x0000_0100 to STATUS.
 Back-pressure count
 -------------------
 
-From release 1.3, STALLS (address 3) counts the ``clk`` edges at which the
-instance offered a word and the fabric did not take it (``out_valid`` = 1,
-``out_ready`` = 0). It is read-only, and releases 1.1 and 1.2 read 0 there.
+STALLS (address 3) counts the ``clk`` edges at which the instance offered a
+word and the fabric did not take it (``out_valid`` = 1, ``out_ready`` = 0).
+It is read-only.
 The fabric team uses it to see how much back-pressure each of the sixteen
 instances gets:
 
@@ -226,17 +230,20 @@ several times that at TT.
 Scan
 ====
 
-There are nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are on
-``clk`` and hold 1,029 flops each, and chain 8 is on ``clk_reg`` and holds 30
-(run r18). From release 1.1 the chains follow the clock tree: the flops on
-one clock leaf are neighbours in a chain, so 7,633 of the 8,253 links between
-flops join two flops on one leaf. The order differs from release 1.0, and
-the scan table of the views gives it. Shift with ``scan_en`` at 1 and both clocks at 10 ns, each chain on
-its own clock, and connect the chip's chains to the ports in any order. Every
-scan flop stores SI inverted at QN, and there is no inverter between flops, so
-a bit leaves a chain inverted once for each flop it passed. Chains 0 to 7 thus
-give their input inverted at ``scan_out``, and chain 8 gives it true. The scan
-table of the views lists every flop of every chain in shift order with the
+There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on
+``clk`` and chain 8 on ``clk_reg``. Chain 8 holds 113 flops and chains 0 to
+7 hold 1,029 each, except one of 1,096: chain 2 in the 850 MHz grade and
+chain 4 in the 1 GHz grade (runs r31 and r32). The chains of the release
+databases follow the clock tree: the flops on one clock leaf are neighbours
+in a chain, so 7,633 of the 8,253 links between flops join two flops on one
+leaf (run r18). Release 1.4 puts the new flops of each clock into one chain
+as one run, where its links to the neighbours are shortest. Shift with
+``scan_en`` at 1 and both clocks at 10 ns, each chain on its own clock, and
+connect the chip's chains to the ports in any order. Every scan flop stores
+SI inverted at QN, and there is no inverter between flops, so a bit leaves a
+chain inverted once for each flop it passed. The chains of 1,029 and 113
+flops thus give their input inverted at ``scan_out``, and the chain of 1,096
+gives it true. The scan table of the views lists every flop of every chain in shift order with the
 polarity of the data at its SI, which a pattern generator needs to map the
 chains. In functional mode ``scan_en`` must be tied or driven to 0. The clock
 gates open while ``scan_en`` is 1.
@@ -244,11 +251,15 @@ gates open while ``scan_en`` is 1.
 Views handed over
 =================
 
-``make views`` writes every view from the final database that sign-off judged,
-and ``make signoff`` runs it. The abstract, the timing models, the SDCs and
-the scan table of the release are also committed in ``views``, and sign-off
-checks that the build gives them again. The netlist, SPEF and GDS are built
-only. The release notes give their sizes and checksums.
+The views a chip takes are those of release 1.4: the timing models, the
+view SDCs and the scan table in ``views/eco`` (850 MHz, run r31) and
+``views/1ghz_eco`` (1 GHz, run r32), and the abstract ``views/molonglo.lef``
+that both grades share. ``views`` and ``views/1ghz`` hold those of the
+release databases from which release 1.4 starts. ``make views`` writes every
+view from the final database that sign-off judged, ``make signoff`` runs it,
+and sign-off checks that the build gives the committed views again. The
+netlist, SPEF and GDS are built only. The release notes give their sizes and
+checksums.
 
 ======================  ============  ==============================================
 View                    Corner        Contents and limits
@@ -281,7 +292,7 @@ Timing models
 A chip reads the late model of a corner with ``read_liberty -max`` and the
 early one with ``read_liberty -min``. The timer then takes the late
 clock-to-output and combinational delays for setup and the early ones for
-hold. Both files hold the same setup and hold arcs. We write two files because
+hold. Both files hold the same setup and hold arcs. There are two files because
 OpenSTA keeps only the first of two timing groups between the same pins and
 ignores ``min_delay_flag``. A chip that reads the late model alone gets the
 late clock-to-output for hold as well, which is optimistic.
@@ -347,17 +358,17 @@ kit gives them one typical timing view, which the flow derates by 10%.
 Speed grades
 ============
 
-The 1 GHz grade (release 1.2, run r22) is the same block as the 850 MHz
-grade: the same RTL and netlist logic, abstract (``views/molonglo.lef``,
-equal byte for byte in both grades' builds), ports and pin positions, six
-lanes, macros and their places, registers, scan chains and their hook-up
-(nine chains with the same ports, clocks, lengths and polarity at
-``scan_out``, holding the same 8,262 flops between them), and the same behaviour at every port,
-cycle for cycle. A chip can put either
-grade in one slot without a change to its floorplan, fabric or software. The
-layout inside differs: the 1 GHz grade is repaired against its own period and
-its clock tree is balanced for the port registers, so its netlist, SPEF and
-GDS are its own. Its views are in ``views/1ghz``, beside the shared abstract.
+The 1 GHz grade is the same block as the 850 MHz grade: the same RTL and
+netlist logic, abstract (``views/molonglo.lef``, equal byte for byte in both
+grades' builds), ports and pin positions, six lanes, macros and their
+places, registers, scan hook-up (nine chains with the same ports and
+clocks, holding the same 8,412 flops between them; the chain of 1,096 flops
+is chain 2 at 850 MHz and chain 4 at 1 GHz), and the same behaviour at
+every port, cycle for cycle. A chip can put either grade in one slot without
+a change to its floorplan, fabric or software. The layout inside differs:
+the 1 GHz grade is repaired against its own period and its clock tree is
+balanced for the port registers, so its netlist, SPEF and GDS are its own.
+Its views are in ``views/1ghz_eco``, beside the shared abstract.
 
 ===============================  ==================  ==================
 Item                             850 MHz (r18)       1 GHz (r22)
@@ -414,26 +425,25 @@ within 2 ps of flat derated timing on its pessimistic side, without clock
 uncertainty, internal paths and power, to be timed with propagated clocks.
 Its view SDCs are one for each mode and corner, each with the reference pin
 that sign-off picks in that session. A chip that swaps grades swaps the
-models, SDCs and scan table of ``views`` for those of ``views/1ghz`` and
-keeps the abstract, its scan hook-up and its driver sequences. The scan
-table is the grade's own because each grade's chains follow its own clock
-tree: the flops of each chain are the same set in both grades only as a
-whole, and 8,217 of the 8,262 rows of the flop order differ, so test
-patterns are mapped with the table of the grade that the chip holds. The 1 GHz grade keeps +7.7 ps of hold at FF (run r20) for flat
-timing of sixteen copies, and holds 829 hold cells (84.6 um2).
+models, SDCs and scan table of ``views/eco`` for those of
+``views/1ghz_eco`` and keeps the abstract, its scan hook-up and its driver
+sequences. The scan table is the grade's own because each grade's chains
+follow its own clock tree: the flops of chains 0 to 7 are the same set in
+both grades only as a whole, and the flop differs at 8,302 of the 8,345
+chain positions that both tables hold (runs r31 and r32), so test patterns
+are mapped with the table of the grade that the chip holds, and the shift
+length is that of the longest chain, 1,096 flops, in both grades.
 
-Release 1.4 views
-=================
+Release 1.4 figures
+===================
 
-Release 1.4 keeps the abstract, the pins, the outline and every start cell's
-place of each grade, so a chip's floorplan and fabric stay as they are. Its
-timing models, view SDCs and scan tables are in ``views/eco`` (850 MHz,
-written by run r31) and ``views/1ghz_eco`` (1 GHz, run r32), and replace
-those of release 1.3 in the same folders. The scan tables have 1,096 flops
-in chain 4 and 113 in chain 8, as in release 1.3. The models carry the arcs
-from ``rst_reg_n`` to ``reg_ack`` and to every ``reg_rdata`` bit, and the
-view SDCs bound them, as every SDC of the block does. The figures that
-change for a chip are below, from the sign-off of runs r31 and r32.
+Release 1.4 is a functional ECO on each grade's routed release database. It
+keeps the abstract, the pins, the outline and every start cell's place, so a
+chip's floorplan and fabric are those of the release databases. The models
+carry the arcs from ``rst_reg_n`` to ``reg_ack`` and to every ``reg_rdata``
+bit, and the view SDCs bound them, as every SDC of the block does. The
+figures that the ECO changes are below, from the sign-off of runs r31 and
+r32.
 
 ===============================  ==================  ==================
 Item                             850 MHz (r31)       1 GHz (r32)

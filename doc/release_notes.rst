@@ -155,12 +155,13 @@ The SPEF carries its date and is left out.
 Releases 1.1 and 1.2 on main
 ----------------------------
 
-``make signoff`` still builds release 1.1 and then the 850 MHz grade's ECO,
-and ``make signoff-1ghz`` release 1.2 and then the 1 GHz grade's ECO, now
-release 1.4's; each signs off both configurations. Runs r31 and r32 gave
-release 1.1's GDS (07c62f4d...) and release 1.2's (4f207c38...) byte for
-byte with the new bound in their SDCs, and both release configurations
-ended ``SIGNOFF PASS`` with ``--release``, 31 passed, once their record had
+Releases 1.1 and 1.2 are superseded by release 1.4 and are not for new
+chips (Molonglo-FPC README, Status). ``make signoff`` still builds release
+1.1 and then the 850 MHz grade's ECO, and ``make signoff-1ghz`` release 1.2
+and then the 1 GHz grade's ECO, now release 1.4's; each signs off both
+configurations. Runs r31 and r32 gave release 1.1's GDS (07c62f4d...) and
+release 1.2's (4f207c38...) byte for byte with the new bound in their SDCs,
+and both release configurations ended ``SIGNOFF PASS`` with ``--release``, 31 passed, once their record had
 taken the 56 excepted endpoints that the bound adds.
 
 Open items and known weaknesses
@@ -365,9 +366,8 @@ Release 1.2
 Release 1.2 adds a 1 GHz speed grade of the same block, a drop-in for
 release 1.1 in the same slot: the same ports and pin positions, outline
 (202.176 x 103.680 um), six lanes, macros, registers and scan hook-up, and the
-same behaviour at every port, cycle for cycle. Release 1.1 stays the
-signed-off 850 MHz release, and that grade is built on main by ``make
-signoff``. The RTL (commit e64ab0f) is unchanged. The release content is
+same behaviour at every port, cycle for cycle. Release 1.1 remained the
+850 MHz release beside it. The RTL (commit e64ab0f) is unchanged. The release content is
 commit 6d00f2b, and every figure below comes from run r22, one ``make
 signoff-1ghz`` of a clean checkout of that commit, followed by ``signoff run
 signoff/molonglo_1ghz.toml --release`` on the same build. Run r22 ended

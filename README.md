@@ -37,7 +37,7 @@ The targets are those of the requirements and, for the 1 GHz grade, of its locke
 
 ## Status
 
-Release 1.4 is the supported release of both grades. It keeps STALLS (release 1.3) and repairs four faults at the reset and configuration boundaries that releases 1.1 to 1.3 share: a register request taken while `rst_reg_n` was low, ports open at an edge at which their domain's synchronized reset acted after the pin had risen, a tensor coded with the reset RATE and WIDTH after overlapping resets, and a tensor accepted at power-up on an undefined CTRL (design review, Release 1.4). It is one functional ECO on each grade's routed release database, with the STALLS patch and the repair patch (`eco/stalls_rtl.patch`, `eco/resets_rtl.patch`) applied to copies in `build/eco/src`. The repair also bounds `rst_reg_n` to every `reg_rdata` bit in every SDC, and CI's constraint check now fails on any path from an input without input delay that no exception bounds. The interface, the specification and the integration notes give the repaired behaviour at the ports, the release notes how the ECO was made, its views and checksums, and `runs/r31_release.rst` the runs.
+Release 1.4 is the release of both grades that a chip takes. Releases 1.1 and 1.2 are superseded by it and stay signed off on main only as the routed databases from which each grade's ECO starts; they carry the four faults listed in the release notes for 1.4 and are not for new chips. Release 1.4 keeps STALLS (release 1.3) and repairs four faults at the reset and configuration boundaries that releases 1.1 to 1.3 share: a register request taken while `rst_reg_n` was low, ports open at an edge at which their domain's synchronized reset acted after the pin had risen, a tensor coded with the reset RATE and WIDTH after overlapping resets, and a tensor accepted at power-up on an undefined CTRL (design review, Release 1.4). It is one functional ECO on each grade's routed release database, with the STALLS patch and the repair patch (`eco/stalls_rtl.patch`, `eco/resets_rtl.patch`) applied to copies in `build/eco/src`. The repair also bounds `rst_reg_n` to every `reg_rdata` bit in every SDC, and CI's constraint check now fails on any path from an input without input delay that no exception bounds. The interface, the specification and the integration notes give the repaired behaviour at the ports, the release notes how the ECO was made, its views and checksums, and `runs/r31_release.rst` the runs.
 
 Its release runs are r31 (850 MHz) and r32 (1 GHz), each in a checkout of main that started clean at commit c53f7ca and was moved forward as the repair was committed (stages are redone only when their inputs' content changes). Both rebuilt releases 1.1 and 1.2 byte for byte, whose configurations then ended SIGNOFF PASS with `--release`, 31 passed each, after their record was renewed for the new bound's excepted endpoints. Each built the ECO, its views and every own check, and each ECO configuration ended SIGNOFF PASS with `--release`, 31 passed, on the same build once its views and figures were committed (the 850 MHz `--record` run passed, 30 of 30; the 1 GHz one ran while its views were being written and failed `rebuilt` alone). The 1 GHz ECO needed two more stages than the 850 MHz one, which `flow/eco.mk` runs for that grade alone: a clock delay ahead of the reset synchronizer's second stage, which the reset gate of `out_valid` made an east port register, with a repair to a wider setup margin, and a last round that repairs only what still misses its targets.
 
@@ -68,7 +68,7 @@ The cells removed are the 152 gates, tie cells and buffers of the changed cones 
 
 Release 1.3 (STALLS alone), superseded by release 1.4, is built by `make signoff` and `make signoff-1ghz` at commit 3c6189f, where its views and records stand (`runs/r29_release.rst`). `make ECO=1 eco-route-held` (the held-wire attempt) and `make eco-released-bench` stay in `flow/eco.mk`, outside the build and CI, and run as recorded at that commit.
 
-Release 1.2 adds the 1 GHz grade and is described with release 1.1 in `doc/release_notes.rst`. Release 1.1 stays the signed-off 850 MHz release and is built on main by `make signoff`; release 1.0 stays buildable from its commit, dbc5b74. The RTL is frozen at commit e64ab0f, the six-lane design, with 50,774 cells and 6,693 um2 of standard-cell area at synthesis (8,262 flops) and six SRAM macros (3,933 um2); both grades start from that one synthesized netlist.
+Releases 1.1 and 1.2 are described in `doc/release_notes.rst`, and `make signoff` and `make signoff-1ghz` build them on main as the start of each grade's ECO. Release 1.0 stays buildable from its commit, dbc5b74. The RTL is frozen at commit e64ab0f, the six-lane design, with 50,774 cells and 6,693 um2 of standard-cell area at synthesis (8,262 flops) and six SRAM macros (3,933 um2); both grades start from that one synthesized netlist.
 
 The 1 GHz grade needed no RTL change. Release 1.1's layout timed at 1,000 ps misses by 140 ps on 274 endpoints only because its repair stopped at 1,176 ps; repaired against 1,000 ps, the trial's placement was within 2 ps of the period (`runs/r19_trial.rst`). What release 1.1's tree could not give was the port-register skew: the tree builder delays the ungated flops, which hold most port registers, 36 ps behind the gated ones. The grade's clock-tree stage takes buffers out of that delay chain, and the first closure run (r20) met every target of the grade (`runs/r20_closure.rst`).
 
