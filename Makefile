@@ -16,11 +16,12 @@ JOBS ?= 8
 # coverage, the 1 GHz grade's lock, design and bench, and each grade's flow
 # through global placement with its constraint check and that check's bad SDC,
 # its early sign-off and floorplan check. The release 1.4 ECO's reset check,
-# the lock, design and bench of both ECO configurations, and the reset repairs'
-# cases before and after the repair run on the patched copies.
+# the lock, design and bench of both ECO configurations, the reset repairs'
+# cases before and after the repair and the STALLS unit testbench run on the
+# patched copies.
 test: quick-checks
 	$(MAKE) --no-print-directory -j5 --output-sync=target ci-signoff ci-signoff-1ghz ci-signoff-eco pacing-mutants \
-	  flow-checks eco-repairs-check
+	  flow-checks eco-repairs-check stalls-unit
 
 quick-checks: model-test cases-check design-files design-files-bad lint lint-bad xcheck xcheck-bad
 	$(MAKE) --no-print-directory ECO=1 xcheck xcheck-bad
@@ -76,7 +77,7 @@ cases:
 cases-check:
 	rm -rf build/cases-check
 	$(PYTHON) model/make_cases.py --out build/cases-check
-	diff -r -q -x 'floorplan_*' tests/cases build/cases-check
+	diff -r -q -x 'floorplan_*' -x unit_mutants tests/cases build/cases-check
 
 # sign-off groups while working
 bench:
@@ -203,3 +204,4 @@ lint-bad: $(LINT_MODELS) $(LINT_DIR)/models.vlt
 -include flow/shift.mk
 -include flow/checks.mk
 -include flow/reports.mk
+-include flow/units.mk

@@ -181,8 +181,10 @@ Open items and known weaknesses
 * ``make eco-released-bench`` fails its two ``+test=resets`` runs on the
   release 1.4 copy, because their first-beat window after ``rst_reg_n`` is
   release 1.3's. It stays outside the build and CI.
-* The held-wire route, the wrap of the count at 2^32 and the single run that
-  catches the stall-stage fault stand as in release 1.3.
+* The held-wire route stands as in release 1.3. The wrap of the count at
+  2^32 and the stall stage that is counted are checked at unit level
+  (``make stalls-unit``, in CI), without delays, and with two mutants of the
+  counter that must fail.
 * Every open item of releases 1.1 and 1.2 stands.
 
 Release 1.3

@@ -64,7 +64,7 @@ The cells removed are the 152 gates, tie cells and buffers of the changed cones 
 - On the 1.4 copy, the released bench's two `+test=resets` runs (`make eco-released-bench`, outside the build and CI) fail by design, because new tensors are now refused from the fifth `clk` edge after `rst_reg_n` falls. The ECO bench carries the updated window.
 - The release SDCs' comment that `rst_reg_n` is sampled only by its own synchronizer is true of releases 1.1 and 1.2 alone; the ECO SDCs add its other paths. Changing the comment would rebuild both release databases.
 - The held-wire route of the changed nets is not clean on either grade (release 1.3), so each ECO routes every net again and repairs every net.
-- The wrap of the count at 2^32 is untested (largest count read 29,254), and a fault that counts the first stall stage instead of the second is caught by one run only.
+- The wrap of the count at 2^32 and the stall stage that is counted are checked only at unit level (`make stalls-unit`, in CI), with the count preloaded near 2^31 and 2^32 and without delays, so metastability, Gray-bit skew and a lost first reset sample are not simulated there. In the full bench the largest count read is 29,254, and the first-stage fault is caught by one run.
 
 Release 1.3 (STALLS alone), superseded by release 1.4, is built by `make signoff` and `make signoff-1ghz` at commit 3c6189f, where its views and records stand (`runs/r29_release.rst`). `make ECO=1 eco-route-held` (the held-wire attempt) and `make eco-released-bench` stay in `flow/eco.mk`, outside the build and CI, and run as recorded at that commit.
 
@@ -87,13 +87,14 @@ Open items and known weaknesses:
 
 ## Own checks
 
-Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1 GHz) run the project's own checks on their grade's release build and again on its ECO build, each with a bad input that must fail (the floorplan check only on the release, whose floorplan the ECO keeps, and the constraint check on the ECO's final database). CI runs `xcheck` for both grades and on the ECO's patched copy, the constraint check on both grades' placed databases, the reset repairs' check, the design files' check and the bench mutants.
+Beside the sign-off command, `make signoff` (850 MHz) and `make signoff-1ghz` (1 GHz) run the project's own checks on their grade's release build and again on its ECO build, each with a bad input that must fail (the floorplan check only on the release, whose floorplan the ECO keeps, and the constraint check on the ECO's final database). CI runs `xcheck` for both grades and on the ECO's patched copy, the constraint check on both grades' placed databases, the reset repairs' check, the STALLS unit testbench, the design files' check and the bench mutants.
 
 | Target | What it checks | Bad input |
 |---|---|---|
 | `xcheck` | no control output is unknown after each reset (Icarus, four-state); on the ECO's copy also from power-up with either reset released first | the same run without a reset |
 | `ci-flow` | every endpoint reached from an input without input delay (the two resets) is bounded by an exception; macros, placement and grid (placed database in CI, each ECO's final database in `make signoff`) | `ci-flow-bad`: the SDC without the bound of `rst_reg_n` to `reg_rdata` |
 | `eco-repairs-check` | each case of the reset repairs (`+test=reset_repairs`) and the four-state run with `rst_n` released first fail on the RTL before the repair (the STALLS patch alone) and pass on the ECO's copy, in the bench's internal build (in CI) | the RTL before the repair is itself the bad input |
+| `stalls-unit` | the STALLS count alone on the ECO's copy (Icarus, in CI): every read within its window across the wraps at 2^31 and 2^32, exact counts of stall bursts, and no count of the edges from a fall of `rst_n` to its reset's action | two mutants of `stall_counter.sv` (`tests/cases/unit_mutants`): a count that stops at 0xFFFFFFFF, and one that steps on the first stall stage |
 | `check-floorplan` | outline, utilization, macros, keep-outs, pin sides and layers | a floorplan with a turned macro and pins on the wrong edge |
 | `design-files` | the 1 GHz grade's design file is the 850 MHz grade's with the 1.0 ns period and the grade's SDC; each ECO design file is its release's on the patched copies, with the released runs in order and only `+stalls=` and `+repairs=` lists added | `make design-files-bad` (in CI): a 1 GHz copy with one other field changed, and an ECO copy with a released run dropped |
 | `pacing-mutants` | nine bench mutants (frame pacing, clock-gate enables, the crossing's load rule), each caught by the run it names, with the testbench's internal checks | the unpatched RTL must pass every run |
@@ -135,6 +136,7 @@ make signoff         # the 850 MHz grade: release 1.1 to GDS from a clean checko
 make signoff-1ghz    # the 1 GHz grade, the same in its own build folders (build/1ghz, build/eco/1ghz)
 make ECO=1 gds       # the grade's ECO alone, on its release database (ECO stages in flow/eco.mk)
 make eco-repairs-check   # the reset repairs' cases before and after the repair (in CI)
+make stalls-unit     # the STALLS count at unit level, and its two mutants (in CI)
 make views           # abstract, late and early Liberty and plain SDCs at SS, TT and FF, scan table, netlist, SPEF and GDS of the final database
 make cell-counts clock-balance clock-insertion hold-buffers unit-spread endpoint-profile   # the reports behind the run records
 ```
