@@ -162,16 +162,15 @@ and then the 1 GHz grade's ECO, now release 1.4's; each signs off both
 configurations. Runs r31 and r32 gave release 1.1's GDS (07c62f4d...) and
 release 1.2's (4f207c38...) byte for byte with the new bound in their SDCs,
 and both release configurations ended ``SIGNOFF PASS`` with ``--release``, 31 passed, once their record had
-taken the 56 excepted endpoints that the bound adds.
+taken the 56 excepted endpoints that the bound adds. Runs r33 and r34, one
+``make signoff`` and one ``make signoff-1ghz`` of clean checkouts of commit
+9213238, built every database of runs r31 and r32 again byte for byte and
+ended ``SIGNOFF PASS`` on all four configurations, and with ``--release`` on
+both ECO configurations (record ``r33_clean.rst``).
 
 Open items and known weaknesses
 -------------------------------
 
-* The release runs were not one ``make signoff`` each from a clean
-  checkout: each checkout started clean and was moved forward with the
-  repair, with its stages reused where their inputs' content was
-  unchanged. A full ``make signoff`` of a clean checkout of the final
-  commit has not been run.
 * The lost first sample of a reset (G2) is seen only by the bench's
   internal build, which forces the synchronizers (``make
   eco-repairs-check``, in CI).

@@ -3,7 +3,7 @@ Runs
 
 Every run of the block that decided something, newest last. Slacks are at
 1.176 ns (the 850 MHz grade) up to r18 and for r21, and at 1.000 ns (the
-1 GHz grade) for r19, r19b, r20, r22, r24, r26, r28, r30a, r30, r30b and r32 (the 850 MHz grade again for r23, r25, r27, r29a, r29, r29b and r31), with 5% OCV and the full
+1 GHz grade) for r19, r19b, r20, r22, r24, r26, r28, r30a, r30, r30b, r32 and r34 (the 850 MHz grade again for r23, r25, r27, r29a, r29, r29b, r31 and r33), with 5% OCV and the full
 uncertainty, setup at SS and hold at FF, in ps. Area is standard cells and macros. The record of each run is in the file
 named in the first column.
 
@@ -66,6 +66,12 @@ r31 (r31_release.rst)   e64ab0f +    GDS (32)        +31.3    0.0      +9.1    0
                         STALLS and
                         repairs
 r32 (r31_release.rst)   e64ab0f +    GDS (32)        +31.2    0.0      +9.8    0         0      11,725
+                        STALLS and
+                        repairs
+r33 (r33_clean.rst)     e64ab0f +    GDS (33)        +31.3    0.0      +9.1    0         0      11,678
+                        STALLS and
+                        repairs
+r34 (r33_clean.rst)     e64ab0f +    GDS (33)        +31.2    0.0      +9.8    0         0      11,725
                         STALLS and
                         repairs
 ======================  ===========  ==============  =======  =======  ======  ========  =====  ===========
@@ -151,4 +157,8 @@ clean at commit c53f7ca and moved forward with the repair; both rebuilt the
 release databases byte for byte, and their ECO views were committed and
 signed off with ``--record`` and ``--release`` on the same builds (record
 ``r31_release.rst``). r32's ECO has a clock delay and two more repair
-rounds.
+rounds. (33) r33 and r34 are one ``make signoff`` and one ``make
+signoff-1ghz`` of clean checkouts of commit 9213238, which gave every
+database of r31 and r32 byte for byte and ended ``SIGNOFF PASS`` on all four
+configurations, and with ``--release`` on both ECO configurations (record
+``r33_clean.rst``); their slacks are sign-off's.
