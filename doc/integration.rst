@@ -3,11 +3,11 @@ Molonglo-FPC integration
 =========================
 
 Molonglo-FPC is a flat ASAP7 block with a die of 202.176 x 103.680 um (run
-r18, kept by every later release). It takes BF16 tensor rows on its west edge and sends
-fixed-rate code words to the fabric on its east edge, and it is set up through
-a small register port on its north edge. This note covers what the chip needs
-to place, clock, reset, power and program the block. The port behaviour is in
-the interface document and the design in the specification.
+r18, kept by every later release). It takes BF16 tensor rows on its west edge
+and sends fixed-rate code words to the fabric on its east edge, and it is set
+up through a small register port on its north edge. This note covers what the
+chip needs to place, clock, reset, power and program the block. The port
+behaviour is in the interface document and the design in the specification.
 
 The block comes in two speed grades, 850 MHz and 1 GHz, both at release
 1.4, which fit one slot. A chip takes release 1.4: releases 1.1 and 1.2 are
@@ -231,19 +231,19 @@ Scan
 ====
 
 There are nine chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on
-``clk`` and chain 8 on ``clk_reg``. Chain 8 holds 113 flops and chains 0 to
-7 hold 1,029 each, except one of 1,096: chain 2 in the 850 MHz grade and
-chain 4 in the 1 GHz grade (runs r31 and r32). The chains of the release
-databases follow the clock tree: the flops on one clock leaf are neighbours
-in a chain, so 7,633 of the 8,253 links between flops join two flops on one
-leaf (run r18). Release 1.4 puts the new flops of each clock into one chain
-as one run, where its links to the neighbours are shortest. Shift with
-``scan_en`` at 1 and both clocks at 10 ns, each chain on its own clock, and
-connect the chip's chains to the ports in any order. Every scan flop stores
-SI inverted at QN, and there is no inverter between flops, so a bit leaves a
-chain inverted once for each flop it passed. The chains of 1,029 and 113
-flops thus give their input inverted at ``scan_out``, and the chain of 1,096
-gives it true. The scan table of the views lists every flop of every chain in shift order with the
+``clk`` and chain 8 on ``clk_reg``. Chain 8 holds 113 flops and chains 0 to 7
+hold 1,029 each, except one of 1,096: chain 2 in the 850 MHz grade and chain 4
+in the 1 GHz grade (runs r31 and r32). The chains of the release databases
+follow the clock tree: the flops on one clock leaf are neighbours in a chain,
+so 7,633 of the 8,253 links between flops join two flops on one leaf (run
+r18). Release 1.4 puts the new flops of each clock into one chain as one run,
+where its links to the neighbours are shortest. Shift with ``scan_en`` at 1
+and both clocks at 10 ns, each chain on its own clock, and connect the chip's
+chains to the ports in any order. Every scan flop stores SI inverted at QN,
+and there is no inverter between flops, so a bit leaves a chain inverted once
+for each flop it passed. The chains of 1,029 and 113 flops thus give their
+input inverted at ``scan_out``, and the chain of 1,096 gives it true. The scan
+table of the views lists every flop of every chain in shift order with the
 polarity of the data at its SI, which a pattern generator needs to map the
 chains. In functional mode ``scan_en`` must be tied or driven to 0. The clock
 gates open while ``scan_en`` is 1.
