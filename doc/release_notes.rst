@@ -165,8 +165,8 @@ and both release configurations ended ``SIGNOFF PASS`` with ``--release``, 31 pa
 taken the 56 excepted endpoints that the bound adds. Runs r33 and r34, one
 ``make signoff`` and one ``make signoff-1ghz`` of clean checkouts of commit
 9213238, built every database of runs r31 and r32 again byte for byte and
-ended ``SIGNOFF PASS`` on all four configurations, and with ``--release`` on
-both ECO configurations (record ``r33_clean.rst``).
+ended ``SIGNOFF PASS`` on all four configurations, both as ordinary runs and
+with ``--release`` (record ``r33_clean.rst``).
 
 Open items and known weaknesses
 -------------------------------

@@ -43,8 +43,9 @@ status 0, after 231 minutes (850 MHz) and 237 minutes (1 GHz).
 Sign-off
 --------
 
-Each configuration ended ``SIGNOFF PASS`` with 31 checks passed, and each
-ECO configuration again with ``--release`` on the same build (excerpts
+Each configuration ended ``SIGNOFF PASS`` with 31 checks passed, and again
+with ``--release`` on the same build, run afterwards on 7 cores for the ECO
+configurations and 5 for the release ones (excerpts
 ``r33_signoff_excerpt.txt`` and ``r34_signoff_excerpt.txt``):
 
 =========================  ============  ============  ============  ============
@@ -58,15 +59,9 @@ standard-cell area         7,553.5 um2   7,662.8 um2   7,602.4 um2   7,711.3 um2
 goals                      9 of 9        13 of 13      12 of 12      15 of 15
 recorded figures           22 of 22      22 of 22      23 of 23      23 of 23
 faults                     9 of 9        none listed   9 of 9        none listed
-sign-off                   31 passed     31 passed,    31 passed     31 passed,
-                                         also release                also release
+sign-off                   31 passed,    31 passed,    31 passed,    31 passed,
+                           also release  also release  also release  also release
 =========================  ============  ============  ============  ============
 
 The mutant draws left the survivors that earlier runs recorded, which the
 testbench's internal checks catch.
-
-Not run
--------
-
-``--release`` was not run again on the release 1.1 and 1.2 configurations,
-which passed it in runs r31 and r32 on the same databases.

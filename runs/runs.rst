@@ -160,5 +160,5 @@ signed off with ``--record`` and ``--release`` on the same builds (record
 rounds. (33) r33 and r34 are one ``make signoff`` and one ``make
 signoff-1ghz`` of clean checkouts of commit 9213238, which gave every
 database of r31 and r32 byte for byte and ended ``SIGNOFF PASS`` on all four
-configurations, and with ``--release`` on both ECO configurations (record
+configurations, both as ordinary runs and with ``--release`` (record
 ``r33_clean.rst``); their slacks are sign-off's.

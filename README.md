@@ -41,7 +41,7 @@ Release 1.4 is the release of both grades that a chip takes. Releases 1.1 and 1.
 
 Its release runs are r31 (850 MHz) and r32 (1 GHz), each in a checkout of main that started clean at commit c53f7ca and was moved forward as the repair was committed (stages are redone only when their inputs' content changes). Both rebuilt releases 1.1 and 1.2 byte for byte, whose configurations then ended SIGNOFF PASS with `--release`, 31 passed each, after their record was renewed for the new bound's excepted endpoints. Each built the ECO, its views and every own check, and each ECO configuration ended SIGNOFF PASS with `--release`, 31 passed, on the same build once its views and figures were committed (the 850 MHz `--record` run passed, 30 of 30; the 1 GHz one ran while its views were being written and failed `rebuilt` alone). The 1 GHz ECO needed two more stages than the 850 MHz one, which `flow/eco.mk` runs for that grade alone: a clock delay ahead of the reset synchronizer's second stage, which the reset gate of `out_valid` made an east port register, with a repair to a wider setup margin, and a last round that repairs only what still misses its targets.
 
-Runs r33 and r34 are one `make signoff` and one `make signoff-1ghz` of clean checkouts of commit 9213238, the last commit of release 1.4. They gave every database of runs r31 and r32 again byte for byte, the release and ECO GDS included, passed every own check with its bad inputs, and ended SIGNOFF PASS, 31 passed, on all four configurations, and again with `--release` on both ECO configurations (record `runs/r33_clean.rst`, excerpts `runs/r33_signoff_excerpt.txt` and `runs/r34_signoff_excerpt.txt`). The later commits change documents, the test target and the STALLS unit testbench, and nothing that a stage, an own check or sign-off builds.
+Runs r33 and r34 are one `make signoff` and one `make signoff-1ghz` of clean checkouts of commit 9213238, the last commit of release 1.4. They gave every database of runs r31 and r32 again byte for byte, the release and ECO GDS included, passed every own check with its bad inputs, and ended SIGNOFF PASS, 31 passed, on all four configurations, both as ordinary runs and with `--release` (record `runs/r33_clean.rst`, excerpts `runs/r33_signoff_excerpt.txt` and `runs/r34_signoff_excerpt.txt`). The later commits change documents, the test target and the STALLS unit testbench, and nothing that a stage, an own check or sign-off builds.
 
 | Figure | ECO target (850 MHz, 1 GHz) | 1.3, 850 MHz (r29) | 1.4, 850 MHz (r31) | 1.3, 1 GHz (r30) | 1.4, 1 GHz (r32) |
 |---|---|---|---|---|---|
